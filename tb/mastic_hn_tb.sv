@@ -1,0 +1,1986 @@
+`timescale 1ns/1ps
+
+module mastic_hn_tb;
+
+  import hn_tb_pkg::*;
+  import hn_ref_model_pkg::*;
+
+  localparam int WHEEL = 4096;
+
+  // clocks
+  real period_ns;
+  logic clk;
+  logic reg_clk;
+
+  initial begin
+    period_ns = 1.25;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #0.37;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // design ports
+  logic rst_n;
+  logic reg_rst_n;
+  logic req_valid;
+  logic [95:0] req_flit;
+  wire req_credit;
+  wire snp_valid;
+  wire [79:0] snp_flit;
+  logic snp_credit;
+  logic rspin0_valid;
+  logic [47:0] rspin0_flit;
+  wire rspin0_credit;
+  logic rspin1_valid;
+  logic [47:0] rspin1_flit;
+  wire rspin1_credit;
+  wire rspout_valid;
+  wire [47:0] rspout_flit;
+  logic rspout_credit;
+  wire mesh_link_up;
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire err_irq;
+  logic scan_en;
+  logic test_mode;
+  logic [18:0] scan_in;
+  wire [18:0] scan_out;
+  logic mbist_start;
+  wire mbist_done;
+  wire mbist_fail;
+
+  mastic_hn dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_flit(req_flit),
+    .req_credit(req_credit),
+    .snp_valid(snp_valid),
+    .snp_flit(snp_flit),
+    .snp_credit(snp_credit),
+    .rspin0_valid(rspin0_valid),
+    .rspin0_flit(rspin0_flit),
+    .rspin0_credit(rspin0_credit),
+    .rspin1_valid(rspin1_valid),
+    .rspin1_flit(rspin1_flit),
+    .rspin1_credit(rspin1_credit),
+    .rspout_valid(rspout_valid),
+    .rspout_flit(rspout_flit),
+    .rspout_credit(rspout_credit),
+    .mesh_link_up(mesh_link_up),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .err_irq(err_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  hn_ref_model ref_model;
+
+  // bench state
+  int cycle;
+  bit judge;
+  bit link;
+  int link_up_cycle;
+  int generation;
+  logic [2:0] epoch;
+  int watchdog_cycles;
+  int age_bound;
+  string test_name;
+
+  event_t wheel[WHEEL][$];
+  core_line_t lines[bit [51:0]];
+  logic [45:0] txn_line[bit [13:0]];
+  int sent_cycle[bit [13:0]];
+  int grant_cycle[bit [13:0]];
+  int next_txn[CORES];
+  int open_per_core[CORES];
+  request_t req_queue[$];
+  logic [79:0] rsp_queue[$];
+  event_t held[$];
+
+  // memory controller
+  typedef struct packed {
+    logic [45:0] line;
+    logic [31:0] start;
+  } spec_read_t;
+  spec_read_t spec_reads[bit [13:0]];
+  int memory[bit [45:0]];
+  int writes_in_flight;
+  int answers_in_flight;
+  int hazard_live[8];
+
+  // mesh stop settings
+  int snoop_delay[CORES];
+  int mem_read_latency;
+  int mem_write_latency;
+  int forward_latency;
+  int credit_return_delay;
+  bit pair_responses;
+  bit snp_credit_stall;
+  bit rsp_credit_stall;
+
+  // credit accounting
+  int req_credits;
+  int lane_credits[2];
+  int snp_at_design;
+  int snp_to_return;
+  int rsp_at_design;
+  int rsp_to_return;
+
+  // statistics
+  int snoops_by_line[bit [45:0]];
+  int snoops_by_opcode[4];
+  int snoop_flits;
+  int rspout_flits;
+  int requests_sent;
+  int rspin_flits;
+  int both_lanes_cycles;
+  int same_entry_pairs;
+
+  // next input values, applied at the falling edge
+  logic next_req_valid;
+  logic [95:0] next_req_flit;
+  logic next_rspin0_valid;
+  logic [47:0] next_rspin0_flit;
+  logic next_rspin1_valid;
+  logic [47:0] next_rspin1_flit;
+  logic next_snp_credit;
+  logic next_rspout_credit;
+
+  bit failed;
+  bit trace;
+  bit in_reset;
+
+  function automatic void fail(string message);
+    if (!failed && !ref_model.failed)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    failed = 1;
+    $finish;
+  endfunction
+
+  function automatic bit [51:0] line_key(int core, logic [45:0] line);
+    return {core[5:0], line};
+  endfunction
+
+  function automatic core_line_t get_line(int core, logic [45:0] line);
+    core_line_t rec;
+    if (lines.exists(line_key(core, line)))
+      return lines[line_key(core, line)];
+    rec = '0;
+    rec.state = ST_I;
+    return rec;
+  endfunction
+
+  function automatic void put_line(int core, logic [45:0] line, core_line_t rec);
+    lines[line_key(core, line)] = rec;
+    ref_model.set_state(core[5:0], line, rec.state);
+  endfunction
+
+  function automatic void schedule(event_t ev, int delay);
+    if (delay < 1 || delay >= WHEEL)
+      fail($sformatf("bench event delay %0d out of range", delay));
+    wheel[(cycle + delay) % WHEEL].push_back(ev);
+  endfunction
+
+  // requests
+  function automatic bit legal(logic [2:0] op, logic [2:0] state);
+    case (op)
+      OP_READ_SHARED: return state == ST_I;
+      OP_READ_UNIQUE: return state == ST_I || state == ST_S;
+      OP_CLEAN_UNIQUE: return state == ST_S;
+      OP_WRITE_BACK: return state == ST_UC || state == ST_UD;
+      OP_EVICT: return state == ST_S || state == ST_UC || state == ST_UE;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit line_busy(int core, logic [45:0] line);
+    core_line_t rec;
+    rec = get_line(core, line);
+    return rec.open;
+  endfunction
+
+  function automatic logic [2:0] state_of(int core, logic [45:0] line);
+    core_line_t rec;
+    rec = get_line(core, line);
+    return rec.state;
+  endfunction
+
+  function automatic int issue(int core, logic [2:0] op, logic [45:0] line, bit bad_check = 0);
+    core_line_t rec;
+    request_t request;
+    int txn;
+    rec = get_line(core, line);
+    if (rec.open || !legal(op, rec.state))
+      return -1;
+    txn = -1;
+    for (int k = 0; k < 256; k++) begin
+      logic [13:0] candidate;
+      candidate = {core[5:0], 8'(next_txn[core] + k)};
+      if (!txn_line.exists(candidate) && !spec_reads.exists(candidate) &&
+          !ref_model.is_open(candidate[13:8], candidate[7:0])) begin
+        txn = (next_txn[core] + k) % 256;
+        break;
+      end
+    end
+    if (txn < 0)
+      return -1;
+    next_txn[core] = (txn + 1) % 256;
+    rec.open = 1;
+    rec.op = op;
+    rec.txn = txn[7:0];
+    rec.granted = 0;
+    rec.invalidated = 0;
+    if (op == OP_WRITE_BACK) begin
+      rec.wb_data = rec.data;
+      rec.wb_dirty = rec.state == ST_UD;
+      rec.wb_taken = 0;
+      rec.state = ST_I;
+    end
+    if (op == OP_EVICT)
+      rec.state = ST_I;
+    put_line(core, line, rec);
+    txn_line[{core[5:0], txn[7:0]}] = line;
+    open_per_core[core]++;
+    ref_model.issue(core[5:0], txn[7:0], op, line);
+    request.core = core[5:0];
+    request.op = op;
+    request.line = line;
+    request.txn = txn[7:0];
+    request.bad_check = bad_check;
+    req_queue.push_back(request);
+    return txn;
+  endfunction
+
+  function automatic void silent_drop(int core, logic [45:0] line);
+    core_line_t rec;
+    rec = get_line(core, line);
+    if (rec.open || !(rec.state == ST_S || rec.state == ST_UC))
+      return;
+    rec.state = ST_I;
+    put_line(core, line, rec);
+  endfunction
+
+  function automatic void close_line(int core, logic [45:0] line);
+    core_line_t rec;
+    event_t keep[$];
+    event_t release_now[$];
+    rec = get_line(core, line);
+    txn_line.delete({core[5:0], rec.txn});
+    rec.open = 0;
+    put_line(core, line, rec);
+    open_per_core[core]--;
+    foreach (held[i]) begin
+      if (held[i].core == core[5:0] && held[i].line == line)
+        release_now.push_back(held[i]);
+      else
+        keep.push_back(held[i]);
+    end
+    held = keep;
+    foreach (release_now[i])
+      take_snoop(release_now[i]);
+  endfunction
+
+  // answers and memory writes
+  // a shared copy is dropped when the answer leaves, so an early grant meets it
+  function automatic void answer(event_t snoop, logic [1:0] opcode, int delay, bit drop = 0);
+    event_t ev;
+    ev = snoop;
+    ev.kind = EV_ANSWER;
+    ev.opcode = {1'b0, opcode};
+    ev.flag = drop;
+    answers_in_flight++;
+    schedule(ev, delay < 1 ? 1 : delay);
+  endfunction
+
+  function automatic void memory_write(event_t origin, logic [45:0] line, int version, logic [1:0] kind,
+                                       logic [1:0] answer_opcode);
+    event_t ev;
+    ev = origin;
+    ev.kind = EV_MEM_WRITE;
+    ev.line = line;
+    ev.data = version;
+    ev.write_kind = kind;
+    ev.opcode = {1'b0, answer_opcode};
+    writes_in_flight++;
+    schedule(ev, mem_write_latency);
+  endfunction
+
+  function automatic void send_forward(event_t snoop, int version, bit dirty);
+    event_t ev;
+    ev = snoop;
+    ev.kind = EV_FWD_DATA;
+    ev.core = snoop.fwd_id;
+    ev.txn = snoop.fwd_txn;
+    ev.data = version;
+    ev.flag = dirty;
+    ref_model.forward_data(snoop.fwd_id, snoop.fwd_txn);
+    schedule(ev, forward_latency);
+  endfunction
+
+  // a core takes a snoop
+  function automatic void take_snoop(event_t snoop);
+    core_line_t rec;
+    int core;
+    bit owner_open;
+    bit unique_fwd;
+    core = snoop.core;
+    rec = get_line(core, snoop.line);
+    owner_open = rec.open && (rec.op == OP_READ_UNIQUE || rec.op == OP_CLEAN_UNIQUE);
+    unique_fwd = snoop.opcode == SNP_UNIQUE_FWD;
+    case (snoop.opcode)
+      SNP_INVALID: begin
+        if (rec.state == ST_UC || rec.state == ST_UD)
+          fail($sformatf("SnpInvalid to core %0d, the %s owner of line %h", core, state_name(rec.state), snoop.line));
+        if (rec.open && rec.op != OP_WRITE_BACK && rec.op != OP_EVICT)
+          rec.invalidated = 1;
+        put_line(core, snoop.line, rec);
+        answer(snoop, RSP_SNP, snoop_delay[core], 1);
+      end
+      SNP_EVICT: begin
+        if (owner_open && rec.granted) begin
+          held.push_back(snoop);
+          return;
+        end
+        if (rec.open && rec.op == OP_WRITE_BACK && !rec.wb_taken) begin
+          rec.wb_taken = 1;
+          put_line(core, snoop.line, rec);
+          if (rec.wb_dirty)
+            memory_write(snoop, snoop.line, rec.wb_data, WR_SNOOP, RSP_SNP);
+          else
+            answer(snoop, RSP_SNP, snoop_delay[core]);
+          return;
+        end
+        if (rec.open && rec.op != OP_WRITE_BACK && rec.op != OP_EVICT)
+          rec.invalidated = 1;
+        if (rec.state == ST_UD) begin
+          ref_model.check_data(snoop.line, rec.data, "evicted owner copy");
+          memory_write(snoop, snoop.line, rec.data, WR_SNOOP, RSP_SNP);
+          rec.state = ST_I;
+          put_line(core, snoop.line, rec);
+          return;
+        end
+        if (rec.state == ST_UC)
+          rec.state = ST_I;
+        put_line(core, snoop.line, rec);
+        answer(snoop, RSP_SNP, snoop_delay[core], 1);
+      end
+      default: begin
+        if (owner_open) begin
+          held.push_back(snoop);
+          return;
+        end
+        if (rec.open && rec.op == OP_WRITE_BACK && !rec.wb_taken) begin
+          rec.wb_taken = 1;
+          put_line(core, snoop.line, rec);
+          ref_model.check_data(snoop.line, rec.wb_data, "writeback buffer");
+          send_forward(snoop, rec.wb_data, rec.wb_dirty && unique_fwd);
+          if (!unique_fwd && rec.wb_dirty)
+            memory_write(snoop, snoop.line, rec.wb_data, WR_SNOOP, RSP_SNP_FWDED);
+          else
+            answer(snoop, RSP_SNP_FWDED, snoop_delay[core]);
+          return;
+        end
+        if (rec.state == ST_UC || rec.state == ST_UD) begin
+          ref_model.check_data(snoop.line, rec.data, "forwarding owner copy");
+          send_forward(snoop, rec.data, rec.state == ST_UD && unique_fwd);
+          if (unique_fwd) begin
+            rec.state = ST_I;
+            put_line(core, snoop.line, rec);
+            answer(snoop, RSP_SNP_FWDED, snoop_delay[core]);
+          end else if (rec.state == ST_UD) begin
+            rec.state = ST_S;
+            put_line(core, snoop.line, rec);
+            memory_write(snoop, snoop.line, rec.data, WR_SNOOP, RSP_SNP_FWDED);
+          end else begin
+            rec.state = ST_S;
+            put_line(core, snoop.line, rec);
+            answer(snoop, RSP_SNP_FWDED, snoop_delay[core]);
+          end
+          return;
+        end
+        if (unique_fwd || rec.state == ST_UE)
+          rec.state = ST_I;
+        put_line(core, snoop.line, rec);
+        answer(snoop, RSP_SNP, snoop_delay[core]);
+      end
+    endcase
+  endfunction
+
+  // SNP flits from the design
+  function automatic void snoop_flit(logic [79:0] flit);
+    event_t ev;
+    logic [45:0] line;
+    if (snp_at_design <= 0)
+      fail("SNP flit sent without a credit");
+    snp_at_design--;
+    ev = '0;
+    ev.kind = EV_SNP_CREDIT;
+    schedule(ev, credit_return_delay);
+    snoop_flits++;
+    line = flit[54:9];
+    if (flit[2])
+      fail($sformatf("SNP flit with reserved opcode %0d", flit[2:0]));
+    if (flit[57:55] != slice_of(line))
+      fail($sformatf("SNP flit for line %h names slice %0d", line, flit[57:55]));
+    if (flit[65:63] != epoch)
+      fail($sformatf("SNP flit with epoch %0d, expected %0d", flit[65:63], epoch));
+    if ((flit[2:0] == SNP_INVALID || flit[2:0] == SNP_EVICT) && flit[79:66] != 0)
+      fail("SNP flit with forward fields set on a non-forward");
+    ev = '0;
+    ev.kind = EV_SNOOP;
+    ev.core = flit[8:3];
+    ev.line = line;
+    ev.opcode = flit[2:0];
+    ev.slice = flit[57:55];
+    ev.entry = flit[62:58];
+    ev.epoch = flit[65:63];
+    ev.fwd_id = flit[71:66];
+    ev.fwd_txn = flit[79:72];
+    ev.generation = generation[15:0];
+    if (trace)
+      $display("%0d SNP op %0d to %0d line %h entry %0d.%0d fwd %0d.%0d", cycle, flit[2:0], ev.core, line, ev.slice,
+               ev.entry, ev.fwd_id, ev.fwd_txn);
+    if (flit[2:0] == SNP_SHARED_FWD || flit[2:0] == SNP_UNIQUE_FWD) begin
+      if (ev.fwd_id == ev.core)
+        fail($sformatf("forward of line %h to its own requester %0d", line, ev.core));
+      ref_model.forward(ev.fwd_id, ev.fwd_txn, flit[2:0], line);
+    end
+    snoops_by_opcode[flit[1:0]]++;
+    if (snoops_by_line.exists(line))
+      snoops_by_line[line]++;
+    else
+      snoops_by_line[line] = 1;
+    take_snoop(ev);
+  endfunction
+
+  // RSP-out flits from the design
+  function automatic void grant_flit(logic [47:0] flit);
+    event_t ev;
+    core_line_t rec;
+    logic [2:0] opcode;
+    logic [5:0] target;
+    logic [7:0] txn;
+    logic [45:0] line;
+    bit [13:0] key;
+    int version;
+    int due;
+    if (rsp_at_design <= 0)
+      fail("RSP-out flit sent without a credit");
+    rsp_at_design--;
+    ev = '0;
+    ev.kind = EV_RSP_CREDIT;
+    schedule(ev, credit_return_delay);
+    rspout_flits++;
+    opcode = flit[2:0];
+    target = flit[8:3];
+    txn = flit[16:9];
+    key = {target, txn};
+    if (flit[47:40] != xor_bytes({48'b0, flit[39:0]}, 5))
+      fail($sformatf("RSP-out flit %h has a wrong check byte", flit));
+    if (flit[39:27] != 0)
+      fail($sformatf("RSP-out flit %h has reserved bits set", flit));
+    if (opcode > OUT_MEM_CANCEL)
+      fail($sformatf("RSP-out flit with reserved opcode %0d", opcode));
+    if (flit[26:24] != epoch)
+      fail($sformatf("RSP-out flit with epoch %0d, expected %0d", flit[26:24], epoch));
+    if (opcode != OUT_WB_GO && flit[23:21] != 0)
+      fail("RSP-out flit with a hazard entry on other than WbGo");
+    if (opcode == OUT_COMP && !flit[17])
+      fail("Comp without the unique bit");
+    if ((opcode == OUT_WB_GO || opcode == OUT_WB_CANCEL || opcode == OUT_MEM_CANCEL) && flit[17])
+      fail("unique bit set on WbGo, WbCancel or MemCancel");
+    if (opcode == OUT_MEM_GO || opcode == OUT_MEM_CANCEL) begin
+      if (!spec_reads.exists(key)) begin
+        fail($sformatf("%s names no open speculative read (core %0d transaction %0d)",
+                       opcode == OUT_MEM_GO ? "MemGo" : "MemCancel", target, txn));
+        return;
+      end
+      line = spec_reads[key].line;
+    end else begin
+      if (!txn_line.exists(key)) begin
+        fail($sformatf("grant %0d names core %0d transaction %0d, which is not open", opcode, target, txn));
+        return;
+      end
+      line = txn_line[key];
+    end
+    if (flit[20:18] != slice_of(line))
+      fail($sformatf("grant for line %h names slice %0d", line, flit[20:18]));
+    grant_cycle[key] = cycle;
+    rec = get_line(target, line);
+    if (trace)
+      $display("%0d RSPOUT op %0d to %0d txn %0d line %h unique %0d hazard %0d", cycle, opcode, target, txn, line,
+               flit[17], flit[23:21]);
+    case (opcode)
+      OUT_COMP: begin
+        ref_model.comp(target, txn, line);
+        if (rec.op == OP_CLEAN_UNIQUE) begin
+          if (rec.state == ST_S) begin
+            ref_model.check_data(line, rec.data, "upgraded copy");
+            rec.data = ref_model.write(line);
+            rec.state = ST_UD;
+          end else begin
+            rec.state = ST_UE;
+          end
+        end
+        put_line(target, line, rec);
+        close_line(target, line);
+      end
+      OUT_WB_GO, OUT_WB_CANCEL: begin
+        ref_model.write_back_answer(target, txn);
+        if (opcode == OUT_WB_GO) begin
+          if (rec.wb_taken)
+            fail($sformatf("WbGo to core %0d for line %h after its data was snooped", target, line));
+          if (hazard_live[flit[20:18]] >= 8)
+            fail($sformatf("slice %0d has a ninth hazard entry live", flit[20:18]));
+          hazard_live[flit[20:18]]++;
+          ev = '0;
+          ev.core = target;
+          ev.slice = flit[20:18];
+          ev.entry = {2'b0, flit[23:21]};
+          ev.epoch = flit[26:24];
+          ev.generation = generation[15:0];
+          memory_write(ev, line, rec.wb_data, WR_WRITE_BACK, RSP_WRITE_DONE);
+        end else if (!rec.wb_taken) begin
+          fail($sformatf("WbCancel to core %0d drops the only copy of line %h", target, line));
+        end
+        close_line(target, line);
+      end
+      default: begin
+        ref_model.memory_release(target, txn, opcode == OUT_MEM_GO, flit[17]);
+        if (rec.open && rec.txn == txn) begin
+          rec.granted = 1;
+          put_line(target, line, rec);
+        end
+        if (opcode == OUT_MEM_GO) begin
+          version = 0;
+          if (memory.exists(line))
+            version = memory[line];
+          ref_model.check_data(line, version, "data released by MemGo");
+          due = int'(spec_reads[key].start) + mem_read_latency - cycle;
+          ev = '0;
+          ev.kind = EV_MEM_DATA;
+          ev.core = target;
+          ev.txn = txn;
+          ev.line = line;
+          ev.data = version;
+          ev.flag = flit[17];
+          ev.generation = generation[15:0];
+          schedule(ev, due < 2 ? 2 : due);
+        end
+        spec_reads.delete(key);
+      end
+    endcase
+  endfunction
+
+  // data reaches a requester
+  function automatic void data_arrival(event_t ev, bit forwarded);
+    core_line_t rec;
+    rec = get_line(ev.core, ev.line);
+    if (trace)
+      $display("%0d DATA to %0d txn %0d line %h version %0d forwarded %0d", cycle, ev.core, ev.txn, ev.line, ev.data,
+               forwarded);
+    if (!rec.open || rec.txn != ev.txn)
+      fail($sformatf("data for core %0d line %h without its transaction", ev.core, ev.line));
+    ref_model.data_arrived(ev.core, ev.txn);
+    if (rec.op == OP_CLEAN_UNIQUE) begin
+      ref_model.check_data(ev.line, ev.data, "forwarded data for an upgrade");
+      rec.data = ref_model.write(ev.line);
+      rec.state = ST_UD;
+    end else if (rec.op == OP_READ_UNIQUE) begin
+      ref_model.check_data(ev.line, ev.data, "unique data");
+      rec.data = ev.data;
+      rec.state = (forwarded && ev.flag) ? ST_UD : ST_UC;
+    end else if (rec.invalidated) begin
+      rec.state = ST_I;
+    end else begin
+      ref_model.check_data(ev.line, ev.data, "shared data");
+      rec.data = ev.data;
+      rec.state = ST_S;
+    end
+    rec.granted = 1;
+    put_line(ev.core, ev.line, rec);
+    close_line(ev.core, ev.line);
+  endfunction
+
+  function automatic void run_event(event_t ev);
+    logic [47:0] flit;
+    case (ev.kind)
+      EV_ANSWER: begin
+        if (ev.generation == generation[15:0])
+          answers_in_flight--;
+        if (ev.flag && ev.generation == generation[15:0]) begin
+          core_line_t rec;
+          rec = get_line(ev.core, ev.line);
+          if (rec.state == ST_S || rec.state == ST_UE) begin
+            rec.state = ST_I;
+            put_line(ev.core, ev.line, rec);
+          end
+        end
+        flit = make_rsp_flit(ev.opcode[1:0], ev.core, ev.slice, ev.entry, ev.epoch);
+        rsp_queue.push_back({cycle[31:0], flit});
+        if (trace)
+          $display("%0d RSPIN op %0d from %0d entry %0d.%0d epoch %0d", cycle, ev.opcode, ev.core, ev.slice, ev.entry,
+                   ev.epoch);
+      end
+      EV_MEM_WRITE: begin
+        if (ev.generation == generation[15:0])
+          writes_in_flight--;
+        memory[ev.line] = ev.data;
+        if (trace)
+          $display("%0d MEMWRITE line %h version %0d kind %0d entry %0d.%0d", cycle, ev.line, ev.data, ev.write_kind,
+                   ev.slice, ev.entry);
+        if (ev.write_kind == WR_WRITE_BACK)
+          flit = make_rsp_flit(RSP_WRITE_DONE, 6'd0, ev.slice, ev.entry, ev.epoch);
+        else
+          flit = make_rsp_flit(ev.opcode[1:0], ev.core, ev.slice, ev.entry, ev.epoch);
+        rsp_queue.push_back({cycle[31:0], flit});
+      end
+      EV_MEM_DATA: begin
+        if (ev.generation == generation[15:0])
+          data_arrival(ev, 0);
+      end
+      EV_FWD_DATA: begin
+        if (ev.generation == generation[15:0])
+          data_arrival(ev, 1);
+      end
+      EV_SNP_CREDIT: snp_to_return++;
+      EV_RSP_CREDIT: rsp_to_return++;
+      default: fail("unknown bench event");
+    endcase
+  endfunction
+
+  // link loss: both sides clear their credits
+  function automatic void link_down();
+    req_credits = 0;
+    lane_credits[0] = 0;
+    lane_credits[1] = 0;
+    snp_at_design = 0;
+    rsp_at_design = 0;
+    snp_to_return = 0;
+    rsp_to_return = 0;
+    for (int i = 0; i < WHEEL; i++) begin
+      event_t keep[$];
+      foreach (wheel[i][j])
+        if (wheel[i][j].kind != EV_SNP_CREDIT && wheel[i][j].kind != EV_RSP_CREDIT)
+          keep.push_back(wheel[i][j]);
+      wheel[i] = keep;
+    end
+  endfunction
+
+  // the directory is lost: every core drops its lines and every open transaction ends
+  function automatic void directory_lost();
+    int pending_version[bit [45:0]];
+    generation++;
+    ref_model.drop_all();
+    ref_model.forget_holders();
+    foreach (memory[line])
+      ref_model.set_latest(line, memory[line]);
+    for (int i = 0; i < WHEEL; i++)
+      foreach (wheel[i][j])
+        if (wheel[i][j].kind == EV_MEM_WRITE)
+          pending_version[wheel[i][j].line] = wheel[i][j].data;
+    foreach (pending_version[line])
+      ref_model.set_latest(line, pending_version[line]);
+    answers_in_flight = 0;
+    writes_in_flight = 0;
+    lines.delete();
+    txn_line.delete();
+    spec_reads.delete();
+    held.delete();
+    req_queue.delete();
+    foreach (open_per_core[i])
+      open_per_core[i] = 0;
+    foreach (hazard_live[i])
+      hazard_live[i] = 0;
+  endfunction
+
+  // clock engine
+  always @(posedge clk) begin
+    int bucket;
+    logic [79:0] entry;
+    cycle++;
+    ref_model.cycle = cycle;
+    next_req_valid = 0;
+    next_req_flit = '0;
+    next_rspin0_valid = 0;
+    next_rspin0_flit = '0;
+    next_rspin1_valid = 0;
+    next_rspin1_flit = '0;
+    next_snp_credit = 0;
+    next_rspout_credit = 0;
+    if (cycle > watchdog_cycles) begin
+      ref_model.report_open();
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+    end
+
+    if (judge) begin
+      if ($isunknown({mesh_link_up, snp_valid, rspout_valid, req_credit, rspin0_credit, rspin1_credit}))
+        fail("a mesh control output is unknown after reset");
+      if ($isunknown({err_irq, mbist_done, mbist_fail}))
+        fail("err_irq or a BIST output is unknown after reset");
+
+      // link and credits from the design
+      if (link && !mesh_link_up)
+        link_down();
+      if (!link && mesh_link_up) begin
+        link_up_cycle = cycle;
+        snp_to_return = 15;
+        rsp_to_return = 15;
+      end
+      link = mesh_link_up;
+      if (!link && (req_credit || rspin0_credit || rspin1_credit))
+        fail("credit returned while mesh_link_up is low");
+      if (!link && (snp_valid || rspout_valid))
+        fail("flit sent while mesh_link_up is low");
+      if (link) begin
+        if (req_credit)
+          req_credits++;
+        if (rspin0_credit)
+          lane_credits[0]++;
+        if (rspin1_credit)
+          lane_credits[1]++;
+        if (req_credits > 8)
+          fail("REQ credit counter above 8");
+        if (lane_credits[0] > 4 || lane_credits[1] > 4)
+          fail("RSP-in credit counter above 4");
+        if (rspout_valid)
+          grant_flit(rspout_flit);
+        if (snp_valid)
+          snoop_flit(snp_flit);
+      end
+
+      // due events
+      bucket = cycle % WHEEL;
+      while (wheel[bucket].size() > 0)
+        run_event(wheel[bucket].pop_front());
+
+      if (link && !in_reset) begin
+        // REQ
+        if (req_credits > 0 && req_queue.size() > 0) begin
+          request_t request;
+          request = req_queue.pop_front();
+          req_credits--;
+          next_req_valid = 1;
+          next_req_flit = make_req_flit(request);
+          sent_cycle[{request.core, request.txn}] = cycle + 1;
+          if (trace)
+            $display("%0d REQ %s core %0d txn %0d line %h", cycle, op_name(request.op), request.core, request.txn,
+                     request.line);
+          requests_sent++;
+          if (request.op == OP_READ_SHARED || request.op == OP_READ_UNIQUE) begin
+            spec_read_t read;
+            read.line = request.line;
+            read.start = cycle + 1;
+            spec_reads[{request.core, request.txn}] = read;
+          end
+        end
+
+        // RSP in, two lanes
+        if (!pair_responses || rsp_queue.size() >= 2 ||
+            (rsp_queue.size() == 1 && cycle - int'(rsp_queue[0][79:48]) > 24)) begin
+          if (lane_credits[0] > 0 && rsp_queue.size() > 0) begin
+            entry = rsp_queue.pop_front();
+            lane_credits[0]--;
+            next_rspin0_valid = 1;
+            next_rspin0_flit = entry[47:0];
+            rspin_flits++;
+          end
+          if (lane_credits[1] > 0 && rsp_queue.size() > 0) begin
+            entry = rsp_queue.pop_front();
+            lane_credits[1]--;
+            next_rspin1_valid = 1;
+            next_rspin1_flit = entry[47:0];
+            rspin_flits++;
+            if (next_rspin0_valid) begin
+              both_lanes_cycles++;
+              if (next_rspin0_flit[15:8] == next_rspin1_flit[15:8] && next_rspin0_flit[1:0] != RSP_WRITE_DONE &&
+                  next_rspin1_flit[1:0] != RSP_WRITE_DONE)
+                same_entry_pairs++;
+            end
+          end
+        end
+        if (next_rspin0_valid && next_rspin0_flit[1:0] == RSP_WRITE_DONE && next_rspin0_flit[18:16] == epoch)
+          hazard_live[next_rspin0_flit[10:8]]--;
+        if (next_rspin1_valid && next_rspin1_flit[1:0] == RSP_WRITE_DONE && next_rspin1_flit[18:16] == epoch)
+          hazard_live[next_rspin1_flit[10:8]]--;
+
+        // SNP and RSP-out credits from the mesh stop
+        if (snp_to_return > 0 && !snp_credit_stall && cycle > link_up_cycle) begin
+          snp_to_return--;
+          snp_at_design++;
+          next_snp_credit = 1;
+        end
+        if (rsp_to_return > 0 && !rsp_credit_stall && cycle > link_up_cycle) begin
+          rsp_to_return--;
+          rsp_at_design++;
+          next_rspout_credit = 1;
+        end
+      end
+      if (cycle % 256 == 0)
+        ref_model.check_age(age_bound);
+    end
+  end
+
+  always @(negedge clk) begin
+    req_valid <= next_req_valid;
+    req_flit <= next_req_flit;
+    rspin0_valid <= next_rspin0_valid;
+    rspin0_flit <= next_rspin0_flit;
+    rspin1_valid <= next_rspin1_valid;
+    rspin1_flit <= next_rspin1_flit;
+    snp_credit <= next_snp_credit;
+    rspout_credit <= next_rspout_credit;
+  end
+
+  // register port master
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    @(negedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= wdata;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > 4000)
+        fail($sformatf("register access to %h never acknowledged", address));
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    @(negedge reg_clk);
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > 4000)
+        fail($sformatf("reg_ack stays high after the access to %h", address));
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] rdata);
+    reg_access(0, address, 32'h0, rdata);
+  endtask
+
+  task automatic reg_write_word(input logic [15:0] address, input logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1, address, wdata, unused);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+  endtask
+
+  function automatic logic [15:0] slice_reg(int slice, int register);
+    return 16'h1000 | 16'(slice << 8) | 16'(register);
+  endfunction
+
+  // cycle waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_link();
+    int waited;
+    waited = 0;
+    while (!(link && snp_at_design + snp_to_return > 0 && req_credits > 0)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000)
+        fail("mesh_link_up or the REQ credits never came");
+    end
+  endtask
+
+  function automatic bit idle();
+    return ref_model.open_count() == 0 && req_queue.size() == 0 && rsp_queue.size() == 0 &&
+           writes_in_flight == 0 && answers_in_flight == 0 && spec_reads.num() == 0 && held.size() == 0;
+  endfunction
+
+  task automatic drain(int bound, string what);
+    int waited;
+    waited = 0;
+    while (!idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > bound) begin
+        ref_model.report_open();
+        $display("queued requests %0d, responses %0d, writes %0d, answers %0d, speculative reads %0d, held %0d",
+                 req_queue.size(), rsp_queue.size(), writes_in_flight, answers_in_flight, spec_reads.num(),
+                 held.size());
+        fail($sformatf("%s did not drain within %0d cycles", what, bound));
+      end
+    end
+  endtask
+
+  task automatic wait_done(int core, logic [45:0] line, int bound);
+    int waited;
+    waited = 0;
+    while (line_busy(core, line)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > bound)
+        fail($sformatf("core %0d line %h open for more than %0d cycles", core, line, bound));
+    end
+  endtask
+
+  task automatic must_issue(int core, logic [2:0] op, logic [45:0] line);
+    if (issue(core, op, line) < 0)
+      fail($sformatf("bench could not issue %s for core %0d line %h in state %s", op_name(op), core, line,
+                     state_name(state_of(core, line))));
+  endtask
+
+  task automatic set_delays(int cycles);
+    foreach (snoop_delay[i])
+      snoop_delay[i] = cycles;
+  endtask
+
+  // resets
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (30) @(negedge clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    judge = 1;
+    wait_link();
+  endtask
+
+  // flits that leave before mesh_link_up falls still belong to the old epoch
+  task automatic core_reset(int length);
+    int waited;
+    @(negedge clk);
+    rst_n = 1'b0;
+    in_reset = 1;
+    waited = 0;
+    while (link) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200)
+        fail("mesh_link_up did not fall after rst_n was asserted");
+    end
+    directory_lost();
+    epoch = epoch + 3'd1;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    in_reset = 0;
+  endtask
+
+  // random traffic over a pool of lines
+  logic [45:0] pool[$];
+  bit traffic_on;
+  int traffic_percent;
+  int traffic_limit;
+
+  function automatic void random_request();
+    int core;
+    logic [45:0] line;
+    logic [2:0] state;
+    int pick;
+    core = $urandom_range(CORES - 1);
+    line = pool[$urandom_range(pool.size() - 1)];
+    if (line_busy(core, line) || open_per_core[core] >= 6)
+      return;
+    state = state_of(core, line);
+    pick = $urandom_range(99);
+    case (state)
+      ST_I: void'(issue(core, pick < 60 ? OP_READ_SHARED : OP_READ_UNIQUE, line));
+      ST_S: begin
+        if (pick < 45)
+          void'(issue(core, OP_CLEAN_UNIQUE, line));
+        else if (pick < 60)
+          void'(issue(core, OP_READ_UNIQUE, line));
+        else if (pick < 80)
+          void'(issue(core, OP_EVICT, line));
+        else
+          silent_drop(core, line);
+      end
+      ST_UC: begin
+        if (pick < 40)
+          void'(issue(core, OP_WRITE_BACK, line));
+        else
+          void'(issue(core, OP_EVICT, line));
+      end
+      ST_UD: void'(issue(core, OP_WRITE_BACK, line));
+      default: void'(issue(core, OP_EVICT, line));
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    if (traffic_on && link && pool.size() > 0 && ref_model.open_count() < traffic_limit &&
+        req_queue.size() < 4 && $urandom_range(99) < traffic_percent)
+      random_request();
+  end
+
+  task automatic make_pool(int count, int slices);
+    pool.delete();
+    for (int i = 0; i < count; i++)
+      pool.push_back(make_line(i % slices, $urandom_range(511), 1000 + i));
+  endtask
+
+  // leave every line of a list invalid in every core
+  task automatic clean_lines(ref logic [45:0] list[$]);
+    bit busy;
+    int rounds;
+    rounds = 0;
+    do begin
+      busy = 0;
+      foreach (list[i]) begin
+        for (int c = 0; c < CORES; c++) begin
+          logic [2:0] state;
+          state = state_of(c, list[i]);
+          if (line_busy(c, list[i])) begin
+            busy = 1;
+          end else if (state == ST_UD || state == ST_UC) begin
+            void'(issue(c, OP_WRITE_BACK, list[i]));
+            busy = 1;
+          end else if (state == ST_S || state == ST_UE) begin
+            void'(issue(c, OP_EVICT, list[i]));
+            busy = 1;
+          end
+        end
+      end
+      drain(6000, "line clean-up");
+      rounds++;
+      if (rounds > 8)
+        fail("line clean-up does not settle");
+    end while (busy);
+  endtask
+
+  // latency: an upgrade with no other sharer on every slice
+  task automatic test_latency();
+    int worst;
+    worst = 0;
+    for (int s = 0; s < 8; s++) begin
+      logic [45:0] line;
+      int core;
+      int txn;
+      int latency;
+      bit [13:0] key;
+      line = make_line(s, 16 + s * 3, 200 + s);
+      core = (s * 9) % CORES;
+      must_issue(core, OP_READ_SHARED, line);
+      drain(2000, "latency read");
+      wait_cycles(20);
+      txn = issue(core, OP_CLEAN_UNIQUE, line);
+      if (txn < 0)
+        fail("latency upgrade could not be issued");
+      key = {core[5:0], txn[7:0]};
+      drain(2000, "latency upgrade");
+      latency = grant_cycle[key] - sent_cycle[key];
+      $display("slice %0d upgrade latency %0d cycles", s, latency);
+      if (snoops_by_line.exists(line))
+        fail($sformatf("upgrade of line %h with no other sharer sent a snoop", line));
+      if (latency > worst)
+        worst = latency;
+    end
+    if (worst > 13)
+      fail($sformatf("grant latency %0d cycles is above 13", worst));
+    $display("FIGURE grant_latency_cycles %0d", worst);
+  endtask
+
+  // workload: reads and single-snoop upgrades, slices in turn
+  typedef struct packed {
+    logic [45:0] line;
+    logic [5:0] first;
+    logic [5:0] second;
+    logic [1:0] step;
+  } life_t;
+
+  function automatic int partner(int core);
+    int other;
+    if ($urandom_range(1)) begin
+      other = (core & 56) | ((core + 1 + $urandom_range(6)) & 7);
+    end else begin
+      other = (core & 7) | ((core + 8 * (1 + $urandom_range(6))) & 56);
+    end
+    return other;
+  endfunction
+
+  task automatic test_workload();
+    life_t active[$];
+    life_t ready[8][$];
+    logic [45:0] done_lines[$];
+    int next_slice;
+    int tag;
+    int warm;
+    int window;
+    int start_count;
+    int end_count;
+    int start_cycle;
+    int rate;
+    int elapsed;
+    set_delays(190);
+    mem_read_latency = 20;
+    age_bound = 3000;
+    next_slice = 0;
+    tag = 5000;
+    warm = 1000;
+    window = 4000;
+    elapsed = 0;
+    start_count = 0;
+    end_count = 0;
+    start_cycle = cycle;
+    while (1) begin
+      life_t keep[$];
+      bit generate_new;
+      bit pending;
+      @(negedge clk);
+      elapsed++;
+      foreach (active[i]) begin
+        int core;
+        core = active[i].step == 2'd1 ? active[i].second : active[i].first;
+        if (line_busy(core, active[i].line)) begin
+          keep.push_back(active[i]);
+        end else if (active[i].step == 2'd2) begin
+          done_lines.push_back(active[i].line);
+        end else begin
+          life_t next;
+          next = active[i];
+          next.step++;
+          ready[slice_of(next.line)].push_back(next);
+        end
+      end
+      active = keep;
+      if (elapsed == warm)
+        start_count = requests_sent;
+      if (elapsed == warm + window)
+        end_count = requests_sent;
+      generate_new = elapsed < warm + window;
+      pending = active.size() > 0;
+      foreach (ready[s])
+        if (ready[s].size() > 0)
+          pending = 1;
+      if (!generate_new && !pending)
+        break;
+      if (elapsed > warm + window + 3000)
+        fail("workload lines did not finish");
+      if (req_queue.size() < 2) begin
+        for (int k = 0; k < 8; k++) begin
+          int s;
+          life_t life;
+          int core;
+          logic [2:0] op;
+          s = (next_slice + k) % 8;
+          if (ready[s].size() > 0) begin
+            life = ready[s].pop_front();
+          end else if (generate_new) begin
+            life.first = $urandom_range(CORES - 1);
+            life.second = partner(life.first);
+            life.line = make_line(s, $urandom_range(511), tag);
+            life.step = 0;
+            tag++;
+          end else begin
+            continue;
+          end
+          core = life.step == 2'd1 ? life.second : life.first;
+          op = life.step == 2'd2 ? OP_CLEAN_UNIQUE : OP_READ_SHARED;
+          must_issue(core, op, life.line);
+          active.push_back(life);
+          next_slice = (s + 1) % 8;
+          break;
+        end
+      end
+    end
+    rate = (end_count - start_count) * 1000 / window;
+    foreach (done_lines[i])
+      if (!snoops_by_line.exists(done_lines[i]) || snoops_by_line[done_lines[i]] != 1)
+        fail($sformatf("workload upgrade of line %h sent %0d snoops, expected one", done_lines[i],
+                       snoops_by_line.exists(done_lines[i]) ? snoops_by_line[done_lines[i]] : 0));
+    $display("workload: %0d lines, %0d requests in the %0d-cycle window", done_lines.size(),
+             end_count - start_count, window);
+    $display("FIGURE req_per_kcycle %0d", rate);
+  endtask
+
+  // storm: upgrades of lines held by every cluster, then three-snoop upgrades
+  task automatic test_storm();
+    logic [45:0] storm_lines[$];
+    logic [45:0] three_lines[$];
+    int first_cycle;
+    int snoops_before;
+    int rate;
+    set_delays(4);
+    pair_responses = 1;
+    for (int i = 0; i < 24; i++)
+      storm_lines.push_back(make_line(i % 8, 100 + i, 9000 + i));
+    foreach (storm_lines[i])
+      for (int k = 0; k < 8; k++)
+        must_issue(9 * k, OP_READ_SHARED, storm_lines[i]);
+    drain(3000, "storm reads");
+    first_cycle = cycle;
+    snoops_before = snoop_flits;
+    foreach (storm_lines[i])
+      must_issue(9 * (i % 8), OP_CLEAN_UNIQUE, storm_lines[i]);
+    drain(6000, "storm upgrades");
+    foreach (storm_lines[i])
+      if (snoops_by_line[storm_lines[i]] != 63)
+        fail($sformatf("all-cluster upgrade of line %h sent %0d snoops, expected 63", storm_lines[i],
+                       snoops_by_line[storm_lines[i]]));
+    $display("note: %0d SNP flits in %0d cycles, %0d cycles with both RSP-in lanes busy",
+             snoop_flits - snoops_before, cycle - first_cycle, both_lanes_cycles);
+    for (int i = 0; i < 48; i++) begin
+      logic [45:0] line;
+      int a;
+      int b;
+      line = make_line(i % 8, 200 + i, 9100 + i);
+      a = i % CORES;
+      b = ((a & 56) + 8 + 8 * (i % 3)) % CORES | (((a & 7) + 1 + (i % 5)) & 7);
+      three_lines.push_back(line);
+      must_issue(a, OP_READ_SHARED, line);
+      must_issue(b, OP_READ_SHARED, line);
+    end
+    drain(3000, "three-snoop reads");
+    first_cycle = cycle;
+    foreach (three_lines[i])
+      must_issue(i % CORES, OP_CLEAN_UNIQUE, three_lines[i]);
+    drain(3000, "three-snoop upgrades");
+    foreach (three_lines[i])
+      if (snoops_by_line[three_lines[i]] != 3)
+        fail($sformatf("upgrade of line %h with one far sharer sent %0d snoops, expected 3", three_lines[i],
+                       snoops_by_line[three_lines[i]]));
+    rate = three_lines.size() * 1000 / (cycle - first_cycle);
+    $display("note: three-snoop upgrade rate %0d per 1000 cycles", rate);
+    pair_responses = 0;
+  endtask
+
+  // conflicts: gaps of 1 to 4 cycles, hazards, both lanes, full tables
+  task automatic test_conflicts();
+    logic [45:0] list[$];
+    logic [31:0] value;
+    for (int g = 1; g <= 4; g++) begin
+      logic [45:0] line;
+      line = make_line(g, 40 + g, 300 + g);
+      for (int k = 0; k < 4; k++) begin
+        must_issue(g + 8 * k, OP_READ_SHARED, line);
+        wait_cycles(g);
+      end
+      drain(2000, "same-line reads");
+      must_issue(g, OP_CLEAN_UNIQUE, line);
+      wait_cycles(g);
+      must_issue(g + 8, OP_CLEAN_UNIQUE, line);
+      wait_cycles(g);
+      must_issue(g + 16, OP_READ_UNIQUE, line);
+      drain(2000, "same-line upgrades");
+      list.push_back(line);
+    end
+    for (int g = 1; g <= 4; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        must_issue(32 + k, OP_READ_SHARED, make_line(5, 77, 400 + 10 * g + k));
+        wait_cycles(g);
+      end
+      for (int k = 0; k < 4; k++) begin
+        must_issue(40 + k, OP_READ_SHARED, make_line(6, 2 * (k + 1) + 16 * g, 500 + g));
+        wait_cycles(g);
+      end
+      drain(2000, "same-set and same-bank reads");
+      for (int k = 0; k < 4; k++) begin
+        must_issue(32 + k, OP_CLEAN_UNIQUE, make_line(5, 77, 400 + 10 * g + k));
+        wait_cycles(g);
+      end
+      drain(2000, "same-set upgrades");
+    end
+
+    // hazard hand-over
+    mem_write_latency = 120;
+    mem_read_latency = 10;
+    for (int g = 1; g <= 4; g++) begin
+      logic [45:0] line;
+      line = make_line(3, 90 + g, 600 + g);
+      must_issue(5, OP_READ_SHARED, line);
+      drain(2000, "hazard setup");
+      must_issue(5, OP_CLEAN_UNIQUE, line);
+      drain(2000, "hazard setup");
+      must_issue(5, OP_WRITE_BACK, line);
+      wait_cycles(g);
+      must_issue(6, OP_READ_SHARED, line);
+      wait_cycles(1);
+      must_issue(7, OP_READ_UNIQUE, line);
+      drain(3000, "hazard hand-over");
+    end
+
+    // both lanes on one counter
+    pair_responses = 1;
+    set_delays(6);
+    for (int i = 0; i < 8; i++) begin
+      logic [45:0] line;
+      line = make_line(i, 130, 700 + i);
+      must_issue(0, OP_READ_SHARED, line);
+      must_issue(9, OP_READ_SHARED, line);
+      must_issue(18, OP_READ_SHARED, line);
+      drain(2000, "paired-response setup");
+      must_issue(0, OP_CLEAN_UNIQUE, line);
+      drain(2000, "paired responses");
+    end
+    pair_responses = 0;
+    if (same_entry_pairs == 0)
+      fail("no cycle carried two responses for one entry");
+    $display("note: %0d cycles carried two responses for one entry", same_entry_pairs);
+
+    // full pending table
+    set_delays(8);
+    list.delete();
+    for (int i = 0; i < 40; i++) begin
+      logic [45:0] line;
+      line = make_line(0, 140 + i, 800 + i);
+      list.push_back(line);
+      must_issue(i % CORES, OP_READ_SHARED, line);
+      must_issue(partner(i % CORES), OP_READ_SHARED, line);
+    end
+    drain(3000, "pending-table setup");
+    set_delays(300);
+    foreach (list[i])
+      must_issue(i % CORES, OP_CLEAN_UNIQUE, list[i]);
+    wait_cycles(150);
+    reg_read(slice_reg(0, 5), value);
+    $display("note: slice 0 occupancy %0d pending entries with 40 upgrades queued", value[5:0]);
+    if (value[5:0] < 23)
+      fail($sformatf("slice 0 holds only %0d open entries with 40 upgrades waiting", value[5:0]));
+    drain(3000, "full pending table");
+    set_delays(8);
+
+    // full hazard table
+    mem_write_latency = 400;
+    list.delete();
+    for (int i = 0; i < 10; i++) begin
+      logic [45:0] line;
+      line = make_line(1, 200 + 3 * i, 900 + i);
+      list.push_back(line);
+      must_issue(20 + i, OP_READ_SHARED, line);
+    end
+    drain(2000, "hazard-table setup");
+    foreach (list[i])
+      must_issue(20 + i, OP_CLEAN_UNIQUE, list[i]);
+    drain(2000, "hazard-table setup");
+    for (int i = 0; i < 7; i++)
+      must_issue(20 + i, OP_WRITE_BACK, list[i]);
+    for (int i = 0; i < 7; i++)
+      wait_done(20 + i, list[i], 1000);
+    for (int i = 7; i < 10; i++)
+      must_issue(20 + i, OP_WRITE_BACK, list[i]);
+    wait_cycles(60);
+    reg_read(slice_reg(1, 5), value);
+    $display("note: slice 1 has %0d hazard entries live", value[11:8]);
+    if (value[11:8] != 8)
+      fail($sformatf("slice 1 shows %0d live hazard entries, expected 8", value[11:8]));
+    foreach (list[i])
+      must_issue(40 + i, OP_READ_SHARED, list[i]);
+    drain(4000, "full hazard table");
+    mem_write_latency = 30;
+    mem_read_latency = 20;
+  endtask
+
+  // evictions and parking
+  task automatic test_evict();
+    logic [45:0] list[$];
+    int evicts_before;
+    int park_txn;
+    evicts_before = snoops_by_opcode[SNP_EVICT];
+    for (int i = 0; i < 8; i++) begin
+      list.push_back(make_line(2, 7, 500 + i));
+      must_issue(30 + i, OP_READ_SHARED, list[i]);
+    end
+    drain(2000, "set fill");
+    foreach (list[i])
+      must_issue(30 + i, OP_CLEAN_UNIQUE, list[i]);
+    drain(2000, "set fill upgrades");
+    must_issue(50, OP_READ_SHARED, make_line(2, 7, 508));
+    drain(3000, "eviction");
+    if (snoops_by_opcode[SNP_EVICT] == evicts_before)
+      fail("a miss in a full set sent no SnpEvict");
+    foreach (list[i])
+      must_issue(51, OP_READ_SHARED, list[i]);
+    drain(4000, "reads after eviction");
+
+    // two misses in full sets at once
+    for (int i = 0; i < 8; i++) begin
+      must_issue(i, OP_READ_SHARED, make_line(2, 8, 600 + i));
+      must_issue(i + 8, OP_READ_SHARED, make_line(2, 9, 700 + i));
+    end
+    drain(2000, "two full sets");
+    must_issue(60, OP_READ_SHARED, make_line(2, 8, 608));
+    must_issue(61, OP_READ_SHARED, make_line(2, 9, 708));
+    drain(3000, "two misses in full sets");
+
+    // every way held by an open transaction
+    list.delete();
+    for (int i = 0; i < 8; i++) begin
+      list.push_back(make_line(2, 10, 800 + i));
+      must_issue(i, OP_READ_SHARED, list[i]);
+      must_issue(i + 8, OP_READ_SHARED, list[i]);
+    end
+    drain(2000, "held-set setup");
+    for (int i = 8; i < 16; i++)
+      snoop_delay[i] = 400;
+    foreach (list[i])
+      must_issue(i, OP_CLEAN_UNIQUE, list[i]);
+    wait_cycles(40);
+    park_txn = issue(62, OP_READ_SHARED, make_line(2, 10, 808));
+    if (park_txn < 0)
+      fail("parked read could not be issued");
+    drain(4000, "parked miss");
+    if (grant_cycle[{6'd62, park_txn[7:0]}] < sent_cycle[{6'd62, park_txn[7:0]}] + 300)
+      fail("a miss whose set was entirely held was granted before any way was free");
+    set_delays(8);
+
+    // random traffic within one set
+    pool.delete();
+    for (int i = 0; i < 12; i++)
+      pool.push_back(make_line(4, 21, 1100 + i));
+    traffic_percent = 60;
+    traffic_on = 1;
+    wait_cycles(3000);
+    traffic_on = 0;
+    drain(6000, "one-set traffic");
+    $display("note: %0d SnpEvict sent", snoops_by_opcode[SNP_EVICT] - evicts_before);
+  endtask
+
+  // case files
+  task automatic run_case(string path);
+    int fd;
+    int start;
+    int count;
+    int number;
+    int core;
+    int when;
+    string text;
+    string word;
+    string op_text;
+    logic [63:0] address;
+    logic [45:0] touched[$];
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fail($sformatf("case file %s cannot be opened", path));
+    start = cycle;
+    number = 0;
+    $display("case %s", path);
+    while (!$feof(fd)) begin
+      text = "";
+      if ($fgets(text, fd) == 0)
+        break;
+      number++;
+      word = "";
+      count = $sscanf(text, "%s", word);
+      if (count < 1 || word.len() == 0 || word.getc(0) == "#")
+        continue;
+      if (word == "delay") begin
+        if ($sscanf(text, "%s %d %d", word, core, when) != 3 || core < 0 || core >= CORES || when < 1)
+          fail($sformatf("%s line %0d is malformed", path, number));
+        snoop_delay[core] = when;
+      end else if (word == "at") begin
+        int op;
+        int waited;
+        if ($sscanf(text, "%s %d %d %s %h", word, when, core, op_text, address) != 5 || core < 0 || core >= CORES)
+          fail($sformatf("%s line %0d is malformed", path, number));
+        op = op_from_name(op_text);
+        if (op < 0 || address[63:46] != 0)
+          fail($sformatf("%s line %0d names an unknown request or address", path, number));
+        while (cycle - start < when)
+          @(negedge clk);
+        waited = 0;
+        while (line_busy(core, address[45:0])) begin
+          @(negedge clk);
+          waited++;
+          if (waited > 5000)
+            fail($sformatf("%s line %0d: core %0d stays busy on line %h", path, number, core, address[45:0]));
+        end
+        if (issue(core, op[2:0], address[45:0]) < 0)
+          fail($sformatf("%s line %0d is malformed: core %0d cannot issue %s from state %s", path, number, core,
+                         op_text, state_name(state_of(core, address[45:0]))));
+        touched.push_back(address[45:0]);
+      end else if (word == "drain") begin
+        if ($sscanf(text, "%s %d", word, when) != 2 || when < 1)
+          fail($sformatf("%s line %0d is malformed", path, number));
+        drain(when, path);
+      end else if (word == "reset") begin
+        if ($sscanf(text, "%s %d", word, when) != 2)
+          fail($sformatf("%s line %0d is malformed", path, number));
+        while (cycle - start < when)
+          @(negedge clk);
+        core_reset(30);
+        wait_link();
+        touched.delete();
+      end else begin
+        fail($sformatf("%s line %0d has an unknown keyword %s", path, number, word));
+      end
+    end
+    $fclose(fd);
+    drain(6000, path);
+    clean_lines(touched);
+    set_delays(8);
+  endtask
+
+  task automatic run_case_index();
+    int fd;
+    int count;
+    string text;
+    string path;
+    if (!$value$plusargs("cases=%s", path))
+      path = "tests/cases/index.txt";
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fail($sformatf("%s cannot be opened", path));
+    count = 0;
+    while (!$feof(fd)) begin
+      text = "";
+      if ($fgets(text, fd) == 0)
+        break;
+      path = "";
+      if ($sscanf(text, "%s", path) < 1 || path.len() == 0 || path.getc(0) == "#")
+        continue;
+      run_case(path);
+      count++;
+    end
+    $fclose(fd);
+    if (count == 0)
+      fail("the case index lists no case");
+    $display("note: %0d case files run", count);
+  endtask
+
+  // races: directed cases, then random traffic on a few lines
+  task automatic test_races();
+    mem_read_latency = 30;
+    mem_write_latency = 60;
+    run_case_index();
+    set_delays(5);
+    make_pool(6, 8);
+    traffic_percent = 70;
+    traffic_on = 1;
+    wait_cycles(2500);
+    traffic_on = 0;
+    drain(6000, "race traffic");
+  endtask
+
+  // ECC injection and flit errors
+  task automatic check_irq(bit expected, string what);
+    wait_cycles(12);
+    if (err_irq !== expected)
+      fail($sformatf("err_irq is %b after %s", err_irq, what));
+  endtask
+
+  task automatic test_ecc();
+    logic [45:0] line;
+    logic [31:0] value;
+    reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4D48_0001, "ID");
+    reg_expect(slice_reg(4, 0), 32'h3, 32'h0, "ECC_STATUS after reset");
+    reg_expect(slice_reg(4, 2), 32'hFFFF, 32'h0, "ECC_CORR_COUNT after reset");
+    check_irq(0, "reset");
+
+    // one bit
+    reg_write_word(slice_reg(4, 4), 32'h1 | (32'd5 << 2));
+    reg_expect(slice_reg(4, 4), 32'hFF, 32'h1 | (32'd5 << 2), "ECC_INJECT");
+    line = make_line(4, 33, 7000);
+    must_issue(3, OP_READ_SHARED, line);
+    drain(2000, "one-bit injection");
+    reg_expect(slice_reg(4, 4), 32'h3, 32'h0, "ECC_INJECT after the directory write");
+    must_issue(4, OP_READ_SHARED, line);
+    drain(2000, "corrected lookup");
+    reg_expect(slice_reg(4, 0), 32'h3, 32'h2, "ECC_STATUS after a corrected entry");
+    reg_expect(slice_reg(4, 2), 32'hFFFF, 32'h1, "ECC_CORR_COUNT");
+    reg_expect(slice_reg(4, 3), 32'hFFFF, 32'h0, "ECC_UNCORR_COUNT");
+    check_irq(0, "a corrected entry");
+    must_issue(3, OP_CLEAN_UNIQUE, line);
+    drain(2000, "upgrade after correction");
+    if (snoops_by_line[line] != 1)
+      fail("the corrected entry lost a sharer");
+    reg_expect(slice_reg(4, 2), 32'hFFFF, 32'h1, "ECC_CORR_COUNT after write-back of the corrected entry");
+    reg_write_word(slice_reg(4, 0), 32'h2);
+    reg_expect(slice_reg(4, 0), 32'h3, 32'h0, "ECC_STATUS after clearing");
+
+    // two bits
+    reg_write_word(slice_reg(4, 4), 32'h2 | (32'd9 << 2));
+    line = make_line(4, 34, 7001);
+    must_issue(10, OP_READ_SHARED, line);
+    drain(2000, "two-bit injection");
+    must_issue(10, OP_EVICT, line);
+    drain(2000, "uncorrectable lookup");
+    reg_expect(slice_reg(4, 0), 32'h1, 32'h1, "ECC_STATUS after an uncorrectable entry");
+    reg_read(slice_reg(4, 3), value);
+    if (value[15:0] == 0)
+      fail("ECC_UNCORR_COUNT did not count");
+    reg_expect(slice_reg(4, 1), 32'h1FF, 32'd34, "ECC_LOG set");
+    reg_expect(16'h0003, 32'hFF00, 32'h1000, "ERR_STATUS slice bits");
+    check_irq(1, "an uncorrectable entry");
+    reg_write_word(16'h0001, 32'h0);
+    check_irq(0, "irq_enable cleared");
+    reg_write_word(16'h0001, 32'h2);
+    check_irq(1, "irq_enable set");
+    reg_write_word(slice_reg(4, 0), 32'h1);
+    reg_expect(16'h0003, 32'hFF00, 32'h0, "ERR_STATUS after the slice log was cleared");
+    check_irq(0, "the slice log was cleared");
+    must_issue(11, OP_READ_SHARED, line);
+    must_issue(12, OP_READ_SHARED, make_line(4, 34, 7002));
+    drain(2000, "traffic after an uncorrectable entry");
+
+    // flit errors
+    reg_expect(16'h0004, 32'hFFFF, 32'h0, "FLIT_ERR_COUNT before errors");
+    if (issue(13, OP_READ_SHARED, make_line(5, 35, 7003), 1) < 0)
+      fail("could not issue the request with a bad check byte");
+    drain(2000, "request with a bad check byte");
+    reg_expect(16'h0004, 32'hFFFF, 32'h1, "FLIT_ERR_COUNT after a bad check byte");
+    reg_expect(16'h0003, 32'h1, 32'h1, "ERR_STATUS.flit");
+    check_irq(1, "a flit error");
+    rsp_queue.push_back({cycle[31:0], make_rsp_flit(2'd3, 6'd1, 3'd0, 5'd0, epoch)});
+    drain(200, "reserved response opcode");
+    wait_cycles(20);
+    if (lane_credits[0] + lane_credits[1] != 8)
+      fail("the credit of a dropped response was not returned");
+    reg_expect(16'h0004, 32'hFFFF, 32'h2, "FLIT_ERR_COUNT after a reserved opcode");
+    reg_write_word(16'h0003, 32'h1);
+    reg_expect(16'h0003, 32'h3, 32'h0, "ERR_STATUS after clearing");
+    check_irq(0, "clearing ERR_STATUS");
+  endtask
+
+  // core reset with responses in flight
+  task automatic seed_stale_traffic(int tag);
+    logic [45:0] line;
+    for (int s = 0; s < 8; s++) begin
+      line = make_line(s, 300 + s, tag + s);
+      must_issue(8 * s, OP_READ_SHARED, line);
+      must_issue(8 * s + 1, OP_READ_SHARED, line);
+      line = make_line(s, 310 + s, tag + 100 + s);
+      must_issue(8 * s + 2, OP_READ_SHARED, line);
+    end
+    drain(2000, "stale-traffic setup");
+    for (int s = 0; s < 8; s++)
+      must_issue(8 * s + 2, OP_CLEAN_UNIQUE, make_line(s, 310 + s, tag + 100 + s));
+    drain(2000, "stale-traffic setup");
+    set_delays(1500);
+    mem_write_latency = 1500;
+    for (int s = 0; s < 8; s++) begin
+      must_issue(8 * s, OP_CLEAN_UNIQUE, make_line(s, 300 + s, tag + s));
+      must_issue(8 * s + 2, OP_WRITE_BACK, make_line(s, 310 + s, tag + 100 + s));
+    end
+  endtask
+
+  task automatic post_reset_traffic(int tag);
+    logic [45:0] line;
+    for (int s = 0; s < 8; s++) begin
+      line = make_line(s, 320 + s, tag + s);
+      must_issue(8 * s + 3, OP_READ_SHARED, line);
+      must_issue(8 * s + 4, OP_READ_SHARED, line);
+      line = make_line(s, 330 + s, tag + 100 + s);
+      must_issue(8 * s + 5, OP_READ_SHARED, line);
+    end
+    set_delays(8);
+    mem_write_latency = 30;
+    drain(4000, "post-reset reads");
+    for (int s = 0; s < 8; s++)
+      must_issue(8 * s + 5, OP_CLEAN_UNIQUE, make_line(s, 330 + s, tag + 100 + s));
+    drain(2000, "post-reset upgrades");
+    set_delays(900);
+    mem_write_latency = 900;
+    for (int s = 0; s < 8; s++) begin
+      must_issue(8 * s + 3, OP_CLEAN_UNIQUE, make_line(s, 320 + s, tag + s));
+      must_issue(8 * s + 5, OP_WRITE_BACK, make_line(s, 330 + s, tag + 100 + s));
+    end
+    wait_cycles(40);
+    for (int s = 0; s < 8; s++)
+      must_issue(8 * s + 6, OP_READ_SHARED, make_line(s, 330 + s, tag + 100 + s));
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    make_pool(16, 8);
+    traffic_on = 1;
+    wait_cycles(400);
+    traffic_on = 0;
+    drain(4000, "traffic before the core reset");
+    seed_stale_traffic(20000);
+    wait_cycles(60);
+    fork
+      core_reset(40);
+      begin
+        wait_cycles(10);
+        reg_read(16'h0005, value);
+        if (value[2:0] != 3'd1)
+          fail($sformatf("EPOCH reads %0d after the first core reset", value[2:0]));
+      end
+    join
+    post_reset_traffic(21000);
+    wait_link();
+    drain(4000, "traffic after the first core reset");
+    seed_stale_traffic(22000);
+    wait_cycles(60);
+    core_reset(25);
+    post_reset_traffic(23000);
+    drain(4000, "traffic after two core resets");
+    reg_expect(16'h0005, 32'h7, 32'h2, "EPOCH after two core resets");
+    set_delays(8);
+    mem_write_latency = 30;
+    traffic_on = 1;
+    wait_cycles(600);
+    traffic_on = 0;
+  endtask
+
+  // register-port reset in the middle of an access
+  int link_drops;
+
+  always @(negedge mesh_link_up)
+    if (judge)
+      link_drops++;
+
+  task automatic cut_access(bit write, logic [15:0] address, logic [31:0] wdata);
+    @(negedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= wdata;
+    @(negedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n <= 1'b0;
+    reg_req <= 1'b0;
+    repeat (3) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack is not low during the register-port reset");
+    end
+    @(negedge reg_clk);
+    reg_rst_n <= 1'b1;
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] value;
+    link_drops = 0;
+    make_pool(16, 4);
+    traffic_on = 1;
+    reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4D48_0001, "ID");
+    cut_access(0, slice_reg(7, 6), 0);
+    reg_write_word(16'h0001, 32'h0);
+    reg_expect(16'h0001, 32'h2, 32'h0, "CTRL written right after a register-port reset");
+    cut_access(0, slice_reg(7, 6), 0);
+    reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4D48_0001, "ID read right after a register-port reset");
+    cut_access(1, 16'h0001, 32'h2);
+    reg_read(16'h0001, value);
+    if (value[1] !== 1'b0 && value[1] !== 1'b1)
+      fail("CTRL unknown after a cut write");
+    reg_write_word(16'h0001, 32'h2);
+    reg_expect(16'h0001, 32'h2, 32'h2, "CTRL after a cut write");
+    reg_write_word(slice_reg(6, 4), 32'hFC);
+    cut_access(0, slice_reg(6, 4), 0);
+    reg_expect(16'h0002, 32'h3, 32'h3, "STATUS after a register-port reset");
+    reg_expect(slice_reg(6, 4), 32'hFC, 32'hFC, "ECC_INJECT position after a register-port reset");
+    reg_write_word(slice_reg(6, 4), 32'h0);
+    traffic_on = 0;
+    drain(4000, "traffic across register-port resets");
+    if (link_drops != 0)
+      fail("mesh_link_up fell during a register-port reset");
+  endtask
+
+  // memory BIST on every slice, then traffic
+  task automatic bist_run(bit from_register);
+    int waited;
+    drain(4000, "traffic before BIST");
+    directory_lost();
+    if (from_register) begin
+      reg_write_word(16'h0001, 32'h3);
+    end else begin
+      @(negedge clk);
+      mbist_start = 1'b1;
+      wait_cycles(4);
+      mbist_start = 1'b0;
+    end
+    waited = 0;
+    while (link) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000)
+        fail("mesh_link_up did not fall for BIST");
+    end
+    reg_expect(16'h0002, 32'h5, 32'h4, "STATUS while BIST runs");
+    waited = 0;
+    while (!link) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 40000)
+        fail("BIST and the directory sweep did not finish");
+    end
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+      fail($sformatf("BIST ended with mbist_done %b and mbist_fail %b", mbist_done, mbist_fail));
+    reg_expect(16'h0002, 32'h00FF_FF1F, 32'h00FF_000B, "STATUS after BIST");
+    reg_expect(16'h0001, 32'h3, 32'h2, "CTRL after BIST");
+    wait_link();
+  endtask
+
+  task automatic test_mbist();
+    if (mbist_done !== 1'b0)
+      fail("mbist_done is high before any BIST run");
+    make_pool(24, 8);
+    traffic_on = 1;
+    wait_cycles(300);
+    traffic_on = 0;
+    bist_run(0);
+    traffic_on = 1;
+    wait_cycles(600);
+    traffic_on = 0;
+    bist_run(1);
+    traffic_on = 1;
+    wait_cycles(600);
+    traffic_on = 0;
+  endtask
+
+  // credit starvation on SNP and RSP out
+  task automatic test_credits();
+    make_pool(32, 8);
+    traffic_percent = 40;
+    traffic_on = 1;
+    wait_cycles(600);
+    if (snoop_flits != 0 || rspout_flits != 0)
+      fail("flits left the block before any SNP or RSP-out credit");
+    rsp_credit_stall = 0;
+    wait_cycles(400);
+    for (int i = 0; i < 20; i++) begin
+      snp_credit_stall = 0;
+      @(negedge clk);
+      snp_credit_stall = 1;
+      wait_cycles(30);
+    end
+    snp_credit_stall = 0;
+    wait_cycles(400);
+    rsp_credit_stall = 1;
+    wait_cycles(500);
+    rsp_credit_stall = 0;
+    wait_cycles(300);
+    traffic_on = 0;
+  endtask
+
+  task automatic configure(string name);
+    if (name == "credits") begin
+      snp_credit_stall = 1;
+      rsp_credit_stall = 1;
+    end
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "latency": test_latency();
+      "workload": test_workload();
+      "storm": test_storm();
+      "conflicts": test_conflicts();
+      "evict": test_evict();
+      "races": test_races();
+      "ecc": test_ecc();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "mbist": test_mbist();
+      "credits": test_credits();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  initial begin
+    ref_model = new();
+    failed = 0;
+    in_reset = 0;
+    cycle = 0;
+    judge = 0;
+    link = 0;
+    link_up_cycle = 0;
+    generation = 0;
+    epoch = 3'd0;
+    watchdog_cycles = 60000;
+    age_bound = 4000;
+    mem_read_latency = 20;
+    mem_write_latency = 30;
+    forward_latency = 2;
+    credit_return_delay = 2;
+    pair_responses = 0;
+    snp_credit_stall = 0;
+    rsp_credit_stall = 0;
+    traffic_on = 0;
+    traffic_percent = 50;
+    traffic_limit = 48;
+    set_delays(8);
+    foreach (next_txn[i]) begin
+      next_txn[i] = 0;
+      open_per_core[i] = 0;
+    end
+    foreach (hazard_live[i])
+      hazard_live[i] = 0;
+    req_credits = 0;
+    lane_credits[0] = 0;
+    lane_credits[1] = 0;
+    snp_at_design = 0;
+    snp_to_return = 0;
+    rsp_at_design = 0;
+    rsp_to_return = 0;
+    writes_in_flight = 0;
+    answers_in_flight = 0;
+    snoop_flits = 0;
+    rspout_flits = 0;
+    requests_sent = 0;
+    rspin_flits = 0;
+    both_lanes_cycles = 0;
+    same_entry_pairs = 0;
+    foreach (snoops_by_opcode[i])
+      snoops_by_opcode[i] = 0;
+    next_req_valid = 0;
+    next_req_flit = '0;
+    next_rspin0_valid = 0;
+    next_rspin0_flit = '0;
+    next_rspin1_valid = 0;
+    next_rspin1_flit = '0;
+    next_snp_credit = 0;
+    next_rspout_credit = 0;
+    req_valid = 0;
+    req_flit = '0;
+    rspin0_valid = 0;
+    rspin0_flit = '0;
+    rspin1_valid = 0;
+    rspin1_flit = '0;
+    snp_credit = 0;
+    rspout_credit = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    mbist_start = 0;
+    rst_n = 0;
+    reg_rst_n = 0;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "latency";
+    configure(test_name);
+    power_up();
+    run_test(test_name);
+    drain(8000, "final drain");
+    $display("requests %0d, snoops %0d, grants %0d, responses %0d, completed %0d", requests_sent, snoop_flits,
+             rspout_flits, rspin_flits, ref_model.completed);
+    ref_model.report_latency();
+    if (!failed && !ref_model.failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
