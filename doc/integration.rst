@@ -46,7 +46,7 @@ the reset and the static test controls. All pins stand on the north edge.
    * - ``req_credit``
      - 1
      - out
-     - one intake slot freed; the slice returns 8 after each reset once ``cfg_ready`` rises
+     - one intake slot freed; the slice returns 8 each time ``cfg_ready`` rises
    * - ``rspin0_valid``, ``rspin0_flit``
      - 1, 13
      - in
@@ -62,7 +62,7 @@ the reset and the static test controls. All pins stand on the north edge.
    * - ``snp_credit``
      - 1
      - in
-     - the column arbiter freed a buffer; it returns 4 after each reset
+     - the column arbiter freed a buffer; it returns 4 each time the slice's ``cfg_ready`` rises
    * - ``rspout_valid``, ``rspout_flit``
      - 1, 27
      - out
@@ -70,7 +70,7 @@ the reset and the static test controls. All pins stand on the north edge.
    * - ``rspout_credit``
      - 1
      - in
-     - the column arbiter freed a buffer; it returns 4 after each reset
+     - the column arbiter freed a buffer; it returns 4 each time the slice's ``cfg_ready`` rises
    * - ``cfg_in_valid``, ``cfg_in_write``, ``cfg_in_ack``, ``cfg_in_addr``, ``cfg_in_data``
      - 1, 1, 1, 11, 32
      - in
@@ -100,3 +100,18 @@ The register ring carries one access at a time. ``cfg_in_addr`` is
 ``{slice[2:0], register[7:0]}``. The slice whose ``slice_id`` matches performs the
 access, puts read data on ``cfg_out_data`` and sets ``cfg_out_ack``; every other
 slice passes the ring on unchanged, one register a slice.
+
+``cfg_ready`` is low after every reset and during and after every BIST run, until
+the directory sweep has finished. While it is low the slice clears its SNP and
+RSP-out credit counts and ignores its request and response inputs, so the top
+returns the slice's egress credits again, and takes its REQ credits again,
+each time ``cfg_ready`` rises.
+
+Egress columns
+--------------
+
+The SNP and RSP-out arbiters have two registered levels. The first level
+serves a physical column of slices: ``{0, 4, 6}``, ``{1, 5, 7}``, ``{2}`` and
+``{3}``. The second level, next to the mesh adapter, is a 4:1 round-robin
+arbiter with a three-flit buffer per column. Every slice therefore sees the same
+two stages between its output register and the RSP-out port register.

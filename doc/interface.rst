@@ -184,7 +184,7 @@ SNP, 80 bits
      - meaning
    * - 2:0
      - ``opcode``
-     - 0 SnpInvalid, 1 SnpSharedFwd, 2 SnpUniqueFwd, 3 SnpEvict
+     - 0 SnpInvalid, 1 SnpSharedFwd, 2 SnpUniqueFwd, 3 SnpEvict (to sharers), 4 SnpEvictOwner (to the recorded owner), 5 to 7 unused
    * - 8:3
      - ``tgt_id``
      - snooped core
@@ -278,6 +278,14 @@ RSP out, 48 bits
 A core that gets WbGo writes the line to memory with ``slice``, ``hzd_entry`` and
 ``epoch``, and memory returns them in WriteDone once the write is acknowledged.
 Memory identifies a speculative read by requester and transaction number.
+
+A directory victim is back-invalidated with SnpEvict when it is shared and with
+SnpEvictOwner when it has an owner. A core answers SnpEvict at once in every
+state. It may hold SnpEvictOwner, like a forward, only while its own ReadUnique
+or CleanUnique for the line is open, because the grant that made it owner can
+still be on its way. The two opcodes differ so that a sharer with an upgrade
+waiting in the slice intake never holds a back-invalidation that the upgrade
+waits behind.
 
 Flit errors
 ~~~~~~~~~~~

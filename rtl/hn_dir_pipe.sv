@@ -68,6 +68,7 @@ module hn_dir_pipe
   output logic [7:0]  evict_cluster_mask,
   output logic [7:0]  evict_position_mask,
   output logic [6:0]  evict_acks,
+  output logic        evict_owned,
 
   // grant bypass
   input  logic        bypass_allowed,
@@ -159,6 +160,7 @@ module hn_dir_pipe
   logic        s7_victim_found;
   logic [2:0]  s7_victim_way;
   logic [49:0] s7_victim_fields;
+  logic        s7_victim_owned;
   logic [3:0]  s7_corrected_count;
   logic [3:0]  s7_uncorrectable_count;
   logic        s7_closed;
@@ -423,6 +425,7 @@ module hn_dir_pipe
     s7_victim_found <= victim_any;
     s7_victim_way <= victim_way_index;
     s7_victim_fields <= {victim_code_select[51:36], victim_code_select[33:0]};
+    s7_victim_owned <= victim_code_select[35:34] == DIR_OWNED;
     s7_corrected_count <= count_ones(way_corrected);
     s7_uncorrectable_count <= count_ones(way_uncorrectable);
     s7_closed <= held_set_closed;
@@ -678,6 +681,7 @@ module hn_dir_pipe
   assign evict_way = victim_way;
   assign evict_cluster_mask = victim_cluster;
   assign evict_position_mask = victim_position;
+  assign evict_owned = s7_victim_owned;
   assign evict_acks = 7'(count_ones(victim_cluster) * count_ones(victim_position));
 
   always_ff @(posedge clk) begin

@@ -55,6 +55,7 @@ module hn_pend
   input  logic [7:0]  evict_cluster_mask,
   input  logic [7:0]  evict_position_mask,
   input  logic [6:0]  evict_acks,
+  input  logic        evict_owned,
 
   // snoop responses
   input  logic [1:0]      ack_valid,
@@ -293,7 +294,7 @@ module hn_pend
 
     always_ff @(posedge snoop_clk) begin
       if (evict_hit[entry]) begin
-        snoop_op <= SNP_EVICT;
+        snoop_op <= evict_owned ? SNP_EVICT_OWNER : SNP_EVICT;
         cluster_mask <= evict_cluster_mask;
         position_mask <= evict_position_mask;
         exclude_valid <= 1'b0;

@@ -177,6 +177,7 @@ module hn_slice
   logic [7:0]        evict_cluster_mask;
   logic [7:0]        evict_position_mask;
   logic [6:0]        evict_acks;
+  logic              evict_owned;
 
   logic [PT_DEPTH-1:0]       snoop_ready;
   logic [PT_DEPTH-1:0][45:0] entry_address;
@@ -254,6 +255,7 @@ module hn_slice
     .evict_cluster_mask   (evict_cluster_mask),
     .evict_position_mask  (evict_position_mask),
     .evict_acks           (evict_acks),
+    .evict_owned          (evict_owned),
     .ack_valid            (ack_valid),
     .ack_entry            (ack_entry),
     .ack_fwded            (ack_fwded),
@@ -377,6 +379,7 @@ module hn_slice
     .evict_cluster_mask     (evict_cluster_mask),
     .evict_position_mask    (evict_position_mask),
     .evict_acks             (evict_acks),
+    .evict_owned            (evict_owned),
     .bypass_allowed         (bypass_allowed),
     .bypass_valid           (bypass_valid),
     .bypass_op              (bypass_op),

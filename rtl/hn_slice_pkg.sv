@@ -12,6 +12,7 @@ package hn_slice_pkg;
   localparam logic [2:0] SNP_SHARED_FWD = 3'd1;
   localparam logic [2:0] SNP_UNIQUE_FWD = 3'd2;
   localparam logic [2:0] SNP_EVICT = 3'd3;
+  localparam logic [2:0] SNP_EVICT_OWNER = 3'd4;
 
   // response-in opcodes
   localparam logic [1:0] RSP_SNP_RESP = 2'd0;

@@ -14,6 +14,7 @@ package hn_tb_pkg;
   localparam logic [2:0] SNP_SHARED_FWD = 3'd1;
   localparam logic [2:0] SNP_UNIQUE_FWD = 3'd2;
   localparam logic [2:0] SNP_EVICT = 3'd3;
+  localparam logic [2:0] SNP_EVICT_OWNER = 3'd4;
 
   // response opcodes, RSP in
   localparam logic [1:0] RSP_SNP = 2'd0;

@@ -152,7 +152,7 @@ module mastic_hn_tb;
 
   // statistics
   int snoops_by_line[bit [45:0]];
-  int snoops_by_opcode[4];
+  int snoops_by_opcode[8];
   int snoop_flits;
   int rspout_flits;
   int requests_sent;
@@ -360,8 +360,8 @@ module mastic_hn_tb;
         put_line(core, snoop.line, rec);
         answer(snoop, RSP_SNP, snoop_delay[core], 1);
       end
-      SNP_EVICT: begin
-        if (owner_open && rec.granted) begin
+      SNP_EVICT, SNP_EVICT_OWNER: begin
+        if (snoop.opcode == SNP_EVICT_OWNER && owner_open) begin
           held.push_back(snoop);
           return;
         end
@@ -442,13 +442,13 @@ module mastic_hn_tb;
     schedule(ev, credit_return_delay);
     snoop_flits++;
     line = flit[54:9];
-    if (flit[2])
+    if (flit[2:0] > SNP_EVICT_OWNER)
       fail($sformatf("SNP flit with reserved opcode %0d", flit[2:0]));
     if (flit[57:55] != slice_of(line))
       fail($sformatf("SNP flit for line %h names slice %0d", line, flit[57:55]));
     if (flit[65:63] != epoch)
       fail($sformatf("SNP flit with epoch %0d, expected %0d", flit[65:63], epoch));
-    if ((flit[2:0] == SNP_INVALID || flit[2:0] == SNP_EVICT) && flit[79:66] != 0)
+    if ((flit[2:0] == SNP_INVALID || flit[2:0] == SNP_EVICT || flit[2:0] == SNP_EVICT_OWNER) && flit[79:66] != 0)
       fail("SNP flit with forward fields set on a non-forward");
     ev = '0;
     ev.kind = EV_SNOOP;
@@ -469,7 +469,7 @@ module mastic_hn_tb;
         fail($sformatf("forward of line %h to its own requester %0d", line, ev.core));
       ref_model.forward(ev.fwd_id, ev.fwd_txn, flit[2:0], line);
     end
-    snoops_by_opcode[flit[1:0]]++;
+    snoops_by_opcode[flit[2:0]]++;
     if (snoops_by_line.exists(line))
       snoops_by_line[line]++;
     else
@@ -1403,7 +1403,7 @@ module mastic_hn_tb;
     logic [45:0] list[$];
     int evicts_before;
     int park_txn;
-    evicts_before = snoops_by_opcode[SNP_EVICT];
+    evicts_before = snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER];
     for (int i = 0; i < 8; i++) begin
       list.push_back(make_line(2, 7, 500 + i));
       must_issue(30 + i, OP_READ_SHARED, list[i]);
@@ -1414,7 +1414,7 @@ module mastic_hn_tb;
     drain(2000, "set fill upgrades");
     must_issue(50, OP_READ_SHARED, make_line(2, 7, 508));
     drain(3000, "eviction");
-    if (snoops_by_opcode[SNP_EVICT] == evicts_before)
+    if (snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER] == evicts_before)
       fail("a miss in a full set sent no SnpEvict");
     foreach (list[i])
       must_issue(51, OP_READ_SHARED, list[i]);
@@ -1460,7 +1460,7 @@ module mastic_hn_tb;
     wait_cycles(3000);
     traffic_on = 0;
     drain(6000, "one-set traffic");
-    $display("note: %0d SnpEvict sent", snoops_by_opcode[SNP_EVICT] - evicts_before);
+    $display("note: %0d SnpEvict sent", snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER] - evicts_before);
   endtask
 
   // case files
