@@ -1,0 +1,75 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/$level/settings.tcl
+read_libraries SS
+load_stage 1_floorplan
+set_wire_values
+set_routing_layers -signal M2-$max_signal_layer
+set_dont_use $dont_use_cells
+set reports $out/reports
+file mkdir $reports
+
+global_placement -timing_driven -density $place_density
+
+# scan chains by location after the first placement
+source $::env(FLOW_DIR)/$level/chains.tcl
+
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+global_connect
+check_legal $reports/2_place_legal.rpt
+
+# timing with ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/2_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/2_place_hold.rpt
+set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+if {$wns < $setup_floor_ns} {
+  fail setup "worst slack [format %.3f $wns] ns below [format %.3f $setup_floor_ns] ns"
+} else {
+  pass setup "worst slack [format %.3f $wns] ns"
+}
+
+set enable_loads [llength [[port_net scan_en] getITerms]]
+if {$enable_loads > 64} {
+  fail scan_enable "scan_en drives $enable_loads pins without a buffer tree"
+} else {
+  pass scan_enable "scan_en drives $enable_loads pins at the port"
+}
+check_constraints $reports/2_place_setup_check.rpt
+check_macros
+check_supplies $reports/2_place_grid
+
+# figures for the run table
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set figures [open $out/2_place.figures w]
+puts $figures "wns_ns [format %.3f $wns]"
+puts $figures "tns_ns [format %.3f $tns]"
+puts $figures "hold_ns [format %.3f $hold]"
+puts $figures "area_um2 [format %.0f $area]"
+puts $figures "cells $cells"
+puts $figures "slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]"
+puts $figures "checks [expr {[llength $failures] ? "fail" : "pass"}]"
+close $figures
+
+write_db $out/2_place.odb
+write_def $out/2_place.def
+write_verilog -remove_cells {TAPCELL*} $out/2_place.v
+finish_checks

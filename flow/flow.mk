@@ -1,0 +1,93 @@
+# placement flow, included after tools/tools.mk, which gives PNR and PNR_THREADS
+
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+FLOW_SCRIPTS := flow/load.tcl flow/scan.tcl flow/checks.tcl
+OPENROAD ?= openroad
+CONVERT ?= convert
+
+NETLIST_hn_slice ?= $(BUILD)/hn_slice/synth/synth.v
+NETLIST_mastic_hn ?= $(BUILD)/mastic_hn/synth/synth.v
+SDC_hn_slice ?= constraints/hn_slice/func.sdc
+SDC_mastic_hn ?= constraints/mastic_hn/func.sdc
+SLICE_VIEWS := $(BUILD)/hn_slice/views
+VIEW_CORNERS := SS TT FF
+EXTRA_LEF_hn_slice :=
+EXTRA_LIB_hn_slice :=
+EXTRA_LEF_mastic_hn := $(SLICE_VIEWS)/hn_slice.lef
+EXTRA_LIB_mastic_hn := $(SLICE_VIEWS)/hn_slice_@CORNER@.lib
+
+# A stage is redone when the digest of its inputs changes. The digest file is
+# rewritten only then, so make sees a new date only for new content.
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define stage_env
+FLOW_DIR=flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1)/pnr \
+FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) PNR_THREADS=$(PNR_THREADS) \
+FLOW_EXTRA_LEF=$(EXTRA_LEF_$(1)) FLOW_EXTRA_LIB=$(EXTRA_LIB_$(1))
+endef
+
+define level_rules
+$(1)_PNR := $(BUILD)/$(1)/pnr
+
+$$($(1)_PNR)/1_floorplan.digest: $$(NETLIST_$(1)) $$(SDC_$(1)) $$(EXTRA_LEF_$(1)) $$(subst @CORNER@,SS,$$(EXTRA_LIB_$(1))) FORCE
+	$$(call digest,$$(NETLIST_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.sdc) $$(EXTRA_LEF_$(1)) $$(subst @CORNER@,SS,$$(EXTRA_LIB_$(1))) \
+	  $(FLOW_SCRIPTS) flow/1_floorplan.tcl $$(wildcard flow/$(1)/*.tcl))
+
+$$($(1)_PNR)/1_floorplan.done: $$($(1)_PNR)/1_floorplan.digest
+	@rm -f $$@
+	$(call stage_env,$(1)) $$(PNR) -exit flow/1_floorplan.tcl 2>&1 | tee $$($(1)_PNR)/1_floorplan.log
+	@touch $$@
+
+$$($(1)_PNR)/2_place.digest: $$($(1)_PNR)/1_floorplan.done FORCE
+	$$(call digest,$$($(1)_PNR)/1_floorplan.odb $$(wildcard $$(dir $$(SDC_$(1)))*.sdc) $(FLOW_SCRIPTS) flow/2_place.tcl $$(wildcard flow/$(1)/*.tcl))
+
+$$($(1)_PNR)/2_place.done: $$($(1)_PNR)/2_place.digest
+	@rm -f $$@
+	$(call stage_env,$(1)) $$(PNR) -exit flow/2_place.tcl 2>&1 | tee $$($(1)_PNR)/2_place.log
+	@touch $$@
+
+$$($(1)_PNR)/2_place.def $$($(1)_PNR)/2_place.v $$($(1)_PNR)/2_place.odb: $$($(1)_PNR)/2_place.done
+	@test -f $$@
+
+.PHONY: place-$(1) check-floorplan-$(1) picture-$(1)
+place-$(1): $$($(1)_PNR)/2_place.done
+
+check-floorplan-$(1): $$($(1)_PNR)/2_place.done
+	$(call stage_env,$(1)) FLOW_DEF=$$($(1)_PNR)/2_place.def $$(PNR) -exit scripts/check_floorplan.tcl
+
+picture-$(1): doc/images/$(1)_place.png
+
+doc/images/$(1)_place.png: $$($(1)_PNR)/2_place.done scripts/picture.tcl
+	@mkdir -p $$(@D)
+	$(call stage_env,$(1)) FLOW_DEF=$$($(1)_PNR)/2_place.def FLOW_IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/picture.tcl
+	$(CONVERT) $$@ -colors 16 $$@
+endef
+
+$(foreach level,hn_slice mastic_hn,$(eval $(call level_rules,$(level))))
+
+# Slice views for the top, one session a corner. The driving cell of the
+# inputs would be counted into every arc, so the views see constraints without it.
+$(SLICE_VIEWS)/views.digest: $(hn_slice_PNR)/2_place.done FORCE
+	$(call digest,$(hn_slice_PNR)/2_place.odb $(wildcard $(dir $(SDC_hn_slice))*.sdc) flow/load.tcl flow/views.tcl)
+
+$(SLICE_VIEWS)/hn_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/hn_slice_$(corner).lib) &: $(SLICE_VIEWS)/views.digest
+	for sdc in $(dir $(SDC_hn_slice))*.sdc; do grep -v set_driving_cell $$sdc > $(SLICE_VIEWS)/$$(basename $$sdc); done
+	for corner in $(VIEW_CORNERS); do \
+	  $(call stage_env,hn_slice) FLOW_CORNER=$$corner FLOW_VIEWS=$(SLICE_VIEWS) FLOW_SDC=$(SLICE_VIEWS)/$(notdir $(SDC_hn_slice)) \
+	    $(PNR) -exit flow/views.tcl 2>&1 | tee $(SLICE_VIEWS)/views_$$corner.log; \
+	done
+
+.PHONY: views-hn_slice check-floorplan-selftest FORCE
+views-hn_slice: $(SLICE_VIEWS)/hn_slice.lef
+
+# the floorplan check must refuse a layout with one pin moved and one macro flipped
+check-floorplan-selftest: $(hn_slice_PNR)/2_place.done
+	tests/floorplan_selftest.sh $(hn_slice_PNR)/selftest $(hn_slice_PNR)/2_place.def \
+	  "$(call stage_env,hn_slice) $(PNR) -exit scripts/check_floorplan.tcl"
+
+FORCE:

@@ -1,0 +1,55 @@
+# floorplan
+set site_width 0.054
+set row_height 0.27
+set macro_halo 0.54
+# macro pins sit on the M4 track grid
+set pin_track_pitch 0.048
+# each pin channel keeps 270 sites of rows between its halos
+set channel_row_um [expr {270 * $site_width}]
+set pin_band_um [expr {4 * $row_height}]
+set core_margin_x [expr {4 * $site_width}]
+set core_margin_y $row_height
+set core_rows 473
+set ram_master fakeram_256x128
+set payload_master fakeregfile_32x46
+set pending_pattern {u_pend.* u_pend/*}
+set utilization_band {0.40 0.75}
+# rows under 14 um beside a macro get no tap cell, so shorter pieces are dropped
+set min_row_um 14.0
+
+# pins, west to east along the north edge
+set pin_layer M5
+set pin_groups {
+  ring_in  {cfg_in_*}
+  request  {req_valid req_flit* req_credit}
+  response {rspin0_* rspin1_*}
+  clock    {clk rst_n}
+  snoop    {snp_*}
+  grant    {rspout_*}
+  control  {slice_id* cfg_epoch* cfg_irq cfg_ready bist_* scan_* test_mode}
+  ring_out {cfg_out_*}
+}
+
+# taps and grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set max_signal_layer M6
+
+# scan
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+# the slice takes its reset synchronously and holds no synchronizer, so every
+# flop is scanned, and a first stage would never end a chain
+set scan_exclude {}
+set sync_first_stages {*_sync.first_stage*}
+set scan_band_um 5.4
+set balanced_chains {{0 1}}
+
+# placement
+# repair keeps to the cells that synthesis may use, LVT and SLVT
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
+set place_density 0.65
+set setup_floor_ns -0.062
+
+# floorplan targets
+set pin_sides {* north}
+set min_channel_um 5.0

@@ -1,0 +1,65 @@
+# floorplan
+set site_width 0.054
+set row_height 0.27
+set slice_master hn_slice
+set channel_um 12.0
+set spine_rows 133
+set pin_band_um [expr {4 * $row_height}]
+set core_margin_x [expr {4 * $site_width}]
+set core_margin_y $row_height
+set macro_halo 0.54
+set min_row_um 14.0
+set utilization_band {0.40 0.65}
+set slice_figures build/hn_slice/pnr/2_place.figures
+
+# slices by row, west to east, and the west leg from north to south
+set slice_rows {
+  {u_slice0 u_slice1 u_slice2 u_slice3}
+  {u_slice4 u_slice5}
+  {u_slice6 u_slice7}
+}
+
+# pins
+set mesh_centre 0.45
+set mesh_pin_pitch 0.48
+set mesh_groups {
+  request  {req_valid req_flit* req_credit}
+  response {rspin0_* rspin1_*}
+  clock    {clk}
+  snoop    {snp_*}
+  grant    {rspout_* mesh_link_up}
+}
+set west_groups {
+  register {reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
+  status   {rst_n err_irq mbist_*}
+  test     {scan_en test_mode scan_in* scan_out*}
+}
+
+# taps and grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set max_signal_layer M7
+set bump_pitch 50.0
+set bump_pad_um 16.0
+
+# scan: two chains of clk registers, one of reg_clk registers
+set clock_chains {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]}}
+set register_chains {{scan_in[18] scan_out[18]}}
+set scan_chains [concat $clock_chains $register_chains]
+# reset synchronizers stay plain
+set scan_exclude {*u_reset.u_*_sync.*}
+set sync_first_stages {*_sync.first_stage*}
+set scan_band_um 5.4
+set balanced_chains {{0 1} {2}}
+
+# placement
+# repair keeps to the cells that synthesis may use, LVT and SLVT
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
+set place_density 0.6
+set setup_floor_ns -0.062
+
+# floorplan targets
+set pin_sides {
+  req_* north  snp_* north  rspin0_* north  rspin1_* north  rspout_* north
+  mesh_link_up north  clk north  * west
+}
