@@ -1,0 +1,51 @@
+# tool commands for the rest of the build
+SYNTH = gatesyn
+PNR = laypnr
+PNR_THREADS = 4
+SIM = poppy
+EQCHECK = eqcheck
+
+# pending-table depth of the slice; empty keeps the RTL default
+PT_DEPTH ?=
+
+SYNTH_PARAMETERS_hn_slice = $(if $(PT_DEPTH),PT_DEPTH=$(PT_DEPTH))
+SYNTH_BLACKBOX_mastic_hn = hn_slice
+
+.PHONY: synth-hn_slice synth-mastic_hn eqcheck-hn_slice eqcheck-mastic_hn equiv-hn_slice equiv-mastic_hn tools-versions
+.NOTINTERMEDIATE: $(BUILD)/%/synth/files.f $(BUILD)/%/synth/inputs.sha256
+FORCE:
+
+synth-hn_slice synth-mastic_hn: synth-%: $(BUILD)/%/synth/synth.v
+	@grep -h "^cells\|^slvt\|^flops" $(BUILD)/$*/synth/summary.txt
+
+# a stage is redone when the content of its inputs changes, not their dates. Each stamp
+# below is rewritten only when its new content differs, and the outputs depend on it.
+update_stamp = if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(BUILD)/%/synth/files.f: FORCE
+	@mkdir -p $(@D)
+	@tools/sources.sh $* > $@.new
+	@$(update_stamp)
+
+$(BUILD)/%/synth/inputs.sha256: $(BUILD)/%/synth/files.f FORCE
+	@{ $(SYNTH) --version | head -1; \
+	   echo "$(SYNTH_PARAMETERS_$*) $(SYNTH_BLACKBOX_$*)"; \
+	   sha256sum $$(cat $<) tools/synth.tcl tools/summary.sh constraints/$*/*.sdc; } > $@.new
+	@$(update_stamp)
+
+$(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha256
+	rm -rf $(@D)/stages $@.part
+	flock $(@D)/synth.lock $(SYNTH) tools/synth.tcl top $* files $(@D)/files.f sdc constraints/$*/func.sdc out $(@D) \
+	    blackbox '$(SYNTH_BLACKBOX_$*)' parameters '$(SYNTH_PARAMETERS_$*)' > $(@D)/synth.log 2>&1
+	tools/summary.sh $(@D)/cells.rpt > $(@D)/summary.txt
+	mv $@.part $@
+
+# equivalence of the latest netlist of a level (placed if there is one) with its RTL
+eqcheck-hn_slice eqcheck-mastic_hn: eqcheck-%: $(BUILD)/%/synth/synth.v
+	tools/eqcheck.sh $* $(BUILD) $(EQ_NETLIST)
+
+# the same under the name that files outside this folder use
+equiv-hn_slice equiv-mastic_hn: equiv-%: eqcheck-%
+
+tools-versions:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do printf '%s: ' $$tool; $$tool --version 2>&1 | head -1; done
