@@ -131,12 +131,27 @@ module hn_intake (
     end
   end
 
+  // queue read select; the pointer stops at 6, so no slot is read out of range
+  logic [62:0] queue_flit;
+  logic [7:0]  queue_hazard;
+
+  always_comb begin
+    queue_flit = slot_flit[0];
+    queue_hazard = slot_hazard_next[0];
+    for (int slot = 1; slot < 7; slot++) begin
+      if (read_pointer == 3'(slot)) begin
+        queue_flit = slot_flit[slot];
+        queue_hazard = slot_hazard_next[slot];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 7; slot++) begin
       slot_hazard[slot] <= slot_write[slot] ? input_hazard : slot_hazard_next[slot];
     end
     if (head_load) begin
-      head_hazard_vector <= head_from_queue ? slot_hazard_next[read_pointer] : input_hazard;
+      head_hazard_vector <= head_from_queue ? queue_hazard : input_hazard;
     end
   end
 
@@ -150,7 +165,7 @@ module hn_intake (
   );
 
   always_ff @(posedge head_clk) begin
-    head_flit <= head_from_queue ? slot_flit[read_pointer] : input_flit;
+    head_flit <= head_from_queue ? queue_flit : input_flit;
   end
 
   assign head_hazard = |(head_hazard_vector & hazard_busy);
