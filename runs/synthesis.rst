@@ -1,9 +1,7 @@
 Synthesis, run 1
 ================
 
-Both levels were synthesized from the RTL of commit 2e44a4e with the slice
-edits then in the working tree (``hn_pend``, ``hn_dir_pipe``, ``hn_slice``).
-Synthesis ran at the slow corner (SS) against the functional constraints,
+Both levels were synthesized from the RTL of commit 8101d5f. Synthesis ran at the slow corner (SS) against the functional constraints,
 with LVT and SLVT cells, the one RVT clock gate cell, register names and
 polarity kept, and flip-flops held to ``DFFHQNx*`` for the scan swap in the
 flow. The slice was synthesized alone at ``PT_DEPTH`` 32. The top was
@@ -66,15 +64,25 @@ ceiling of 50,000. The top's own logic is 24,002 cells against an estimate of
 
 The two slack figures differ because the netlist's own timing leaves the 72
 nets of high fan-out that synthesis hands to layout unbuffered. In the slice
-the worst such path runs from ``u_intake.head_flit`` through a 53-load
-inverter (565 ps of slew) into the pending-table match. The estimate, which
-counts those buffers as built, had the slice at 11 ps and the top at 18 ps.
+the worst such path runs from ``u_intake.head_flit`` through a 55-load
+inverter into the pending-table match and the choice of a free entry:
+
+.. code-block:: text
+
+   150.6  150.6 u_intake.head_flit[42]$_DFF_P_/CLK -> QN
+   272.2  422.9 _30571_/A -> Y        55 loads, 498 ps of slew
+   ...
+         1321.3 arrival at u_pend.free_entry[0]$_SDFF_PP0_/D
+         -128.5 slack
+
+The estimate, which counts those buffers as built, had the slice at 11 ps
+and the top at 18 ps.
 
 Pending-table depth
 -------------------
 
-Both depths were synthesized from one RTL snapshot by a parameter override
-alone.
+Depth 24 was synthesized from the same RTL by a parameter override alone. The
+netlist at an override of 32 equals that of the default, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -85,17 +93,17 @@ alone.
      - area with macros (um²)
      - estimate of setup slack (ns)
    * - 24
-     - 24,891
-     - 5,250
-     - 14,824
+     - 24,412
+     - 5,251
+     - 14,782
      - +0.001
    * - 32
-     - 28,189
-     - 5,986
-     - 15,331
-     - +0.001
+     - 28,533
+     - 5,987
+     - 15,342
+     - +0.011
 
-Eight entries cost 3,300 cells and 507 um², about 3% of the slice with its
+Eight entries cost 4,121 cells and 560 um², under 4% of the slice with its
 macros. The depth stays at 32, which the throughput goal needs.
 
 Constraints after the first top placement

@@ -1,0 +1,35 @@
+include = "signoff/hn_slice.limits.toml"
+design = "designs/hn_slice.json"
+patience = 2
+
+[files]
+synth = "build/hn_slice/synth/synth.v"
+def = "build/hn_slice/final/final.def"
+gds = "build/hn_slice/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hn_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hn_slice/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hn_slice/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+# budgets of the slice's own ports, from the top's boundary paths
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -1,0 +1,45 @@
+include = "signoff/mastic_hn.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/mastic_hn/synth/synth.v"
+def = "build/mastic_hn/final/final.def"
+gds = "build/mastic_hn/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mastic_hn/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mastic_hn/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mastic_hn/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "hn_slice"
+lef = "build/hn_slice/views/hn_slice.lef"
+lib = { slow = "build/hn_slice/views/hn_slice_SS.lib", typical = "build/hn_slice/views/hn_slice_TT.lib", fast = "build/hn_slice/views/hn_slice_FF.lib" }
+
+# the register-port clock takes the core clock's uncertainty
+[[timing.clock]]
+name = "reg_clk"
+uncertainty_ns = [0.008, 0.040]
+
+# test, status and interrupt pins on the west edge, and every port in shift mode
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
