@@ -85,7 +85,8 @@
  "model": "tb/hn_ref_model.sv",
  "macros": [
   "fakeram_256x128",
-  "fakeregfile_32x46"
+  "fakeregfile_32x46",
+  "hn_slice"
  ],
  "platform": "asap7",
  "flow": {

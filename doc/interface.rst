@@ -397,6 +397,87 @@ Slice registers, ``reg_addr[15:12] = 1``, slice ``reg_addr[10:8]``, register
 
 ``err_irq`` is ``CTRL.irq_enable`` AND the OR of every ``ERR_STATUS`` bit.
 
+Obligations of the cores and the memory controller
+--------------------------------------------------
+
+The home node is correct only if the agents on the mesh keep these rules.
+
+Cores:
+
+- A core answers SnpInvalid and SnpEvict at once in every state. It may hold
+  a forward (SnpSharedFwd, SnpUniqueFwd) or SnpEvictOwner only while its own
+  ReadUnique or CleanUnique for the line is open, and answers it when its grant
+  or data arrives.
+- A core with an open WriteBack answers every snoop of that line at once from
+  its writeback buffer.
+- An owner that answers SnpSharedFwd while its line is dirty first writes the
+  line to memory, and answers only once memory has acknowledged the write.
+- An owner that has dropped a clean line answers a forward with SnpResp. An
+  owner that drops a clean line sends Evict, and requests the line again only
+  after that Evict's Comp.
+- Read data granted shared that arrives after a SnpInvalid of the line was
+  received during the read is used once and not kept. Data granted unique is
+  always kept, because an invalidation received while that read was open was
+  ordered before it.
+- A core granted unique without data (Comp on an upgrade whose copy had been
+  invalidated) holds the line unique and empty. It reads the line with
+  ReadUnique only after sending Evict and receiving its Comp. While that Evict
+  is open it answers forwards and SnpEvictOwner at once with SnpResp.
+- After a core reset of the home node the caches of the quadrant hold no line
+  homed here. The system resets or flushes them with the home node, because
+  the directory is lost.
+
+Memory controller:
+
+- It starts a speculative read for every ReadShared and ReadUnique that it
+  sees on the mesh, and for no other request.
+- It returns the data to the requester only on MemGo, with the granted state,
+  and drops the read on MemCancel.
+- Data released by MemGo includes every write that memory acknowledged before
+  the MemGo arrived.
+- It returns WriteDone with the slice, hazard entry and epoch of the WbGo once
+  the writeback is acknowledged.
+
+Mesh:
+
+- RSP in is a guaranteed sink, and a response reaches the block within 1,000
+  cycles of being sent, so no response can outlive seven core resets (each
+  lasts at least the 256-cycle directory sweep) and meet a reused epoch.
+
+Ordering
+--------
+
+Requests to one line are served one at a time, in the order in which they
+reach the line's slice. REQ keeps its order to each slice, so this is the order
+of the REQ channel for requests of one slice. The outcome of each pair is
+fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - two requests to one line
+     - the second waits in the slice intake until the first transaction closes, then sees the directory that the first left
+   * - a read, then the owner's WriteBack of the line
+     - the read is served by forward to the owner, which answers from its writeback buffer, and the WriteBack then gets WbCancel
+   * - a WriteBack, then a read of the line
+     - the WriteBack clears the owner and gets WbGo, and the read waits until WriteDone, so its MemGo releases the written data
+   * - an owner's Evict crossing a forward
+     - the owner answers the forward with SnpResp, the home sends MemGo (or Comp for an upgrade), and the Evict then gets Comp
+   * - two responses for one entry in one cycle
+     - both are counted
+   * - requests to different lines of one set or bank
+     - each is served, in arrival order, and may be held a few cycles in the intake
+   * - a miss in a full set
+     - the request waits while a victim is back-invalidated, then is looked up again
+
+The order between grants or snoops of different lines, and between slices, is
+free. The order of the snoops of one transaction is free. A register access and
+mesh traffic are not ordered: a counter read is a value from some cycle of the
+access. BIST must be started only with no transaction open, because it takes the
+link down and the directory is written invalid after it.
+
 Resets
 ------
 
