@@ -438,11 +438,15 @@ Memory controller:
 - It returns WriteDone with the slice, hazard entry and epoch of the WbGo once
   the writeback is acknowledged.
 
-Mesh:
+Mesh and system:
 
-- RSP in is a guaranteed sink, and a response reaches the block within 1,000
-  cycles of being sent, so no response can outlive seven core resets (each
-  lasts at least the 256-cycle directory sweep) and meet a reused epoch.
+- RSP in is a guaranteed sink. The mesh and memory deliver every message
+  within 2,048 cycles of sending it. A core reset lasts at least the 256-cycle
+  directory sweep and is not applied again before ``mesh_link_up`` has risen,
+  so no response outlives the eight values of the epoch.
+- A core does not reuse a transaction number for a read within 4,096 cycles of
+  its previous use, because the home can send MemCancel for a read served by
+  forward after the requester already has its data.
 
 Ordering
 --------

@@ -1,0 +1,189 @@
+Mastic-HN design review
+=======================
+
+Each row is a fault of the design as first specified, shown by a concrete
+case. Rows DR-1 to DR-15 came from a first reading of the specification
+against the requirements, R2-1 to R2-5 from a second reading of the protocol,
+and M-1 and M-2 from the protocol models. Every fix is part of the specification. Model runs are
+named as ``make model`` prints them, bench runs by their ``test=`` name and case
+file, and runs planned but not yet made are marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A and B share a line. A's upgrade snoops B while B's own upgrade waits
+       in the intake behind A's entry. If B holds the snoop until its grant,
+       A never closes, the intake fills and the REQ channel stops.
+     - high
+     - SnpInvalid is answered at once in every state. Only the recorded owner
+       may hold a snoop.
+     - ``messages.coherence``, test=races (``dr1_two_upgraders``)
+   * - DR-2
+     - D owns a line dirty. C's ReadShared is forwarded and the directory
+       records C and D as sharers. E's ReadShared then reads stale memory, and
+       D's WriteBack is cancelled.
+     - high
+     - On SnpSharedFwd a dirty owner writes memory and answers after the
+       write is acknowledged.
+     - ``messages.coherence``, test=races (``dr2_forward_then_read``)
+   * - DR-3
+     - A WriteBack arrives at t and a read at t+1. Memory reads at t+60,
+       WriteDone comes at t+160, and MemGo then releases the old data.
+     - high
+     - Data released by MemGo includes every write memory acknowledged before
+       the release.
+     - memory model of the bench, test=races (``dr3_writeback_then_read``)
+   * - DR-4
+     - An upgrade served as ReadUnique on a directory miss has no
+       speculative read to release, and the requester waits for ever.
+     - high
+     - Such an upgrade is granted unique without data.
+     - ``messages.coherence``, test=races (``dr4_upgrade_after_invalidation``)
+   * - DR-5
+     - A writes its bank-0 word in cycle 8 while B, three cycles behind and to
+       another set of bank 0, reads the bank. One access is lost.
+     - high
+     - Cycle 4 holds a request for the bank that cycle 7 writes next.
+     - ``pipeline``, ``pipeline.no_bank_stall``, test=conflicts
+   * - DR-6
+     - An all-cluster upgrade keeps the snoop fan-out busy for about 500
+       cycles, and a grant in cycle 8 can meet a full output register. Neither
+       had storage.
+     - high
+     - Each pending entry holds its snoop set, cursor and grant-ready bit, and
+       round-robin pickers serve them without holding the pipeline.
+     - ``pipeline``, test=storm, test=credits
+   * - DR-7
+     - A ninth WriteBack within one WriteDone round trip finds no hazard
+       entry, and a miss with no victim or with the eviction entry busy had no
+       rule.
+     - high
+     - A WriteBack waits while the hazard table is full. A request with no
+       victim parks and repeats its lookup.
+     - ``pipeline``, test=evict, test=conflicts (``writebacks_hazard_full``)
+   * - DR-8
+     - The macros start random after power-up, BIST and scan. After a core
+       reset stale responses release reused entries and credit counters
+       restart while old flits are in the mesh stop.
+     - high
+     - The directory is written invalid with the link down, responses carry
+       the epoch, and credits restart from zero after link-up.
+     - ``messages.reset``, test=core_reset, gate simulation from a random
+       start (planned)
+   * - DR-9
+     - A register read is under way when the register-port reset is applied,
+       and the old read's acknowledge completes the next write.
+     - high
+     - Each half of the bridge sees the other's reset and takes no request
+       until both halves are idle.
+     - test=reg_reset
+   * - DR-10
+     - Stages 0 to 11 are twelve registers, not eleven, and a far-slice
+       repeater would make fourteen.
+     - medium
+     - The budget is 12 with one spare. A repeater is paid for by merging the
+       macro read with the SEC-DED compare.
+     - test=latency on every slice
+   * - DR-11
+     - An upgrade whose sharer differs in cluster and position sends three
+       snoops (49 of 63 placements), and SNP then limits upgrades to about
+       0.39 per cycle.
+     - medium
+     - The sustained workload places sharers in the requester's cluster or
+       position. The specification states the three-snoop rate.
+     - test=workload, test=storm
+   * - DR-12
+     - At a depth of 48, entries 32 to 47 have no payload word.
+     - medium
+     - ``PT_DEPTH`` stays within 24 to 32.
+     - first synthesis record in ``runs/`` (planned)
+   * - DR-13
+     - Fed along whole M6 straps, the slice's IR run hides the drop between
+       the top's M7 crossings, and one feed point per bump reads about 2.8% at
+       the top.
+     - medium
+     - The slice is fed at the M7-to-M6 crossings and the top at several
+       points over each bump pad.
+     - IR records of both levels in ``runs/`` (planned)
+   * - DR-14
+     - A clean owner sends Evict while a forward to it is under way, and the
+       memory read had already been cancelled.
+     - medium
+     - The release is decided on the owner's answer: MemCancel after
+       SnpRespFwded, MemGo after SnpResp.
+     - ``messages.coherence``, test=races (``dr14_evict_crossing_forward``)
+   * - DR-15
+     - The first outline is at about 50% utilization and the notch is about
+       30% of the box.
+     - low
+     - The outline is set at RTL freeze from the synthesized content at 52%.
+     - outline record at RTL freeze in ``runs/`` (planned)
+   * - R2-1
+     - A core's ReadUnique or upgrade is open when a SnpInvalid ordered before
+       it arrives. Its unique data is then used once and dropped, and the only
+       dirty copy is lost.
+     - high
+     - Data granted unique is always kept. Only data granted shared is used
+       once.
+     - ``messages.use_once_unique``, test=races
+       (``unique_data_after_superset_invalidation``, ``upgrade_forward_keep``)
+   * - R2-2
+     - A recorded owner without data reads its line again. A forward that
+       reaches it may be ordered before or after that read, and holding it
+       deadlocks.
+     - high
+     - Such a core sends Evict and waits for Comp before it reads, and answers
+       forwards and SnpEvict at once with SnpResp meanwhile.
+     - ``messages.empty_owner_reads``, test=races
+       (``owner_without_data_rereads``)
+   * - R2-3
+     - An upgrade served by forward closes with MemGo or MemCancel, but memory
+       started no read for it. After SnpResp the requester waits for ever.
+     - high
+     - On SnpResp the home sends Comp, unique without data. On SnpRespFwded it
+       closes with no memory message.
+     - ``messages.upgrade_fwd_memgo``, test=races
+       (``upgrade_forward_dropped_clean``)
+   * - R2-4
+     - WriteDone carries no epoch, so one sent before a core reset frees a
+       reused hazard entry. A 1-bit epoch also recurs after two resets.
+     - high
+     - WbGo and WriteDone carry the epoch, which is 3 bits, and the mesh
+       delivers within 2,048 cycles.
+     - ``messages.writedone_no_epoch``, ``messages.one_bit_epoch``,
+       test=core_reset (``stale_responses_after_core_reset``)
+   * - R2-5
+     - Two WriteBacks in consecutive cycles both pass the cycle-4 check with
+       one hazard entry free, because the entry is taken in cycle 7.
+     - high
+     - The hazard entry is reserved when the WriteBack is accepted in cycle 4
+       and released on WbCancel.
+     - ``pipeline.hazard_at_decision``, test=conflicts
+       (``writebacks_hazard_full``)
+   * - M-1
+     - A victim's owner has its ReadUnique open with data in flight when
+       SnpEvict arrives. Answered at once, the line leaves the directory and
+       the owner then keeps unique data beside a new sharer. A core in a
+       superset snoop set with a read queued behind the eviction must answer
+       at once, and the two cases look alike to the core.
+     - high
+     - A shared victim's snoop set gets SnpEvict, answered at once. The owner
+       of an owned victim gets SnpEvictOwner (opcode 4), which it holds while
+       its read is open.
+     - ``messages.evict_snoops_sharers``, test=evict
+       (``evict_owner_open_read``)
+   * - M-2
+     - A read is served by forward, and the requester evicts the line and
+       reads it again before the home's MemCancel reaches memory. The
+       MemCancel then cancels the new read, which never gets data.
+     - high
+     - Memory matches releases by requester and transaction number, and a
+       core does not reuse a transaction number within 4,096 cycles.
+     - ``messages.number_reuse``, test=races (``release_after_forward``)

@@ -1,0 +1,585 @@
+Mastic-HN specification
+=======================
+
+Mastic-HN is the coherence directory home node of one quadrant of a 64-core
+server processor. It keeps a sparse directory of the lines homed in the
+quadrant, grants ownership without moving data, serves an upgrade by
+invalidating the other sharers with no memory read, lets owners forward dirty
+lines straight to requesters, and orders its grants against those forwards and
+against writebacks to memory. Eight address-interleaved slices (``hn_slice``,
+instances ``u_slice0`` to ``u_slice7``) do the directory work. The top
+(``mastic_hn``) holds the mesh adapter, address steering, the SNP and RSP-out
+egress arbiters, the register port and the memory BIST controller. The block is
+built in ASAP7 and runs at 800 MHz (1.25 ns) at SS, 0.63 V, 100 C.
+
+Ports, flit formats, registers and reset behaviour at the pins are given in
+the Mastic-HN interface document. The slice's own ports are in the Mastic-HN
+integration notes.
+
+Protocol
+--------
+
+Requests and messages
+~~~~~~~~~~~~~~~~~~~~~
+
+The home node serves five requests from the cores: ReadShared, ReadUnique,
+CleanUnique (the upgrade), WriteBack and Evict. The memory controller receives
+every ReadShared and ReadUnique from the mesh at the same time as the home and
+starts a speculative read. It returns data to the requester only when the home
+releases that read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - message
+     - from, to
+     - meaning
+   * - SNP
+     - SnpInvalid
+     - home, sharer
+     - invalidate the copy and answer SnpResp
+   * - SNP
+     - SnpSharedFwd, SnpUniqueFwd
+     - home, recorded owner
+     - send the line to the requester, then keep a shared copy or invalidate
+   * - SNP
+     - SnpEvict
+     - home, snoop set of a shared victim
+     - back-invalidation, answered as SnpInvalid
+   * - SNP
+     - SnpEvictOwner
+     - home, owner of an owned victim
+     - back-invalidation, dirty data written to memory first
+   * - RSP in
+     - SnpResp, SnpRespFwded
+     - core, home
+     - snoop done, or done with the line forwarded
+   * - RSP in
+     - WriteDone
+     - memory, home
+     - writeback data is in memory
+   * - RSP out
+     - Comp
+     - home, requester
+     - unique without data, or an Evict done
+   * - RSP out
+     - WbGo, WbCancel
+     - home, owner
+     - write the line to memory, or drop the writeback
+   * - RSP out
+     - MemGo, MemCancel
+     - home, memory
+     - release the speculative read as shared or unique, or drop it
+
+Every snoop names its home transaction (slice, entry, epoch), and its answer
+returns it. WbGo names a hazard entry and the epoch, and memory returns both in
+WriteDone.
+
+Rules of the home
+~~~~~~~~~~~~~~~~~
+
+1. One transaction per line at a time. A request whose line matches an open
+   pending entry or a live hazard entry waits in the slice intake, and the
+   intake keeps arrival order. This holds for all five requests.
+2. A pending entry closes when its grant leaves the slice. The requester sends
+   no completion acknowledgment, so an entry lives for one snoop round trip
+   plus the pipeline.
+3. ReadShared is always granted shared. On a miss or a shared line memory is
+   released (MemGo, shared). On an owned line the owner gets SnpSharedFwd, the
+   directory records both as sharers, and the home sends MemCancel on
+   SnpRespFwded or MemGo on SnpResp.
+4. ReadUnique on a miss is released unique. On a shared line every core of
+   the snoop set gets SnpInvalid, and memory is released once all have
+   answered. On an owned line the owner gets SnpUniqueFwd, and the home sends
+   MemCancel on SnpRespFwded or MemGo on SnpResp.
+5. CleanUnique on a miss or a shared line snoops as ReadUnique and ends with
+   Comp, unique without data. On a line that another core owns it is served by
+   SnpUniqueFwd. The owner's SnpRespFwded closes the entry with no memory
+   message, because memory started no read for an upgrade. The owner's SnpResp
+   (it had dropped a clean copy) is answered with Comp, unique without data.
+6. A WriteBack from the recorded owner clears the line from the directory,
+   answers WbGo and holds its hazard entry until WriteDone. A WriteBack from
+   any other core gets WbCancel. An Evict from the recorded owner clears the
+   line. Every Evict is answered with Comp.
+7. A response on RSP in whose epoch differs from the slice's is dropped. This
+   covers SnpResp, SnpRespFwded and WriteDone.
+
+The sharer field follows the routing-mask scheme of the NUMAchine
+multiprocessor (NUMAchine hardware paper, section 2): one bit per cluster and
+one bit per position in a cluster. The snoop set is every core whose cluster
+and position bits are both set, less the requester, so it is a superset of the
+true sharers and a snooped core need not hold the line. An owner has exactly
+one bit set in each half. A sharer's Evict cannot clear its bits, so they stay
+until the next ownership change.
+
+Obligations of the cores
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core keeps at most one request open per line and follows these rules.
+
+* SnpInvalid and SnpEvict are answered at once in every state.
+* Forwards and SnpEvictOwner reach only the recorded owner. A core whose
+  ReadUnique or CleanUnique is open holds them until its data or Comp arrives,
+  because such a snoop was ordered after its own request. A core with an open
+  WriteBack answers from its writeback buffer, and a core with an open Evict
+  or without data answers SnpResp at once.
+* On SnpSharedFwd and SnpEvictOwner a dirty owner writes the line to memory
+  and answers only after memory has acknowledged the write.
+* Read data granted shared that arrives after the core answered a SnpInvalid
+  for that line is used once and not kept. Data granted unique is always kept,
+  because a SnpInvalid seen while that read was open was ordered before it.
+* A core granted unique without data (its copy was invalidated while its
+  upgrade was open) is the recorded owner with no data. Before it reads the
+  line again it must send Evict and wait for Comp. Until then it answers
+  forwards and SnpEvictOwner at once with SnpResp.
+* A core reuses a transaction number for a read only after memory has retired
+  the read that last used it. Because a read served by forward completes at the
+  requester before the home sends MemCancel, the core cannot see this, and the
+  rule is met by time: a transaction number is not reused within 4,096 cycles.
+
+Obligations of the memory controller and the mesh
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Memory matches MemGo and MemCancel to their read by requester and transaction
+number, whichever of the read and the release arrives first. Data released by
+MemGo includes every write that memory acknowledged before the release
+arrived. WriteDone is sent only once the write is in memory.
+
+The mesh must deliver every message within 2,048 cycles (2.56 us) of sending.
+The epoch is 3 bits and advances at the end of every core reset. The system
+must not apply a core reset again before ``mesh_link_up`` has risen, so resets
+are at least the 256-cycle initialization sweep apart. The epoch then cannot
+return to a value within 8 x 256 = 2,048 cycles, and a response can never be
+taken for one of a later transaction. A 1-bit epoch would recur after two resets, which
+is 512 cycles and within the write latency of a busy memory controller.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The protocol is checked by two Murphi models in ``models/murphi``, built and
+run by ``make model`` (``models/murphi/run.sh``) outside CI. Each
+configuration must finish within five minutes on four threads, and the whole
+set takes about seven minutes.
+
+The message model (``hn_messages.m``) has cores, one home with a one-way
+directory set, one hazard entry, the memory controller and an unordered
+network. Requests and their service are atomic at the home, and a message
+that a state does not expect is an error. It checks that at most one core owns
+a line, that no shared copy stands beside an owner, that every kept copy holds
+the last written version, that a core never reads an older version than it
+has seen, and that from every state all transactions can complete. The
+pipeline model (``hn_pipeline.m``) steps one slice cycle by cycle with two
+sets of one way, one bank, three pending entries (one reserved), one hazard
+entry, a one-deep intake and snoop sets of two cores. It checks one
+transaction per line, no read beside a writeback hazard, no read and write of
+one bank in one cycle, no read of a set with a write pending, no hazard
+overflow, no counter underflow, and that with a cooperative mesh every request
+is granted within 100 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - size
+     - states
+     - seconds
+   * - ``messages.coherence``
+     - 3 cores, 1 line
+     - 2,078,518
+     - 138
+   * - ``messages.eviction``
+     - 2 cores, 2 lines in one 1-way set
+     - 376,564
+     - 21
+   * - ``messages.reset``
+     - 2 cores, 1 line, one core reset
+     - 114,656
+     - 5
+   * - ``pipeline``
+     - as above
+     - 651,763
+     - 88
+
+The models leave out the following, so these cases rest on the testbench:
+three cores together with an eviction, a second line used for anything but
+shared reads by one core, more than one core reset with a 3-bit epoch, the
+order in which memory receives a read and its release, the register port,
+BIST and ECC. The pipeline model takes snoop sets as given and does not model
+the core reset.
+
+Decisions and findings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each earlier rule listed here fails in a model. The model keeps a constant
+that restores the old rule, and ``make model`` runs it and requires the
+failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - old rule
+     - failure
+     - rule now
+   * - unique read data also used once after SnpInvalid
+     - an upgrade served by forward discards the only copy, while the home
+       still records the core as owner
+     - data granted unique is kept
+   * - an owner without data reads again at once
+     - it holds a forward that was ordered before its read, and its read waits
+       behind that forward's entry (deadlock)
+     - Evict and Comp first, forwards answered at once meanwhile
+   * - an upgrade served by forward closes with MemGo or MemCancel
+     - memory gets a release for a read it never started
+     - Comp on SnpResp, nothing on SnpRespFwded
+   * - WriteDone without an epoch
+     - a WriteDone from before a core reset frees a reused hazard entry, and a
+       read gets data older than the last write
+     - WriteDone carries the epoch
+   * - 1-bit epoch
+     - a SnpResp from two resets back completes a new transaction
+     - 3-bit epoch and the mesh delivery bound
+   * - eviction sends SnpEvict to every core of the snoop set, answered at
+       once
+     - an owner whose data is still in flight answers as if empty, then keeps
+       the line with no directory entry beside a new sharer
+     - SnpEvict to a shared victim's snoop set, answered at once, and
+       SnpEvictOwner to an owner, which may hold it
+   * - a core reuses a transaction number freely
+     - MemCancel of a read served by forward cancels the requester's next read
+     - the reuse rule and matching by transaction number
+   * - hazard table checked in cycle 4, taken in cycle 7
+     - two back-to-back WriteBacks pass the check with one entry free
+     - the entry is reserved in cycle 4 and released on WbCancel
+
+Three more constants check the pipeline model itself. Without the same-bank
+stall a read and a write meet in one bank, and without the repeat of parked
+requests the drain check fails. With the cycle-4 match blind to the entry
+allocated in the cycle before, the model still passes, because the same-set
+stall already holds a request to that line. The match still includes that
+entry.
+
+Slice
+-----
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - request intake
+     - ``hn_intake``
+     - intake queue of 8 requests, 8-entry writeback hazard table
+   * - directory pipeline
+     - ``hn_dir_pipe``
+     - 512 sets of 8 ways in eight ``fakeram_256x128`` macros
+   * - pending table
+     - ``hn_pend``
+     - ``PT_DEPTH`` entries, address match and counters in flops, payload in
+       two ``fakeregfile_32x46`` 1R1W macros
+   * - snoop fan-out
+     - ``hn_snoop``
+     - round-robin picker, one SNP flit a cycle
+   * - grant generation
+     - ``hn_grant``
+     - round-robin picker with a bypass from cycle 8
+   * - BIST collar
+     - ``hn_mbist_collar``
+     - March engine and comparators for the ten macros
+
+Directory organization
+~~~~~~~~~~~~~~~~~~~~~~
+
+A line's set is ``addr[8:0]`` and its tag ``addr[45:12]``. A directory entry is
+64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 33:0
+     - tag
+   * - 35:34
+     - state: 0 invalid, 1 shared, 2 owned, 3 reserved
+   * - 43:36
+     - position mask
+   * - 51:44
+     - cluster mask
+   * - 55:52
+     - zero
+   * - 63:56
+     - SEC-DED check bits over bits 55:0
+
+Each 128-bit macro word holds two ways. The eight macros form two banks by set
+bit 0, and each macro of a bank holds two of its eight ways, so a lookup reads
+the four macros of one bank (512 bits) at word ``addr[8:1]``. A directory write
+is a read-modify-write of one 128-bit word.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - work
+   * - 3
+     - intake
+     - slice input register, hazard compare
+   * - 4
+     - pending
+     - match against every open entry, accept or hold, allocate, macro address
+   * - 5
+     - directory
+     - read the four macros of the bank
+   * - 6
+     - directory
+     - SEC-DED correction, tag compare of eight ways
+   * - 7
+     - directory
+     - way select, decision, new entry and its check bits
+   * - 8
+     - grant, directory
+     - RSP-out flit into the output register, write of one word
+
+The intake head is held in cycle 4 for exactly these reasons, and there are
+no others:
+
+* its line matches an open pending entry or a live hazard entry,
+* no pending entry is free apart from the one reserved for evictions,
+* it is a WriteBack and no hazard entry is free,
+* a request to the same set is in cycles 5 to 8,
+* the request in cycle 7 will write the head's bank in the next cycle.
+
+The cycle-4 match also checks the hazard table again, so a WriteBack that
+passes from the pending table to the hazard table leaves no window. A
+WriteBack reserves its hazard entry in cycle 4. The entry is released at once
+on WbCancel and otherwise by WriteDone. Because same-set requests are held,
+the directory needs no read bypass. Snoops and grants never hold the pipeline
+and wait in their pending entry for a picker. Both RSP-in lanes may answer
+one entry in the same cycle, so its counter takes a decrement of 0, 1 or 2.
+
+Eviction and parking
+~~~~~~~~~~~~~~~~~~~~
+
+A read that misses in a full set picks a victim way in round-robin order among
+the ways whose line has no open entry. The victim is snooped from the reserved
+entry, with SnpEvict to a shared victim's snoop set or SnpEvictOwner to its
+owner.
+One eviction is open per slice. A request that finds no victim, or the
+reserved entry busy, parks in its own entry. A parked request repeats its
+lookup through the pipeline when an eviction closes or when an entry of its
+set closes. The invalidation of the victim is written by such a pass, so the
+same-set stall covers it.
+
+Initialization and errors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros hold no defined value after power-up, BIST or scan. After every
+core reset and every BIST run the slice writes every directory word invalid,
+all eight macros at once over 256 cycles, with ``cfg_ready`` low. A core reset
+therefore loses the directory, and the caches must be written back or dropped
+by software around it.
+
+A single-bit error in an entry is corrected and the corrected entry is written
+back. An uncorrectable entry is logged (set, way, syndrome), raises
+``cfg_irq`` and is taken as invalid. The register port can flip one or two bits
+of the next directory word written.
+
+Top
+---
+
+The mesh adapter registers every mesh port. Steering takes the slice from
+``addr[11:9] ^ addr[14:12] ^ addr[17:15]`` and broadcasts the REQ flit on the
+spine with one valid bit per slice. Per-slice credit counters stop the adapter
+when a slice intake is full, which can hold the whole REQ channel behind one
+slice. Both RSP-in lanes are broadcast to every slice, and each slice takes the
+flits that name it. The SNP and RSP-out arbiters are round robin in two
+registered levels, one per column of slices and then 8:1 beside the adapter.
+
+The register port crosses to ``clk`` with a four-phase handshake and two-flop
+synchronizers. Each half of the bridge sees the other half's reset,
+synchronized, and after a reset of either domain takes no new request until
+both halves are idle. Per-slice registers are reached over a registered ring
+at ``clk``. The BIST controller starts from ``mbist_start`` or a register and
+runs every collar at once.
+
+The core reset is synchronized, pipelined to the slices and used
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The epoch
+lives in the top and is given to the slices as ``cfg_epoch``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``reg_clk``
+     - setting
+   * - ``func``
+     - 1.25 ns
+     - 10 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` 1, ``test_mode`` 1, every clock gate open
+   * - ``mbist``
+     - 1.25 ns
+     - 10 ns
+     - the collars drive the macros
+
+``clk`` and ``reg_clk`` are asynchronous. Every register is a scan flop. Each
+slice has two chains, the top's ``clk`` registers two and the ``reg_clk``
+registers one, so there are 19 chains. ASAP7's SDFH has only a QN output, so
+the chains invert.
+
+Derivations
+-----------
+
+Pending-table depth
+~~~~~~~~~~~~~~~~~~~
+
+An upgrade with one sharer holds its entry for about 8 cycles to the SNP port,
+the 200-cycle snoop round trip and 6 cycles to the grant, about 214 cycles. At
+one request per cycle spread over eight slices, each slice has 214 / 8, about
+27 entries open. With ``PT_DEPTH`` at 32, 31 entries are usable beside the
+reserved one. At 24 the 23 usable entries cover 23 x 8 = 184 cycles of
+lifetime, a round trip of about 170 cycles. A depth above 32 would need two
+more payload macros per slice, 96 macros in all.
+
+Grant latency
+~~~~~~~~~~~~~
+
+The REQ flit is registered at the port (cycle 0), steered (1) and repeated at
+the column drop (2). The slice takes cycles 3 to 8, then the column arbiter
+(9), the 8:1 arbiter (10) and the RSP-out port register (11). These are 12
+registers, so ``rspout_valid`` is sampled 12 cycles after the edge that sampled
+``req_valid``, against a limit of 13. The spare cycle is kept for one use. If
+the far slices need a repeater, which costs one stage each way, the macro read
+and the SEC-DED compare are merged into one cycle (about 600 ps of logic), so
+that every slice keeps the same stage count.
+
+Snoop and response rates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - SNP flits
+     - RSP-in flits
+     - RSP-out flits
+   * - ReadShared, miss or shared
+     - 0
+     - 0
+     - 1
+   * - ReadShared or ReadUnique, owned
+     - 1
+     - 1
+     - 1
+   * - ReadUnique or CleanUnique, shared, n cores snooped
+     - n
+     - n
+     - 1
+   * - CleanUnique, owned
+     - 1
+     - 1
+     - 0 or 1
+   * - WriteBack
+     - 0
+     - 1 (WriteDone)
+     - 1
+   * - Evict
+     - 0
+     - 0
+     - 1
+   * - eviction of a victim, n cores snooped
+     - n
+     - n
+     - 0
+
+An upgrade with one other sharer sends one snoop when that sharer shares the
+requester's cluster or position (14 of 63 placements) and three otherwise (49
+of 63). With the sharer placed at random an upgrade sends 161 / 63 = 2.56
+snoops, and the single SNP port limits upgrades to 0.39 per cycle. When every
+upgrade sends three snoops the limit is 0.33 per cycle. The sustained workload
+therefore uses upgrades whose other sharer is in the requester's cluster or
+position, which keeps SNP at one flit per request.
+
+Area and floorplan
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - contents
+   * - bounding box
+     - 820 x 450
+     -
+   * - notch, south-east
+     - 404 x 270
+     - the quadrant's memory controller
+   * - spine, north edge
+     - 820 x 36
+     - adapter near x = 0.45 W, steering, arbiters, repeaters, and at its west
+       end the register port, BIST controller and test pins
+   * - row 1, under the spine
+     - 4 slices
+     - ``u_slice0`` to ``u_slice3``
+   * - west leg
+     - 2 x 2 slices
+     - ``u_slice4`` to ``u_slice7``, ``u_slice6`` at the far end
+   * - channels
+     - 12
+     - plain
+
+A slice is 196 x 129 um with every pin on its north edge. Four slices and
+three channels make the 820 um width, and the spine, three slice rows and two
+channels make 447 um of the height. The L covers 369,000 - 109,080 = 259,920
+um², and the notch is 30% of the box. The estimated content (8 x 15,800 um² of
+slice and 2,200 um² of top) fills the L to 49.5%. At RTL freeze the outline is
+set from the synthesized content at 52%, and the slice aspect may be traded
+to bring the notch nearer a quarter of the box.
+
+Top-level signals cross a slice only on M7, which is vertical, so every
+horizontal run of the top lies in a channel or in the spine. Buses from the
+west-leg slices run north on M7 over the slices above them. In a slice the
+eight ``fakeram_256x128`` stand along the south edge as four facing pairs (MY
+and R0), so one pin channel serves two macros and the backs abut. The logic
+lies between the macros and the north pins, with the payload macros beside the
+pending table.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bumps form a staggered VDD/VSS array at 50 um pitch over the whole L, about
+104 bumps, landing on M9. M8 (horizontal) and M9 (vertical) carry the mesh, M7
+straps join it to the slices and the spine, and each slice has M5 straps over
+its macros, which reach the macros' M4 pins, and M6 straps that are its supply
+pins. Slices route signals on M1 to M6 and the top on M1 to M7.
+
+Static drop is linear in current, so 3% at 1.25 times peak power is 2.4% at
+peak power. The drops of the two levels add, and the budget is split as 0.6%
+inside the slice and 1.8% from the bumps to the slice pins. The slice's own
+run is fed only where the top's M7 straps cross its M6 straps, so the drop
+along M6 between crossings counts in the slice's share. The top's run is fed
+at several points over each bump pad on M9. The split is revised before RTL
+freeze if the first runs show it wrong.
+
+The peak load is the larger of two workloads: back-to-back upgrades of lines
+held by every cluster with SNP and both RSP-in lanes saturated, and BIST on
+every slice at once. A ``fakeram_256x128`` accessed every cycle draws 4.0 mW
+and a ``fakeregfile_32x46`` 1.0 mW. BIST alone puts 8 x (8 x 4.0 + 2 x 1.0) =
+272 mW into the macros, far above the upgrade workload, whose SNP limit keeps
+directory lookups rare.

@@ -1,0 +1,3 @@
+.PHONY: model
+model:
+	models/murphi/run.sh build/model
