@@ -17,6 +17,9 @@ source $::env(FLOW_DIR)/$level/chains.tcl
 
 estimate_parasitics -placement
 repair_design -case_ports
+# setup repair only sizes cells and swaps pins and thresholds, because its
+# buffering can put inverter pairs on scan links, which the floorplan check does not follow
+repair_timing -setup -setup_margin [sta::time_sta_ui [expr {$setup_margin_ns * 1e-9}]] -sequence size,swap,vt_swap
 detailed_placement
 improve_placement
 global_connect

@@ -129,6 +129,7 @@ module hn_dir_pipe
   logic [45:0] s5_address;
   logic [4:0]  s5_entry;
   logic [2:0]  s5_hazard;
+  logic [31:0] s5_bank_copy;
 
   logic        s6_valid;
   logic        s6_evict_pass;
@@ -140,6 +141,8 @@ module hn_dir_pipe
   logic [2:0]  s6_hazard;
   logic [7:0][63:0] s6_code;
   logic [7:0][7:0]  s6_syndrome;
+  logic [7:0][7:0]  s6_syndrome_copy;
+  logic [7:0][7:0]  s6_tag_column;
 
   logic        s7_valid;
   logic        s7_evict_pass;
@@ -152,17 +155,17 @@ module hn_dir_pipe
   logic        s7_hit;
   logic [17:0] s7_hit_fields;
   logic [2:0]  s7_primary_way;
-  logic [127:0] s7_primary_pair;
+  logic [7:0][63:0] s7_code;
   logic        s7_free_found;
   logic        s7_repair_any;
   logic [2:0]  s7_repair_way;
-  logic [127:0] s7_repair_pair;
   logic        s7_victim_found;
   logic [2:0]  s7_victim_way;
   logic [49:0] s7_victim_fields;
   logic        s7_victim_owned;
-  logic [3:0]  s7_corrected_count;
-  logic [3:0]  s7_uncorrectable_count;
+  logic [7:0]  s7_tag_check;
+  logic [7:0]  s7_corrected;
+  logic [7:0]  s7_uncorrectable;
   logic        s7_closed;
   logic        s7_log_valid;
   logic [2:0]  s7_log_way;
@@ -178,9 +181,12 @@ module hn_dir_pipe
   // cycle 4: accept or hold
   logic [45:0] candidate_address;
   logic [8:0]  candidate_set;
-  logic        set_busy;
-  logic        bank_busy;
-  logic        slot_free;
+  logic [8:0]  head_set;
+  logic [8:0]  replay_set;
+  logic        head_set_busy;
+  logic        replay_set_busy;
+  logic        head_bank_busy;
+  logic        replay_bank_busy;
   logic        head_is_writeback;
   logic        go_replay;
   logic        go_request;
@@ -191,17 +197,27 @@ module hn_dir_pipe
   assign lookup_address = head_flit[62:17];
   assign head_is_writeback = (head_flit[2:0] == REQ_WRITE_BACK);
 
-  assign set_busy = (s5_valid & (s5_address[8:0] == candidate_set))
-                  | (s6_valid & (s6_address[8:0] == candidate_set))
-                  | (s7_valid & (s7_address[8:0] == candidate_set))
-                  | (s8_valid & (s8_set == candidate_set));
+  // the replay valid bit comes late from the pending table, so it only picks
+  // between separate checks of the head and the replay
+  assign head_set = head_flit[25:17];
+  assign replay_set = replay_address[8:0];
+
+  assign head_set_busy = (s5_valid & (s5_address[8:0] == head_set))
+                       | (s6_valid & (s6_address[8:0] == head_set))
+                       | (s7_valid & (s7_address[8:0] == head_set))
+                       | (s8_valid & (s8_set == head_set));
+
+  assign replay_set_busy = (s5_valid & (s5_address[8:0] == replay_set))
+                         | (s6_valid & (s6_address[8:0] == replay_set))
+                         | (s7_valid & (s7_address[8:0] == replay_set))
+                         | (s8_valid & (s8_set == replay_set));
 
   // the word written now shares the single port with the lookup
-  assign bank_busy = s8_write & (s8_macro[2] == candidate_set[0]);
-  assign slot_free = ready & ~set_busy & ~bank_busy;
+  assign head_bank_busy = s8_write & (s8_macro[2] == head_set[0]);
+  assign replay_bank_busy = s8_write & (s8_macro[2] == replay_set[0]);
 
-  assign go_replay = replay_valid & slot_free;
-  assign go_request = ~replay_valid & head_valid & slot_free & ~lookup_match & ~head_hazard & ~table_full & ~(head_is_writeback & hazard_full);
+  assign go_replay = replay_valid & ready & ~replay_set_busy & ~replay_bank_busy;
+  assign go_request = ~replay_valid & head_valid & ready & ~head_set_busy & ~head_bank_busy & ~lookup_match & ~head_hazard & ~table_full & ~(head_is_writeback & hazard_full);
   assign go = go_replay | go_request;
 
   assign head_pop = go_request;
@@ -232,6 +248,13 @@ module hn_dir_pipe
     end
   end
 
+  // one copy of the bank bit for every 16 bits of the read select
+  always_ff @(posedge clk) begin
+    if (go) begin
+      s5_bank_copy <= {32{candidate_set[0]}};
+    end
+  end
+
   // directory macros: sweep, then the write of cycle 8, then the lookup
   always_comb begin
     for (int macro = 0; macro < 8; macro++) begin
@@ -257,11 +280,15 @@ module hn_dir_pipe
   // cycle 5: read the four macros of the bank and form syndromes
   logic [7:0][63:0] read_code;
   logic [7:0][7:0]  read_syndrome;
+  logic [7:0][7:0]  read_tag_column;
 
   for (genvar way = 0; way < 8; way++) begin : g_read
-    logic [7:0] check;
+    logic [7:0]  check;
+    logic [33:0] difference;
 
-    assign read_code[way] = s5_address[0] ? dir_rd[4 + way / 2][64 * (way % 2) +: 64] : dir_rd[way / 2][64 * (way % 2) +: 64];
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      assign read_code[way][16 * part +: 16] = s5_bank_copy[4 * way + part] ? dir_rd[4 + way / 2][64 * (way % 2) + 16 * part +: 16] : dir_rd[way / 2][64 * (way % 2) + 16 * part +: 16];
+    end
 
     hn_secded_enc u_syndrome (
       .data (read_code[way][55:0]),
@@ -269,6 +296,19 @@ module hn_dir_pipe
     );
 
     assign read_syndrome[way] = check ^ read_code[way][63:56];
+
+    // the raw tag is reduced to the OR of the check columns of the differing
+    // bits. Zero is an equal tag, and a single column is one differing bit, which
+    // cycle 6 repairs only when the syndrome equals it. Two or more columns OR to
+    // four or more ones, which no correctable syndrome has.
+    assign difference = read_code[way][33:0] ^ s5_address[45:12];
+
+    always_comb begin
+      read_tag_column[way] = '0;
+      for (int index = 0; index < 34; index++) begin
+        read_tag_column[way] = read_tag_column[way] | ({8{difference[index]}} & SECDED_COLUMNS[index]);
+      end
+    end
   end
 
   logic s6_clk;
@@ -290,6 +330,8 @@ module hn_dir_pipe
     s6_hazard <= s5_hazard;
     s6_code <= read_code;
     s6_syndrome <= read_syndrome;
+    s6_syndrome_copy <= read_syndrome;
+    s6_tag_column <= read_tag_column;
   end
 
   always_ff @(posedge clk) begin
@@ -301,7 +343,9 @@ module hn_dir_pipe
   end
 
   // cycle 6: correction and tag compare
+  logic [7:0][63:0] correction;
   logic [7:0][63:0] fixed_code;
+  logic [7:0]       tag_flip;
   logic [7:0]       way_corrected;
   logic [7:0]       way_uncorrectable;
   logic [7:0]       way_valid;
@@ -314,24 +358,38 @@ module hn_dir_pipe
     hn_secded_dec u_correct (
       .code         (s6_code[way]),
       .syndrome     (s6_syndrome[way]),
+      .syndrome_copy(s6_syndrome_copy[way]),
+      .correction   (correction[way]),
       .fixed_code   (fixed_code[way]),
       .corrected    (way_corrected[way]),
       .uncorrectable(way_uncorrectable[way])
     );
 
+    assign tag_flip[way] = |correction[way][33:0];
+
     assign way_valid[way] = ~way_uncorrectable[way] & ((fixed_code[way][35:34] == DIR_SHARED) | (fixed_code[way][35:34] == DIR_OWNED));
-    assign way_hit[way] = way_valid[way] & (fixed_code[way][33:0] == s6_address[45:12]);
+    assign way_hit[way] = way_valid[way] & ((s6_tag_column[way] == 8'd0) ? ~tag_flip[way] : (s6_syndrome[way] == s6_tag_column[way]));
+  end
+
+  // first uncorrectable way, one-hot
+  logic [7:0] log_first;
+
+  always_comb begin
+    for (int way = 0; way < 8; way++) begin
+      log_first[way] = way_uncorrectable[way];
+      for (int lower = 0; lower < way; lower++) begin
+        log_first[way] = log_first[way] & ~way_uncorrectable[lower];
+      end
+    end
   end
 
   always_comb begin
     log_valid = |way_uncorrectable;
     log_way = '0;
     log_syndrome = '0;
-    for (int way = 7; way >= 0; way--) begin
-      if (way_uncorrectable[way]) begin
-        log_way = 3'(way);
-        log_syndrome = s6_syndrome[way];
-      end
+    for (int way = 0; way < 8; way++) begin
+      log_way = log_way | ({3{log_first[way]}} & 3'(way));
+      log_syndrome = log_syndrome | ({8{log_first[way]}} & s6_syndrome_copy[way]);
     end
   end
 
@@ -344,58 +402,85 @@ module hn_dir_pipe
     return total;
   endfunction
 
-  // way select, the word to rewrite and the victim, ahead of the decision
-  logic [7:0][63:0] writeback_code;
+  // lowest hit, free and damaged ways, whose words are picked in cycle 7
+  logic [7:0]       hit_first;
   logic             hit_any;
   logic [2:0]       hit_way_index;
-  logic [63:0]      hit_code_select;
+  logic [17:0]      hit_fields;
   logic             free_any;
   logic [2:0]       free_way_index;
   logic [2:0]       primary_way;
-  logic [127:0]     primary_pair;
   logic             repair_any;
   logic [2:0]       repair_way;
-  logic [127:0]     repair_pair;
   logic [2:0]       victim_pointer;
   logic             victim_any;
   logic [2:0]       victim_way_index;
+  logic [7:0]       victim_first;
+  logic [7:0]       victim_select;
   logic [63:0]      victim_code_select;
+
+  always_comb begin
+    for (int way = 0; way < 8; way++) begin
+      hit_first[way] = way_hit[way];
+      for (int lower = 0; lower < way; lower++) begin
+        hit_first[way] = hit_first[way] & ~way_hit[lower];
+      end
+    end
+  end
 
   always_comb begin
     hit_any = |way_hit;
     hit_way_index = '0;
-    hit_code_select = '0;
+    hit_fields = '0;
+    for (int way = 0; way < 8; way++) begin
+      hit_way_index = hit_way_index | ({3{hit_first[way]}} & 3'(way));
+      hit_fields = hit_fields | ({18{hit_first[way]}} & fixed_code[way][51:34]);
+    end
+  end
+
+  always_comb begin
     free_any = ~&way_valid;
     free_way_index = '0;
     repair_any = |(way_corrected | way_uncorrectable);
     repair_way = '0;
     for (int way = 7; way >= 0; way--) begin
-      if (way_hit[way]) begin
-        hit_way_index = 3'(way);
-        hit_code_select = fixed_code[way];
-      end
       if (!way_valid[way]) free_way_index = 3'(way);
       if (way_corrected[way] | way_uncorrectable[way]) repair_way = 3'(way);
     end
-    for (int way = 0; way < 8; way++) begin
-      writeback_code[way] = way_uncorrectable[way] ? 64'd0 : fixed_code[way];
-    end
     primary_way = hit_any ? hit_way_index : free_way_index;
-    primary_pair = {writeback_code[{primary_way[2:1], 1'b1}], writeback_code[{primary_way[2:1], 1'b0}]};
-    repair_pair = {writeback_code[{repair_way[2:1], 1'b1}], writeback_code[{repair_way[2:1], 1'b0}]};
   end
 
   // victim in round-robin order among ways no open entry holds
   assign held_set = s6_address[8:0];
 
+  // one-hot select, with way 0 read when every way is held
   always_comb begin
     victim_any = ~&held_ways;
-    victim_way_index = '0;
-    for (int step = 7; step >= 0; step--) begin
-      if (!held_ways[3'(victim_pointer + 3'(step))]) victim_way_index = victim_pointer + 3'(step);
+    for (int way = 0; way < 8; way++) begin
+      victim_first[way] = ~held_ways[way];
+      for (int other = 0; other < 8; other++) begin
+        if ((other != way) & (3'(other - victim_pointer) < 3'(way - victim_pointer))) begin
+          victim_first[way] = victim_first[way] & held_ways[other];
+        end
+      end
     end
-    victim_code_select = fixed_code[victim_way_index];
+    victim_select = victim_first;
+    victim_select[0] = victim_first[0] | ~victim_any;
+    victim_way_index = '0;
+    victim_code_select = '0;
+    for (int way = 0; way < 8; way++) begin
+      victim_way_index = victim_way_index | ({3{victim_first[way]}} & 3'(way));
+      victim_code_select = victim_code_select | ({64{victim_select[way]}} & fixed_code[way]);
+    end
   end
+
+  // check bits of the tag part of the new entry, which depends on the address alone
+  logic [7:0] tag_check;
+
+  hn_secded_enc u_tag_check (
+    .data ({22'd0, s6_address[45:12]}),
+    .check(tag_check)
+  );
 
   logic s7_clk;
 
@@ -415,19 +500,19 @@ module hn_dir_pipe
     s7_entry <= s6_entry;
     s7_hazard <= s6_hazard;
     s7_hit <= hit_any;
-    s7_hit_fields <= hit_code_select[51:34];
+    s7_hit_fields <= hit_fields;
     s7_primary_way <= primary_way;
-    s7_primary_pair <= primary_pair;
+    s7_code <= fixed_code;
     s7_free_found <= free_any;
     s7_repair_any <= repair_any;
     s7_repair_way <= repair_way;
-    s7_repair_pair <= repair_pair;
     s7_victim_found <= victim_any;
     s7_victim_way <= victim_way_index;
     s7_victim_fields <= {victim_code_select[51:36], victim_code_select[33:0]};
     s7_victim_owned <= victim_code_select[35:34] == DIR_OWNED;
-    s7_corrected_count <= count_ones(way_corrected);
-    s7_uncorrectable_count <= count_ones(way_uncorrectable);
+    s7_tag_check <= tag_check;
+    s7_corrected <= way_corrected;
+    s7_uncorrectable <= way_uncorrectable;
     s7_closed <= held_set_closed;
     s7_log_valid <= log_valid;
     s7_log_way <= log_way;
@@ -698,7 +783,10 @@ module hn_dir_pipe
   assign hazard_decided_entry = s7_hazard;
 
   // new entry and the word of cycle 8
+  logic [127:0] primary_pair;
+  logic [127:0] repair_pair;
   logic [55:0]  new_data;
+  logic [7:0]   field_check;
   logic [7:0]   new_check;
   logic [63:0]  inject_mask;
   logic [63:0]  new_code;
@@ -709,9 +797,12 @@ module hn_dir_pipe
   assign new_data = {4'd0, new_cluster, new_position, new_state, s7_address[45:12]};
 
   hn_secded_enc u_encode (
-    .data (new_data),
-    .check(new_check)
+    .data ({new_data[55:34], 34'd0}),
+    .check(field_check)
   );
+
+  // the code is linear, so the check bits of the tag from cycle 6 are added here
+  assign new_check = field_check ^ s7_tag_check;
 
   always_comb begin
     inject_mask = '0;
@@ -721,17 +812,29 @@ module hn_dir_pipe
 
   assign new_code = {new_check, new_data} ^ inject_mask;
 
+  // an uncorrectable entry is written back as invalid
+  logic [7:0][63:0] writeback_code;
+
+  always_comb begin
+    for (int way = 0; way < 8; way++) begin
+      writeback_code[way] = s7_uncorrectable[way] ? 64'd0 : s7_code[way];
+    end
+  end
+
+  assign primary_pair = {writeback_code[{s7_primary_way[2:1], 1'b1}], writeback_code[{s7_primary_way[2:1], 1'b0}]};
+  assign repair_pair = {writeback_code[{s7_repair_way[2:1], 1'b1}], writeback_code[{s7_repair_way[2:1], 1'b0}]};
+
   // a word with a corrected or an uncorrectable entry is rewritten even when the action
   // changes nothing, the uncorrectable entry as invalid, so that it is logged once
   always_comb begin
     word_pair = write_entry ? target_way[2:1] : s7_repair_way[2:1];
     write_word = s7_valid & (write_entry | s7_repair_any);
     if (!write_entry) begin
-      word_value = s7_repair_pair;
+      word_value = repair_pair;
     end else if (target_way[0]) begin
-      word_value = {new_code, s7_primary_pair[63:0]};
+      word_value = {new_code, primary_pair[63:0]};
     end else begin
-      word_value = {s7_primary_pair[127:64], new_code};
+      word_value = {primary_pair[127:64], new_code};
     end
   end
 
@@ -765,8 +868,8 @@ module hn_dir_pipe
 
   // error reporting
   assign ecc_valid = s7_valid;
-  assign ecc_corrected_count = s7_corrected_count;
-  assign ecc_uncorrectable_count = s7_uncorrectable_count;
+  assign ecc_corrected_count = count_ones(s7_corrected);
+  assign ecc_uncorrectable_count = count_ones(s7_uncorrectable);
   assign ecc_log_valid = s7_valid & s7_log_valid;
   assign ecc_log_set = s7_address[8:0];
   assign ecc_log_way = s7_log_way;

@@ -122,36 +122,53 @@ module hn_intake (
   end
 
   // a writeback reserved after a request was compared is compared again here
+  logic [6:0] slot_reserve_match;
+
   always_comb begin
     for (int slot = 0; slot < 7; slot++) begin
+      slot_reserve_match[slot] = (slot_flit[slot][62:17] == reserve_address);
       slot_hazard_next[slot] = slot_hazard[slot];
       if (hazard_reserve) begin
-        slot_hazard_next[slot][hazard_reserve_entry] = (slot_flit[slot][62:17] == reserve_address);
+        slot_hazard_next[slot][hazard_reserve_entry] = slot_reserve_match[slot];
       end
     end
   end
 
   // queue read select; the pointer stops at 6, so no slot is read out of range
   logic [62:0] queue_flit;
+  logic [7:0]  queue_stored_hazard;
+  logic        queue_reserve_match;
   logic [7:0]  queue_hazard;
 
   always_comb begin
     queue_flit = slot_flit[0];
-    queue_hazard = slot_hazard_next[0];
+    queue_stored_hazard = slot_hazard[0];
+    queue_reserve_match = slot_reserve_match[0];
     for (int slot = 1; slot < 7; slot++) begin
       if (read_pointer == 3'(slot)) begin
         queue_flit = slot_flit[slot];
-        queue_hazard = slot_hazard_next[slot];
+        queue_stored_hazard = slot_hazard[slot];
+        queue_reserve_match = slot_reserve_match[slot];
       end
     end
   end
 
+  // the reservation of this cycle is merged after the slot select, since it comes late
+  always_comb begin
+    queue_hazard = queue_stored_hazard;
+    if (hazard_reserve) begin
+      queue_hazard[hazard_reserve_entry] = queue_reserve_match;
+    end
+  end
+
+  // the head registers load only on head_load, so the queue count alone picks
+  // the source and the late pop stays off the data select
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 7; slot++) begin
       slot_hazard[slot] <= slot_write[slot] ? input_hazard : slot_hazard_next[slot];
     end
     if (head_load) begin
-      head_hazard_vector <= head_from_queue ? queue_hazard : input_hazard;
+      head_hazard_vector <= (slot_count != 3'd0) ? queue_hazard : input_hazard;
     end
   end
 
@@ -165,7 +182,7 @@ module hn_intake (
   );
 
   always_ff @(posedge head_clk) begin
-    head_flit <= head_from_queue ? queue_flit : input_flit;
+    head_flit <= (slot_count != 3'd0) ? queue_flit : input_flit;
   end
 
   assign head_hazard = |(head_hazard_vector & hazard_busy);

@@ -134,15 +134,32 @@ module hn_mbist_collar (
     end
   end
 
-  logic mismatch;
+  // each word is reduced to all-zero and all-one flags first, so the expected
+  // value drives ten gates instead of 1,116
+  logic       mismatch;
+  logic [7:0] dir_any_one;
+  logic [7:0] dir_all_one;
+  logic [1:0] pay_any_one;
+  logic [1:0] pay_all_one;
+
+  always_comb begin
+    for (int macro = 0; macro < 8; macro++) begin
+      dir_any_one[macro] = |mem_dir_rd[macro];
+      dir_all_one[macro] = &mem_dir_rd[macro];
+    end
+    for (int macro = 0; macro < 2; macro++) begin
+      pay_any_one[macro] = |mem_pay_rdata[macro];
+      pay_all_one[macro] = &mem_pay_rdata[macro];
+    end
+  end
 
   always_comb begin
     mismatch = 1'b0;
     for (int macro = 0; macro < 8; macro++) begin
-      mismatch = mismatch | (mem_dir_rd[macro] != {128{compare_value}});
+      mismatch = mismatch | (compare_value ? ~dir_all_one[macro] : dir_any_one[macro]);
     end
     for (int macro = 0; macro < 2; macro++) begin
-      mismatch = mismatch | (compare_payload & (mem_pay_rdata[macro] != {46{compare_value}}));
+      mismatch = mismatch | (compare_payload & (compare_value ? ~pay_all_one[macro] : pay_any_one[macro]));
     end
     mismatch = mismatch & compare_valid;
   end

@@ -148,20 +148,40 @@ module hn_pend
     end
   end
 
-  // free entry for the next cycle, leaving out the one allocated now
+  // free entry for the next cycle, leaving out the one allocated now, found
+  // for both outcomes so that the late allocation only picks one
+  logic       idle_full;
+  logic [4:0] idle_first;
+  logic       spare_full;
+  logic [4:0] spare_first;
+
+  always_comb begin
+    idle_full = 1'b1;
+    idle_first = '0;
+    spare_full = 1'b1;
+    spare_first = '0;
+    for (int entry = RESERVED - 1; entry >= 0; entry--) begin
+      if (!entry_open[entry]) begin
+        idle_full = 1'b0;
+        idle_first = 5'(entry);
+      end
+      if (!entry_open[entry] & (free_entry != 5'(entry))) begin
+        spare_full = 1'b0;
+        spare_first = 5'(entry);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_full <= 1'b0;
       free_entry <= '0;
+    end else if (alloc_valid) begin
+      table_full <= spare_full;
+      free_entry <= spare_first;
     end else begin
-      table_full <= 1'b1;
-      free_entry <= '0;
-      for (int entry = RESERVED - 1; entry >= 0; entry--) begin
-        if (!entry_open[entry] & !alloc_hit[entry]) begin
-          table_full <= 1'b0;
-          free_entry <= 5'(entry);
-        end
-      end
+      table_full <= idle_full;
+      free_entry <= idle_first;
     end
   end
 

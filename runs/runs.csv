@@ -6,3 +6,8 @@ mastic_hn_place_1,2026-12-20,2e44a4e,mastic_hn,place,-0.199,-0.959,-0.008,,,2085
 synth_hn_slice_1,2026-12-20,8101d5f,hn_slice,synth,-0.129,-21.418,,,,15342,28533,slack with wires by fan-out before buffering; estimate +0.011; SLVT 2.6%
 synth_mastic_hn_1,2026-12-20,8101d5f,mastic_hn,synth,0.000,0.000,,,,3769,24002,slice as black box; estimate +0.018; SLVT 1.2%
 synth_hn_slice_pt24,2026-12-20,8101d5f,hn_slice,synth,-0.236,-49.288,,,,14782,24412,PT_DEPTH 24 trial by parameter override; estimate +0.001
+hn_slice_place_4,2026-12-20,35ee200,hn_slice,place,-0.087,-1.634,-0.008,,,16319,34079,RTL as committed under the current constraints; fails the floor in cycle 6 and on the replay path
+hn_slice_place_5,2026-12-20,35ee200,hn_slice,place,0.013,0.000,-0.008,,,16404,33283,RTL timing fixes not yet committed; no setup repair; intermediate netlists gave -0.012 to 0.076
+hn_slice_place_6,2026-12-20,35ee200,hn_slice,place,0.094,0.000,-0.008,,,16417,33283,RTL of run 5 not yet committed; setup repair by sizing to 0.1 ns; SLVT 6.4%; worst path is the cfg_epoch port budget
+mastic_hn_place_2,2026-12-20,35ee200,mastic_hn,place,0.089,0.000,-0.008,,,208497,35580,top RTL as committed; slice views from an intermediate netlist of the uncommitted slice fixes; no setup repair
+mastic_hn_place_3,2026-12-20,35ee200,mastic_hn,place,0.202,0.000,-0.008,,,208505,35473,slice views from hn_slice_place_6 (slice RTL not yet committed); setup repair by sizing to 0.1 ns
