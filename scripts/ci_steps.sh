@@ -25,9 +25,31 @@ step() {
     fi
 }
 
+# the bench and mutant runs of both levels go side by side with the layout steps
+background() {
+    local name=$1
+    shift
+    ( "$@" >"$logs/$name.log" 2>&1; echo $? >"$logs/$name.rc" ) &
+}
+
+finish() {
+    local name=$1
+    wait
+    echo "== $name (in the background)"
+    if [ "$(cat "$logs/$name.rc" 2>/dev/null)" = 0 ]; then
+        passed=$((passed + 1))
+        echo "   pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL, last lines of $logs/$name.log:"
+        tail -n 25 "$logs/$name.log" | sed 's/^/   | /'
+    fi
+}
+
 step lock make lock
-step bench-mastic_hn make bench-mastic_hn
-step bench-hn_slice make bench-hn_slice
+background bench-mastic_hn make mutants-mastic_hn
+background bench-hn_slice make mutants-hn_slice
 step synth-hn_slice make synth-hn_slice
 step synth-mastic_hn make synth-mastic_hn
 step place-hn_slice make place-hn_slice
@@ -36,6 +58,8 @@ step early-hn_slice make early-hn_slice
 step early-mastic_hn make early-mastic_hn
 step floorplan-hn_slice make check-floorplan-hn_slice
 step floorplan-check-fails make check-floorplan-selftest
+finish bench-mastic_hn
+finish bench-hn_slice
 
 echo
 if [ "$failed" -gt 0 ]; then
