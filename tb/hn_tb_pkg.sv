@@ -62,6 +62,7 @@ package hn_tb_pkg;
     logic [31:0] data;
     logic [1:0] write_kind;
     logic flag;
+    logic [2:0] snoop_op;
     logic [15:0] generation;
   } event_t;
 
@@ -99,6 +100,28 @@ package hn_tb_pkg;
     line[45:12] = tag[33:0];
     line[11:9] = slice[2:0] ^ line[14:12] ^ line[17:15];
     return line;
+  endfunction
+
+  // every core of a set cluster and a set position
+  function automatic logic [63:0] cross_set(logic [7:0] clusters, logic [7:0] positions);
+    logic [63:0] cores;
+    for (int c = 0; c < 64; c++)
+      cores[c] = clusters[c / 8] & positions[c % 8];
+    return cores;
+  endfunction
+
+  // the snoop set that a directory entry recording these cores covers
+  function automatic logic [63:0] cover_set(logic [63:0] cores);
+    logic [7:0] clusters;
+    logic [7:0] positions;
+    clusters = '0;
+    positions = '0;
+    for (int c = 0; c < 64; c++)
+      if (cores[c]) begin
+        clusters[c / 8] = 1'b1;
+        positions[c % 8] = 1'b1;
+      end
+    return cross_set(clusters, positions);
   endfunction
 
   function automatic logic [7:0] xor_bytes(logic [87:0] bits, int count);

@@ -118,8 +118,29 @@ module mastic_hn_tb;
   int next_txn[CORES];
   int open_per_core[CORES];
   request_t req_queue[$];
-  logic [79:0] rsp_queue[$];
   event_t held[$];
+
+  // RSP-in flits waiting for a lane credit
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [45:0] line;
+    logic invalid_answer;
+    logic [47:0] flit;
+  } rsp_entry_t;
+  rsp_entry_t rsp_queue[$];
+
+  // snoop targets by line, per upgrade and logged for directed checks, and the
+  // SnpInvalid answers not yet sent on RSP in
+  logic [63:0] invalid_round[bit [45:0]];
+  logic [63:0] invalid_log[bit [45:0]];
+  logic [63:0] evict_log[bit [45:0]];
+  int invalid_unanswered[bit [45:0]];
+  int snoop_entry[bit [45:0]];
+  int req_per_slice[8];
+
+  // outputs judged in every cycle
+  bit irq_expected_low;
+  int bist_phase;
 
   // memory controller
   typedef struct packed {
@@ -138,6 +159,7 @@ module mastic_hn_tb;
   int mem_write_latency;
   int forward_latency;
   int credit_return_delay;
+  int hazard_stagger;
   bit pair_responses;
   bit snp_credit_stall;
   bit rsp_credit_stall;
@@ -310,6 +332,7 @@ module mastic_hn_tb;
     event_t ev;
     ev = snoop;
     ev.kind = EV_ANSWER;
+    ev.snoop_op = snoop.opcode;
     ev.opcode = {1'b0, opcode};
     ev.flag = drop;
     answers_in_flight++;
@@ -317,7 +340,7 @@ module mastic_hn_tb;
   endfunction
 
   function automatic void memory_write(event_t origin, logic [45:0] line, int version, logic [1:0] kind,
-                                       logic [1:0] answer_opcode);
+                                       logic [1:0] answer_opcode, int extra = 0);
     event_t ev;
     ev = origin;
     ev.kind = EV_MEM_WRITE;
@@ -326,7 +349,7 @@ module mastic_hn_tb;
     ev.write_kind = kind;
     ev.opcode = {1'b0, answer_opcode};
     writes_in_flight++;
-    schedule(ev, mem_write_latency);
+    schedule(ev, mem_write_latency + extra);
   endfunction
 
   function automatic void send_forward(event_t snoop, int version, bit dirty);
@@ -430,6 +453,34 @@ module mastic_hn_tb;
     endcase
   endfunction
 
+  // a SnpInvalid serves an open upgrade of another core and reaches each core once
+  function automatic void check_invalid(logic [5:0] target, logic [45:0] line);
+    int upgraders;
+    int upgrader;
+    logic [63:0] round;
+    upgraders = 0;
+    upgrader = -1;
+    for (int c = 0; c < CORES; c++) begin
+      core_line_t rec;
+      rec = get_line(c, line);
+      if (rec.open && !rec.granted && (rec.op == OP_CLEAN_UNIQUE || rec.op == OP_READ_UNIQUE)) begin
+        upgraders++;
+        upgrader = c;
+      end
+    end
+    if (upgraders == 0)
+      fail($sformatf("SnpInvalid to core %0d for line %h, which no core is upgrading", target, line));
+    if (upgraders == 1 && upgrader == int'(target))
+      fail($sformatf("SnpInvalid for line %h to core %0d, its own upgrader", line, target));
+    round = invalid_round.exists(line) ? invalid_round[line] : 64'd0;
+    if (round[target])
+      fail($sformatf("core %0d snooped twice for one upgrade of line %h", target, line));
+    round[target] = 1'b1;
+    invalid_round[line] = round;
+    invalid_log[line] = (invalid_log.exists(line) ? invalid_log[line] : 64'd0) | (64'd1 << target);
+    invalid_unanswered[line] = (invalid_unanswered.exists(line) ? invalid_unanswered[line] : 0) + 1;
+  endfunction
+
   // SNP flits from the design
   function automatic void snoop_flit(logic [79:0] flit);
     event_t ev;
@@ -465,10 +516,21 @@ module mastic_hn_tb;
       $display("%0d SNP op %0d to %0d line %h entry %0d.%0d fwd %0d.%0d", cycle, flit[2:0], ev.core, line, ev.slice,
                ev.entry, ev.fwd_id, ev.fwd_txn);
     if (flit[2:0] == SNP_SHARED_FWD || flit[2:0] == SNP_UNIQUE_FWD) begin
+      core_line_t owner_rec;
       if (ev.fwd_id == ev.core)
         fail($sformatf("forward of line %h to its own requester %0d", line, ev.core));
+      owner_rec = get_line(ev.core, line);
+      if (owner_rec.open && !owner_rec.granted && invalid_unanswered.exists(line) && invalid_unanswered[line] > 0 &&
+          (owner_rec.op == OP_CLEAN_UNIQUE || owner_rec.op == OP_READ_UNIQUE))
+        fail($sformatf("forward of line %h to core %0d, whose own upgrade still waits for %0d answers", line, ev.core,
+                       invalid_unanswered[line]));
       ref_model.forward(ev.fwd_id, ev.fwd_txn, flit[2:0], line);
     end
+    if (flit[2:0] == SNP_INVALID)
+      check_invalid(ev.core, line);
+    snoop_entry[line] = ev.entry;
+    if (flit[2:0] == SNP_EVICT || flit[2:0] == SNP_EVICT_OWNER)
+      evict_log[line] = (evict_log.exists(line) ? evict_log[line] : 64'd0) | (64'd1 << ev.core);
     snoops_by_opcode[flit[2:0]]++;
     if (snoops_by_line.exists(line))
       snoops_by_line[line]++;
@@ -531,6 +593,14 @@ module mastic_hn_tb;
       fail($sformatf("grant for line %h names slice %0d", line, flit[20:18]));
     grant_cycle[key] = cycle;
     rec = get_line(target, line);
+    if (rec.open && rec.txn == txn &&
+        ((opcode == OUT_COMP && rec.op == OP_CLEAN_UNIQUE) ||
+         ((opcode == OUT_MEM_GO || opcode == OUT_MEM_CANCEL) && rec.op == OP_READ_UNIQUE))) begin
+      if (invalid_unanswered.exists(line) && invalid_unanswered[line] != 0)
+        fail($sformatf("unique grant for line %h with %0d SnpInvalid answers still outside the block", line,
+                       invalid_unanswered[line]));
+      invalid_round.delete(line);
+    end
     if (trace)
       $display("%0d RSPOUT op %0d to %0d txn %0d line %h unique %0d hazard %0d", cycle, opcode, target, txn, line,
                flit[17], flit[23:21]);
@@ -563,7 +633,8 @@ module mastic_hn_tb;
           ev.entry = {2'b0, flit[23:21]};
           ev.epoch = flit[26:24];
           ev.generation = generation[15:0];
-          memory_write(ev, line, rec.wb_data, WR_WRITE_BACK, RSP_WRITE_DONE);
+          memory_write(ev, line, rec.wb_data, WR_WRITE_BACK, RSP_WRITE_DONE,
+                       hazard_stagger * int'(3'(flit[23:21] - flit[20:18])));
         end else if (!rec.wb_taken) begin
           fail($sformatf("WbCancel to core %0d drops the only copy of line %h", target, line));
         end
@@ -641,7 +712,8 @@ module mastic_hn_tb;
           end
         end
         flit = make_rsp_flit(ev.opcode[1:0], ev.core, ev.slice, ev.entry, ev.epoch);
-        rsp_queue.push_back({cycle[31:0], flit});
+        rsp_queue.push_back({cycle[31:0], ev.line, ev.snoop_op == SNP_INVALID && ev.generation == generation[15:0],
+                             flit});
         if (trace)
           $display("%0d RSPIN op %0d from %0d entry %0d.%0d epoch %0d", cycle, ev.opcode, ev.core, ev.slice, ev.entry,
                    ev.epoch);
@@ -657,7 +729,7 @@ module mastic_hn_tb;
           flit = make_rsp_flit(RSP_WRITE_DONE, 6'd0, ev.slice, ev.entry, ev.epoch);
         else
           flit = make_rsp_flit(ev.opcode[1:0], ev.core, ev.slice, ev.entry, ev.epoch);
-        rsp_queue.push_back({cycle[31:0], flit});
+        rsp_queue.push_back({cycle[31:0], ev.line, 1'b0, flit});
       end
       EV_MEM_DATA: begin
         if (ev.generation == generation[15:0])
@@ -707,6 +779,10 @@ module mastic_hn_tb;
       ref_model.set_latest(line, pending_version[line]);
     answers_in_flight = 0;
     writes_in_flight = 0;
+    invalid_round.delete();
+    invalid_unanswered.delete();
+    invalid_log.delete();
+    evict_log.delete();
     lines.delete();
     txn_line.delete();
     spec_reads.delete();
@@ -721,7 +797,7 @@ module mastic_hn_tb;
   // clock engine
   always @(posedge clk) begin
     int bucket;
-    logic [79:0] entry;
+    rsp_entry_t entry;
     cycle++;
     ref_model.cycle = cycle;
     next_req_valid = 0;
@@ -742,6 +818,14 @@ module mastic_hn_tb;
         fail("a mesh control output is unknown after reset");
       if ($isunknown({err_irq, mbist_done, mbist_fail}))
         fail("err_irq or a BIST output is unknown after reset");
+      if (irq_expected_low && err_irq)
+        fail("err_irq is high with no error injected");
+      if (mbist_fail)
+        fail("mbist_fail is high");
+      if (bist_phase == 0 && mbist_done)
+        fail("mbist_done is high before any BIST run");
+      if (bist_phase == 2 && !mbist_done)
+        fail("mbist_done fell after the BIST run finished");
 
       // link and credits from the design
       if (link && !mesh_link_up)
@@ -791,6 +875,7 @@ module mastic_hn_tb;
             $display("%0d REQ %s core %0d txn %0d line %h", cycle, op_name(request.op), request.core, request.txn,
                      request.line);
           requests_sent++;
+          req_per_slice[slice_of(request.line)]++;
           if (request.op == OP_READ_SHARED || request.op == OP_READ_UNIQUE) begin
             spec_read_t read;
             read.line = request.line;
@@ -801,20 +886,24 @@ module mastic_hn_tb;
 
         // RSP in, two lanes
         if (!pair_responses || rsp_queue.size() >= 2 ||
-            (rsp_queue.size() == 1 && cycle - int'(rsp_queue[0][79:48]) > 24)) begin
+            (rsp_queue.size() == 1 && cycle - int'(rsp_queue[0].cycle) > 24)) begin
           if (lane_credits[0] > 0 && rsp_queue.size() > 0) begin
             entry = rsp_queue.pop_front();
             lane_credits[0]--;
             next_rspin0_valid = 1;
-            next_rspin0_flit = entry[47:0];
+            next_rspin0_flit = entry.flit;
             rspin_flits++;
+            if (entry.invalid_answer)
+              invalid_unanswered[entry.line]--;
           end
           if (lane_credits[1] > 0 && rsp_queue.size() > 0) begin
             entry = rsp_queue.pop_front();
             lane_credits[1]--;
             next_rspin1_valid = 1;
-            next_rspin1_flit = entry[47:0];
+            next_rspin1_flit = entry.flit;
             rspin_flits++;
+            if (entry.invalid_answer)
+              invalid_unanswered[entry.line]--;
             if (next_rspin0_valid) begin
               both_lanes_cycles++;
               if (next_rspin0_flit[15:8] == next_rspin1_flit[15:8] && next_rspin0_flit[1:0] != RSP_WRITE_DONE &&
@@ -990,6 +1079,10 @@ module mastic_hn_tb;
     end
     directory_lost();
     epoch = epoch + 3'd1;
+    foreach (req_per_slice[s])
+      req_per_slice[s] = 0;
+    if (bist_phase != 0)
+      bist_phase = 3;
     repeat (length) @(negedge clk);
     rst_n = 1'b1;
     in_reset = 0;
@@ -1270,51 +1363,139 @@ module mastic_hn_tb;
     rate = three_lines.size() * 1000 / (cycle - first_cycle);
     $display("note: three-snoop upgrade rate %0d per 1000 cycles", rate);
     pair_responses = 0;
+    audit_ecc_clean();
   endtask
 
-  // conflicts: gaps of 1 to 4 cycles, hazards, both lanes, full tables
+  // logged snoops against a directed expectation
+  task automatic expect_invalidated(logic [45:0] line, logic [63:0] expected, string what);
+    logic [63:0] seen;
+    seen = invalid_log.exists(line) ? invalid_log[line] : 64'd0;
+    if (seen !== expected)
+      fail($sformatf("%s: line %h had SnpInvalid to cores %h, expected %h", what, line, seen, expected));
+    invalid_log.delete(line);
+  endtask
+
+  task automatic expect_evicted(logic [45:0] line, logic [63:0] expected, string what);
+    logic [63:0] seen;
+    seen = evict_log.exists(line) ? evict_log[line] : 64'd0;
+    if (seen !== expected)
+      fail($sformatf("%s: line %h had SnpEvict to cores %h, expected %h", what, line, seen, expected));
+    evict_log.delete(line);
+  endtask
+
+  // register audits at the end of a run
+  task automatic audit_ecc_clean();
+    drain(4000, "traffic before the ECC audit");
+    for (int s = 0; s < 8; s++)
+      reg_expect(slice_reg(s, 0), 32'h3, 32'h0, $sformatf("ECC_STATUS of slice %0d with no injection", s));
+  endtask
+
+  task automatic audit_request_counts();
+    drain(4000, "traffic before the request audit");
+    for (int s = 0; s < 8; s++)
+      reg_expect(slice_reg(s, 6), 32'hFFFF_FFFF, req_per_slice[s], $sformatf("REQ_COUNT of slice %0d", s));
+  endtask
+
+  // two sharers of one cluster, so an upgrade sends one snoop
+  function automatic int cluster_mate(int core);
+    return (core & 56) | ((core + 1) & 7);
+  endfunction
+
+  // conflicts: gaps of 1 to 4 cycles, hazards, both lanes, full tables, on every slice
   task automatic test_conflicts();
     logic [45:0] list[$];
     logic [31:0] value;
-    for (int g = 1; g <= 4; g++) begin
+
+    // one line, four sharers, two upgrades and a ReadUnique
+    for (int s = 0; s < 8; s++) begin
       logic [45:0] line;
-      line = make_line(g, 40 + g, 300 + g);
+      logic [63:0] readers;
+      int g;
+      g = s % 4 + 1;
+      line = make_line(s, 40 + s, 300 + s);
+      readers = '0;
       for (int k = 0; k < 4; k++) begin
-        must_issue(g + 8 * k, OP_READ_SHARED, line);
+        must_issue((s + 9 * k) % CORES, OP_READ_SHARED, line);
+        readers[(s + 9 * k) % CORES] = 1'b1;
         wait_cycles(g);
       end
       drain(2000, "same-line reads");
-      must_issue(g, OP_CLEAN_UNIQUE, line);
+      must_issue(s, OP_CLEAN_UNIQUE, line);
       wait_cycles(g);
-      must_issue(g + 8, OP_CLEAN_UNIQUE, line);
+      must_issue(s + 9, OP_CLEAN_UNIQUE, line);
       wait_cycles(g);
-      must_issue(g + 16, OP_READ_UNIQUE, line);
+      must_issue(s + 18, OP_READ_UNIQUE, line);
       drain(2000, "same-line upgrades");
+      readers[s] = 1'b0;
+      expect_invalidated(line, cover_set(readers | (64'd1 << s)) & ~(64'd1 << s), "upgrade of a line with four sharers");
       list.push_back(line);
     end
-    for (int g = 1; g <= 4; g++) begin
-      for (int k = 0; k < 4; k++) begin
-        must_issue(32 + k, OP_READ_SHARED, make_line(5, 77, 400 + 10 * g + k));
-        wait_cycles(g);
+
+    // three lines of one set and one of the same bank, at two gaps on every slice
+    for (int s = 0; s < 8; s++) begin
+      for (int round = 0; round < 2; round++) begin
+        logic [45:0] lines_here[4];
+        int first[4];
+        int g;
+        g = (s + 2 * round) % 4 + 1;
+        for (int k = 0; k < 4; k++) begin
+          lines_here[k] = make_line(s, k == 3 ? 66 + 2 * g : 64 + 2 * g, 400 + 40 * s + 10 * round + k);
+          first[k] = (8 * (k + 2 * round) + s) % CORES;
+        end
+        for (int k = 0; k < 4; k++) begin
+          must_issue(first[k], OP_READ_SHARED, lines_here[k]);
+          wait_cycles(g);
+        end
+        drain(2000, "same-set misses");
+        for (int k = 0; k < 4; k++) begin
+          must_issue(cluster_mate(first[k]), OP_READ_SHARED, lines_here[k]);
+          wait_cycles(g);
+        end
+        drain(2000, "same-set hits");
+        for (int k = 0; k < 4; k++) begin
+          must_issue(first[k], OP_CLEAN_UNIQUE, lines_here[k]);
+          wait_cycles(g);
+        end
+        drain(2000, "same-set upgrades");
+        for (int k = 0; k < 4; k++)
+          expect_invalidated(lines_here[k], 64'd1 << cluster_mate(first[k]), "same-set upgrade");
       end
-      for (int k = 0; k < 4; k++) begin
-        must_issue(40 + k, OP_READ_SHARED, make_line(6, 2 * (k + 1) + 16 * g, 500 + g));
-        wait_cycles(g);
-      end
-      drain(2000, "same-set and same-bank reads");
-      for (int k = 0; k < 4; k++) begin
-        must_issue(32 + k, OP_CLEAN_UNIQUE, make_line(5, 77, 400 + 10 * g + k));
-        wait_cycles(g);
-      end
-      drain(2000, "same-set upgrades");
     end
 
-    // hazard hand-over
-    mem_write_latency = 120;
-    mem_read_latency = 10;
-    for (int g = 1; g <= 4; g++) begin
+    // a forwarded read, then an upgrade of the two-core entry
+    for (int s = 0; s < 8; s++) begin
       logic [45:0] line;
-      line = make_line(3, 90 + g, 600 + g);
+      line = make_line(s, 50, 350 + s);
+      must_issue(9 * s % CORES, OP_READ_SHARED, line);
+    end
+    drain(2000, "forward setup");
+    for (int s = 0; s < 8; s++)
+      must_issue(9 * s % CORES, OP_CLEAN_UNIQUE, make_line(s, 50, 350 + s));
+    drain(2000, "forward setup");
+    for (int s = 0; s < 8; s++)
+      must_issue(8 * ((s + 3) % 8) + (s + 5) % 8, OP_READ_SHARED, make_line(s, 50, 350 + s));
+    drain(2000, "forwarded reads");
+    for (int s = 0; s < 8; s++)
+      must_issue(8 * ((s + 3) % 8) + (s + 5) % 8, OP_CLEAN_UNIQUE, make_line(s, 50, 350 + s));
+    drain(2000, "upgrades after a forward");
+    for (int s = 0; s < 8; s++) begin
+      int owner;
+      int reader;
+      owner = 9 * s % CORES;
+      reader = 8 * ((s + 3) % 8) + (s + 5) % 8;
+      expect_invalidated(make_line(s, 50, 350 + s),
+                         cover_set((64'd1 << owner) | (64'd1 << reader)) & ~(64'd1 << reader),
+                         "upgrade after a shared forward");
+    end
+
+    // hazard hand-over on every slice
+    mem_write_latency = 60;
+    mem_read_latency = 10;
+    for (int s = 0; s < 8; s++) begin
+      logic [45:0] line;
+      int g;
+      g = s % 4 + 1;
+      line = make_line(s, 90 + g, 600 + s);
       must_issue(5, OP_READ_SHARED, line);
       drain(2000, "hazard setup");
       must_issue(5, OP_CLEAN_UNIQUE, line);
@@ -1345,122 +1526,272 @@ module mastic_hn_tb;
       fail("no cycle carried two responses for one entry");
     $display("note: %0d cycles carried two responses for one entry", same_entry_pairs);
 
-    // full pending table
+    // full pending table on every slice
+    // two entries of each slice have a sharer that answers at once, so the two waiting
+    // upgrades take entries in mid-table and the snoop picker wraps to them
     set_delays(8);
     list.delete();
-    for (int i = 0; i < 40; i++) begin
-      logic [45:0] line;
-      line = make_line(0, 140 + i, 800 + i);
-      list.push_back(line);
-      must_issue(i % CORES, OP_READ_SHARED, line);
-      must_issue(partner(i % CORES), OP_READ_SHARED, line);
+    for (int k = 0; k < 33; k++)
+      for (int s = 0; s < 8; s++) begin
+        logic [45:0] line;
+        int first;
+        line = make_line(s, 140 + k, 800 + 40 * s + k);
+        list.push_back(line);
+        if (k == 19 || k == (4 * s + 2) % 31)
+          first = 56 + s % 7;
+        else
+          first = 8 * ((k + s) % 7) + k % 7;
+        must_issue(first, OP_READ_SHARED, line);
+        must_issue(k == 19 || k == (4 * s + 2) % 31 ? 63 : 8 * ((k + s) % 7) + (k + 1) % 7, OP_READ_SHARED, line);
+      end
+    drain(4000, "pending-table setup");
+    set_delays(400);
+    snoop_delay[63] = 20;
+    foreach (list[i]) begin
+      int k;
+      int s;
+      k = i / 8;
+      s = i % 8;
+      must_issue(k == 19 || k == (4 * s + 2) % 31 ? 56 + s % 7 : 8 * ((k + s) % 7) + k % 7, OP_CLEAN_UNIQUE,
+                 list[i]);
     end
-    drain(3000, "pending-table setup");
-    set_delays(300);
-    foreach (list[i])
-      must_issue(i % CORES, OP_CLEAN_UNIQUE, list[i]);
-    wait_cycles(150);
-    reg_read(slice_reg(0, 5), value);
-    $display("note: slice 0 occupancy %0d pending entries with 40 upgrades queued", value[5:0]);
-    if (value[5:0] < 23)
-      fail($sformatf("slice 0 holds only %0d open entries with 40 upgrades waiting", value[5:0]));
-    drain(3000, "full pending table");
+    wait_cycles(300);
+    for (int s = 0; s < 8; s++) begin
+      int target;
+      target = (5 * s + 22) % 31;
+      foreach (list[i])
+        if (i % 8 == s && snoop_entry.exists(list[i]) && snoop_entry[list[i]] == target &&
+            !line_busy(48 + s, list[i]) && state_of(48 + s, list[i]) == ST_I) begin
+          must_issue(48 + s, OP_READ_SHARED, list[i]);
+          break;
+        end
+    end
+    wait_cycles(20);
+    reg_read(slice_reg(5, 5), value);
+    $display("note: slice 5 occupancy %0d pending entries with 33 upgrades queued", value[5:0]);
+    if (value[5:0] < 24)
+      fail($sformatf("slice 5 holds only %0d open entries with 33 upgrades waiting", value[5:0]));
+    drain(4000, "full pending table");
+    foreach (list[i]) begin
+      int k;
+      int s;
+      k = i / 8;
+      s = i % 8;
+      expect_invalidated(list[i], 64'd1 << (k == 19 || k == (4 * s + 2) % 31 ? 63 : 8 * ((k + s) % 7) + (k + 1) % 7),
+                         "upgrade in a full pending table");
+    end
     set_delays(8);
 
-    // full hazard table
-    mem_write_latency = 400;
+    // full hazard table on every slice
+    // write acknowledgments are staggered by hazard entry, so each read waits at the
+    // intake head on its own entry
     list.delete();
-    for (int i = 0; i < 10; i++) begin
-      logic [45:0] line;
-      line = make_line(1, 200 + 3 * i, 900 + i);
-      list.push_back(line);
-      must_issue(20 + i, OP_READ_SHARED, line);
-    end
+    for (int k = 0; k < 9; k++)
+      for (int s = 0; s < 8; s++) begin
+        logic [45:0] line;
+        line = make_line(s, 200 + 3 * k, 900 + 10 * s + k);
+        list.push_back(line);
+        must_issue(8 * s + k % 8, OP_READ_SHARED, line);
+      end
     drain(2000, "hazard-table setup");
     foreach (list[i])
-      must_issue(20 + i, OP_CLEAN_UNIQUE, list[i]);
+      must_issue(8 * (i % 8) + (i / 8) % 8, OP_CLEAN_UNIQUE, list[i]);
     drain(2000, "hazard-table setup");
-    for (int i = 0; i < 7; i++)
-      must_issue(20 + i, OP_WRITE_BACK, list[i]);
-    for (int i = 0; i < 7; i++)
-      wait_done(20 + i, list[i], 1000);
-    for (int i = 7; i < 10; i++)
-      must_issue(20 + i, OP_WRITE_BACK, list[i]);
-    wait_cycles(60);
+    mem_write_latency = 300;
+    hazard_stagger = 40;
+    for (int i = 0; i < 64; i++)
+      must_issue(8 * (i % 8) + i / 8, OP_WRITE_BACK, list[i]);
+    wait_cycles(100);
     reg_read(slice_reg(1, 5), value);
     $display("note: slice 1 has %0d hazard entries live", value[11:8]);
     if (value[11:8] != 8)
       fail($sformatf("slice 1 shows %0d live hazard entries, expected 8", value[11:8]));
-    foreach (list[i])
-      must_issue(40 + i, OP_READ_SHARED, list[i]);
+    for (int s = 0; s < 8; s++)
+      must_issue(8 * s, OP_WRITE_BACK, list[64 + s]);
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 8; s++)
+        must_issue(40 + (k + s) % 8 + 8 * (s % 3), OP_READ_SHARED, list[8 * ((s + k) % 8) + s]);
     drain(4000, "full hazard table");
+    hazard_stagger = 0;
     mem_write_latency = 30;
     mem_read_latency = 20;
+    audit_ecc_clean();
   endtask
 
-  // evictions and parking
+  // evictions and parking on every slice
+  function automatic int evict_owner(int index);
+    return 8 * (index % 8) + index / 16;
+  endfunction
+
+  int park_depths[8] = '{8, 12, 16, 21, 25, 17, 0, 4};
+
+  function automatic int park_depth(int s);
+    return park_depths[s];
+  endfunction
+
+  // slice and first list index of the parking set-up, by list index
+  function automatic int park_slice(int index);
+    int total;
+    total = 0;
+    for (int s = 0; s < 8; s++) begin
+      total += park_depths[s];
+      if (index < total)
+        return s;
+    end
+    return 7;
+  endfunction
+
+  function automatic int park_base(int index);
+    int total;
+    total = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (index < total + park_depths[s])
+        return total;
+      total += park_depths[s];
+    end
+    return total;
+  endfunction
+
   task automatic test_evict();
     logic [45:0] list[$];
-    int evicts_before;
-    int park_txn;
-    evicts_before = snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER];
-    for (int i = 0; i < 8; i++) begin
-      list.push_back(make_line(2, 7, 500 + i));
-      must_issue(30 + i, OP_READ_SHARED, list[i]);
-    end
-    drain(2000, "set fill");
-    foreach (list[i])
-      must_issue(30 + i, OP_CLEAN_UNIQUE, list[i]);
-    drain(2000, "set fill upgrades");
-    must_issue(50, OP_READ_SHARED, make_line(2, 7, 508));
-    drain(3000, "eviction");
-    if (snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER] == evicts_before)
-      fail("a miss in a full set sent no SnpEvict");
-    foreach (list[i])
-      must_issue(51, OP_READ_SHARED, list[i]);
-    drain(4000, "reads after eviction");
+    int owner_before;
+    int sharer_before;
+    int park_txn[8];
 
-    // two misses in full sets at once
-    for (int i = 0; i < 8; i++) begin
-      must_issue(i, OP_READ_SHARED, make_line(2, 8, 600 + i));
-      must_issue(i + 8, OP_READ_SHARED, make_line(2, 9, 700 + i));
-    end
-    drain(2000, "two full sets");
-    must_issue(60, OP_READ_SHARED, make_line(2, 8, 608));
-    must_issue(61, OP_READ_SHARED, make_line(2, 9, 708));
-    drain(3000, "two misses in full sets");
+    // two full sets a slice, one in each bank, each line read by two cores of a cluster
+    // the upgrades then show whether every way of every macro kept its entry
+    for (int i = 0; i < 128; i++)
+      list.push_back(make_line(i / 16, 24 + 4 * (i / 16) + (i / 8) % 2, 500 + i));
+    foreach (list[i])
+      must_issue(evict_owner(i), OP_READ_SHARED, list[i]);
+    drain(3000, "set fill");
+    foreach (list[i])
+      must_issue(cluster_mate(evict_owner(i)), OP_READ_SHARED, list[i]);
+    drain(3000, "set fill");
+    foreach (list[i])
+      must_issue(evict_owner(i), OP_CLEAN_UNIQUE, list[i]);
+    drain(3000, "set fill upgrades");
+    foreach (list[i])
+      expect_invalidated(list[i], 64'd1 << cluster_mate(evict_owner(i)), "upgrade in a full set");
 
-    // every way held by an open transaction
+    // a miss in each full set, two a slice at once, so one waits for the other's eviction
+    owner_before = snoops_by_opcode[SNP_EVICT_OWNER];
+    sharer_before = snoops_by_opcode[SNP_EVICT];
+    for (int set_index = 0; set_index < 16; set_index++)
+      must_issue(8 * (set_index / 2) + 3 + 2 * (set_index % 2), OP_READ_SHARED,
+                 make_line(set_index / 2, 24 + 4 * (set_index / 2) + set_index % 2, 700 + set_index));
+    drain(3000, "misses in full sets");
+    if (snoops_by_opcode[SNP_EVICT_OWNER] - owner_before != 16 || snoops_by_opcode[SNP_EVICT] != sharer_before)
+      fail($sformatf("16 misses in full owned sets sent %0d SnpEvictOwner and %0d SnpEvict",
+                     snoops_by_opcode[SNP_EVICT_OWNER] - owner_before, snoops_by_opcode[SNP_EVICT] - sharer_before));
+    for (int set_index = 0; set_index < 16; set_index++) begin
+      int victims;
+      victims = 0;
+      for (int w = 0; w < 8; w++) begin
+        int i;
+        i = 8 * set_index + w;
+        if (evict_log.exists(list[i])) begin
+          victims++;
+          expect_evicted(list[i], 64'd1 << evict_owner(i), "owned victim");
+          must_issue(60, OP_READ_SHARED, list[i]);
+        end
+      end
+      if (victims != 1)
+        fail($sformatf("a miss in full set %0d of slice %0d evicted %0d lines", 24 + 4 * (set_index / 2) + set_index % 2,
+                       set_index / 2, victims));
+    end
+    drain(3000, "reads of evicted lines");
+
+    // shared victims, back-invalidated in every core of their clusters and positions
     list.delete();
-    for (int i = 0; i < 8; i++) begin
-      list.push_back(make_line(2, 10, 800 + i));
-      must_issue(i, OP_READ_SHARED, list[i]);
-      must_issue(i + 8, OP_READ_SHARED, list[i]);
+    for (int i = 0; i < 64; i++) begin
+      list.push_back(make_line(i / 8, 90 + i / 8, 800 + i));
+      must_issue(8 * (i % 8) + (i / 8), OP_READ_SHARED, list[i]);
+      must_issue(8 * ((i + 3) % 8) + (i / 8 + 5) % 8, OP_READ_SHARED, list[i]);
     end
-    drain(2000, "held-set setup");
-    for (int i = 8; i < 16; i++)
-      snoop_delay[i] = 400;
+    drain(3000, "shared set fill");
+    sharer_before = snoops_by_opcode[SNP_EVICT];
+    for (int s = 0; s < 8; s++)
+      must_issue(62, OP_READ_SHARED, make_line(s, 90 + s, 880 + s));
+    drain(3000, "misses in full shared sets");
+    for (int s = 0; s < 8; s++) begin
+      int victims;
+      victims = 0;
+      for (int w = 0; w < 8; w++) begin
+        int i;
+        i = 8 * s + w;
+        if (evict_log.exists(list[i])) begin
+          victims++;
+          expect_evicted(list[i], cover_set((64'd1 << (8 * (i % 8) + s)) | (64'd1 << (8 * ((i + 3) % 8) + (s + 5) % 8))),
+                         "shared victim");
+        end
+      end
+      if (victims != 1)
+        fail($sformatf("a miss in full shared set of slice %0d evicted %0d lines", s, victims));
+    end
+
+    // every way of a set held by an open upgrade, so the miss parks until one closes
+    list.delete();
+    for (int i = 0; i < 64; i++) begin
+      list.push_back(make_line(i / 8, 110 + i / 8, 900 + i));
+      must_issue(8 * (i % 8) + i / 8, OP_READ_SHARED, list[i]);
+      must_issue(cluster_mate(8 * (i % 8) + i / 8), OP_READ_SHARED, list[i]);
+    end
+    drain(3000, "held-set setup");
+    set_delays(400);
     foreach (list[i])
-      must_issue(i, OP_CLEAN_UNIQUE, list[i]);
-    wait_cycles(40);
-    park_txn = issue(62, OP_READ_SHARED, make_line(2, 10, 808));
-    if (park_txn < 0)
-      fail("parked read could not be issued");
-    drain(4000, "parked miss");
-    if (grant_cycle[{6'd62, park_txn[7:0]}] < sent_cycle[{6'd62, park_txn[7:0]}] + 300)
-      fail("a miss whose set was entirely held was granted before any way was free");
+      must_issue(8 * (i % 8) + i / 8, OP_CLEAN_UNIQUE, list[i]);
+    wait_cycles(120);
+    for (int s = 0; s < 8; s++) begin
+      park_txn[s] = issue(61, OP_READ_SHARED, make_line(s, 110 + s, 980 + s));
+      if (park_txn[s] < 0)
+        fail("parked read could not be issued");
+    end
+    drain(4000, "parked misses");
+    for (int s = 0; s < 8; s++)
+      if (grant_cycle[{6'd61, park_txn[s][7:0]}] < sent_cycle[{6'd61, park_txn[s][7:0]}] + 250)
+        fail($sformatf("a miss in slice %0d whose set was entirely held was granted before any way was free", s));
     set_delays(8);
 
-    // random traffic within one set
+    // six misses parked at once in one full set of every slice, behind a different number of
+    // long upgrades, so that the parked requests hold every pending entry in some slice
+    list.delete();
+    for (int s = 0; s < 8; s++)
+      for (int w = 0; w < 8; w++)
+        must_issue(62 + w % 2, OP_READ_SHARED, make_line(s, 150 + s, 1200 + 8 * s + w));
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < park_depth(s); k++) begin
+        logic [45:0] line;
+        line = make_line(s, 160 + k, 1300 + 32 * s + k);
+        list.push_back(line);
+        must_issue(8 * (k % 7) + s % 7, OP_READ_SHARED, line);
+        must_issue(cluster_mate(8 * (k % 7) + s % 7), OP_READ_SHARED, line);
+      end
+    drain(3000, "parking setup");
+    set_delays(700);
+    snoop_delay[62] = 40;
+    snoop_delay[63] = 40;
+    foreach (list[i])
+      must_issue(8 * ((i - park_base(i)) % 7) + park_slice(i) % 7, OP_CLEAN_UNIQUE, list[i]);
+    wait_cycles(80);
+    for (int k = 0; k < 6; k++)
+      for (int s = 0; s < 8; s++)
+        must_issue(8 * k + s, OP_READ_SHARED, make_line(s, 150 + s, 1500 + 8 * s + k));
+    drain(4000, "parked misses behind long upgrades");
+    set_delays(8);
+
+    // random traffic within one set of every slice
     pool.delete();
-    for (int i = 0; i < 12; i++)
-      pool.push_back(make_line(4, 21, 1100 + i));
-    traffic_percent = 60;
+    for (int i = 0; i < 96; i++)
+      pool.push_back(make_line(i % 8, 130 + i % 8, 1100 + i));
+    traffic_percent = 70;
     traffic_on = 1;
-    wait_cycles(3000);
+    wait_cycles(2000);
     traffic_on = 0;
     drain(6000, "one-set traffic");
-    $display("note: %0d SnpEvict sent", snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER] - evicts_before);
+    $display("note: %0d SnpEvict and %0d SnpEvictOwner sent", snoops_by_opcode[SNP_EVICT],
+             snoops_by_opcode[SNP_EVICT_OWNER]);
+    audit_ecc_clean();
   endtask
 
   // case files
@@ -1577,6 +1908,8 @@ module mastic_hn_tb;
     wait_cycles(2500);
     traffic_on = 0;
     drain(6000, "race traffic");
+    audit_request_counts();
+    audit_ecc_clean();
   endtask
 
   // ECC injection and flit errors
@@ -1590,52 +1923,74 @@ module mastic_hn_tb;
     logic [45:0] line;
     logic [31:0] value;
     reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4D48_0001, "ID");
+    reg_expect(slice_reg(3, 8'h27), 32'hFFFF_FFFF, 32'h0, "unmapped slice register");
     reg_expect(slice_reg(4, 0), 32'h3, 32'h0, "ECC_STATUS after reset");
     reg_expect(slice_reg(4, 2), 32'hFFFF, 32'h0, "ECC_CORR_COUNT after reset");
     check_irq(0, "reset");
 
-    // one bit
-    reg_write_word(slice_reg(4, 4), 32'h1 | (32'd5 << 2));
-    reg_expect(slice_reg(4, 4), 32'hFF, 32'h1 | (32'd5 << 2), "ECC_INJECT");
-    line = make_line(4, 33, 7000);
-    must_issue(3, OP_READ_SHARED, line);
+    // one bit flipped in way s of slice s, a tag bit in even slices and a check bit in odd ones
+    // the next lookup of the set must write this entry back corrected
+    for (int s = 0; s < 8; s++)
+      for (int w = 0; w < s; w++)
+        must_issue(8 * w + s, OP_READ_SHARED, make_line(s, 33, 7000 + 8 * s + w));
+    drain(2000, "ways below the injected one");
+    for (int s = 0; s < 8; s++)
+      reg_write_word(slice_reg(s, 4), 32'h1 | (32'(s % 2 == 1 ? 56 + s : (5 + 7 * s) % 34) << 2));
+    reg_expect(slice_reg(5, 4), 32'hFF, 32'h1 | (32'd61 << 2), "ECC_INJECT");
+    for (int s = 0; s < 8; s++)
+      must_issue(8 * s + s, OP_READ_SHARED, make_line(s, 33, 7000 + 8 * s + s));
     drain(2000, "one-bit injection");
-    reg_expect(slice_reg(4, 4), 32'h3, 32'h0, "ECC_INJECT after the directory write");
-    must_issue(4, OP_READ_SHARED, line);
-    drain(2000, "corrected lookup");
-    reg_expect(slice_reg(4, 0), 32'h3, 32'h2, "ECC_STATUS after a corrected entry");
-    reg_expect(slice_reg(4, 2), 32'hFFFF, 32'h1, "ECC_CORR_COUNT");
-    reg_expect(slice_reg(4, 3), 32'hFFFF, 32'h0, "ECC_UNCORR_COUNT");
-    check_irq(0, "a corrected entry");
-    must_issue(3, OP_CLEAN_UNIQUE, line);
-    drain(2000, "upgrade after correction");
-    if (snoops_by_line[line] != 1)
-      fail("the corrected entry lost a sharer");
-    reg_expect(slice_reg(4, 2), 32'hFFFF, 32'h1, "ECC_CORR_COUNT after write-back of the corrected entry");
-    reg_write_word(slice_reg(4, 0), 32'h2);
-    reg_expect(slice_reg(4, 0), 32'h3, 32'h0, "ECC_STATUS after clearing");
+    reg_expect(slice_reg(5, 4), 32'h3, 32'h0, "ECC_INJECT after the directory write");
 
-    // two bits
-    reg_write_word(slice_reg(4, 4), 32'h2 | (32'd9 << 2));
-    line = make_line(4, 34, 7001);
-    must_issue(10, OP_READ_SHARED, line);
+    // a line whose tag equals the corrupted tag must miss
+    for (int s = 0; s < 8; s += 2)
+      must_issue(8 * s + 7, OP_READ_SHARED, make_line(s, 33, (7000 + 9 * s) ^ (longint'(1) << ((5 + 7 * s) % 34))));
+    drain(2000, "lookup of the corrupted tag");
+    for (int s = 0; s < 8; s += 2)
+      must_issue(8 * s + 7, OP_CLEAN_UNIQUE, make_line(s, 33, (7000 + 9 * s) ^ (longint'(1) << ((5 + 7 * s) % 34))));
+    drain(2000, "upgrade of the line with the corrupted tag");
+    for (int s = 0; s < 8; s += 2)
+      expect_invalidated(make_line(s, 33, (7000 + 9 * s) ^ (longint'(1) << ((5 + 7 * s) % 34))), 64'd0,
+                         "upgrade of a line whose tag an error made equal to another");
+    for (int s = 0; s < 8; s++) begin
+      int partner;
+      partner = s ^ 1;
+      must_issue(8 * partner + (s + 1) % 8, OP_READ_SHARED, make_line(s, 33, 7000 + 8 * s + partner));
+    end
+    drain(2000, "lookup next to the corrected entry");
+    reg_expect(slice_reg(2, 0), 32'h3, 32'h2, "ECC_STATUS after a corrected entry");
+    check_irq(0, "a corrected entry");
+    for (int s = 0; s < 8; s++)
+      must_issue(8 * s + (s + 2) % 8, OP_READ_SHARED, make_line(s, 33, 7000 + 8 * s + s));
+    drain(2000, "lookup of the rewritten entry");
+    line = make_line(4, 33, 7000 + 8 * 4 + 4);
+    must_issue(8 * 4 + 4, OP_CLEAN_UNIQUE, line);
+    drain(2000, "upgrade after correction");
+    expect_invalidated(line, 64'd1 << 38, "upgrade of the corrected entry");
+
+    // two bits flipped in every slice, logged, counted once and taken as invalid
+    for (int s = 0; s < 8; s++)
+      reg_write_word(slice_reg(s, 4), 32'h2 | (32'(9 + 3 * s) << 2));
+    for (int s = 0; s < 8; s++)
+      must_issue(10 + s, OP_READ_SHARED, make_line(s, 34, 7100 + s));
     drain(2000, "two-bit injection");
-    must_issue(10, OP_EVICT, line);
+    for (int s = 0; s < 8; s++)
+      must_issue(10 + s, OP_EVICT, make_line(s, 34, 7100 + s));
     drain(2000, "uncorrectable lookup");
-    reg_expect(slice_reg(4, 0), 32'h1, 32'h1, "ECC_STATUS after an uncorrectable entry");
-    reg_read(slice_reg(4, 3), value);
-    if (value[15:0] == 0)
-      fail("ECC_UNCORR_COUNT did not count");
-    reg_expect(slice_reg(4, 1), 32'h1FF, 32'd34, "ECC_LOG set");
-    reg_expect(16'h0003, 32'hFF00, 32'h1000, "ERR_STATUS slice bits");
+    reg_expect(16'h0003, 32'hFF00, 32'hFF00, "ERR_STATUS slice bits");
+    for (int s = 0; s < 8; s++)
+      reg_expect(slice_reg(s, 1), 32'h1FF, 32'd34, $sformatf("ECC_LOG set of slice %0d", s));
+    reg_expect(slice_reg(6, 0), 32'h3, 32'h3, "ECC_STATUS after an uncorrectable entry");
     check_irq(1, "an uncorrectable entry");
     reg_write_word(16'h0001, 32'h0);
     check_irq(0, "irq_enable cleared");
     reg_write_word(16'h0001, 32'h2);
     check_irq(1, "irq_enable set");
-    reg_write_word(slice_reg(4, 0), 32'h1);
-    reg_expect(16'h0003, 32'hFF00, 32'h0, "ERR_STATUS after the slice log was cleared");
-    check_irq(0, "the slice log was cleared");
+    for (int s = 0; s < 8; s++)
+      reg_write_word(slice_reg(s, 0), 32'h1);
+    reg_expect(16'h0003, 32'hFF00, 32'h0, "ERR_STATUS after the slice logs were cleared");
+    check_irq(0, "the slice logs were cleared");
+    line = make_line(4, 34, 7100 + 4);
     must_issue(11, OP_READ_SHARED, line);
     must_issue(12, OP_READ_SHARED, make_line(4, 34, 7002));
     drain(2000, "traffic after an uncorrectable entry");
@@ -1648,7 +2003,7 @@ module mastic_hn_tb;
     reg_expect(16'h0004, 32'hFFFF, 32'h1, "FLIT_ERR_COUNT after a bad check byte");
     reg_expect(16'h0003, 32'h1, 32'h1, "ERR_STATUS.flit");
     check_irq(1, "a flit error");
-    rsp_queue.push_back({cycle[31:0], make_rsp_flit(2'd3, 6'd1, 3'd0, 5'd0, epoch)});
+    rsp_queue.push_back({cycle[31:0], 46'd0, 1'b0, make_rsp_flit(2'd3, 6'd1, 3'd0, 5'd0, epoch)});
     drain(200, "reserved response opcode");
     wait_cycles(20);
     if (lane_credits[0] + lane_credits[1] != 8)
@@ -1657,6 +2012,13 @@ module mastic_hn_tb;
     reg_write_word(16'h0003, 32'h1);
     reg_expect(16'h0003, 32'h3, 32'h0, "ERR_STATUS after clearing");
     check_irq(0, "clearing ERR_STATUS");
+
+    // every slice saw one corrected and one uncorrectable entry
+    for (int s = 0; s < 8; s++) begin
+      reg_expect(slice_reg(s, 2), 32'hFFFF, 32'h1, $sformatf("ECC_CORR_COUNT of slice %0d", s));
+      reg_expect(slice_reg(s, 3), 32'hFFFF, 32'h1, $sformatf("ECC_UNCORR_COUNT of slice %0d", s));
+      reg_expect(slice_reg(s, 0), 32'h3, 32'h2, $sformatf("ECC_STATUS of slice %0d", s));
+    end
   endtask
 
   // core reset with responses in flight
@@ -1707,6 +2069,20 @@ module mastic_hn_tb;
       must_issue(8 * s + 6, OP_READ_SHARED, make_line(s, 330 + s, tag + 100 + s));
   endtask
 
+  // the lines of the stale traffic again, which the sweep must have left invalid
+  task automatic reuse_after_reset(int tag);
+    for (int s = 0; s < 8; s++) begin
+      must_issue(8 * s + 5, OP_READ_SHARED, make_line(s, 300 + s, tag + s));
+      must_issue(8 * s + 6, OP_READ_SHARED, make_line(s, 300 + s, tag + s));
+    end
+    drain(2000, "reads of lines used before the reset");
+    for (int s = 0; s < 8; s++)
+      must_issue(8 * s + 5, OP_CLEAN_UNIQUE, make_line(s, 300 + s, tag + s));
+    drain(2000, "upgrades of lines used before the reset");
+    for (int s = 0; s < 8; s++)
+      expect_invalidated(make_line(s, 300 + s, tag + s), 64'd1 << (8 * s + 6), "upgrade of a line used before the reset");
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     make_pool(16, 8);
@@ -1728,6 +2104,7 @@ module mastic_hn_tb;
     post_reset_traffic(21000);
     wait_link();
     drain(4000, "traffic after the first core reset");
+    reuse_after_reset(20000);
     seed_stale_traffic(22000);
     wait_cycles(60);
     core_reset(25);
@@ -1739,6 +2116,7 @@ module mastic_hn_tb;
     traffic_on = 1;
     wait_cycles(600);
     traffic_on = 0;
+    audit_request_counts();
   endtask
 
   // register-port reset in the middle of an access
@@ -1800,6 +2178,7 @@ module mastic_hn_tb;
     int waited;
     drain(4000, "traffic before BIST");
     directory_lost();
+    bist_phase = 1;
     if (from_register) begin
       reg_write_word(16'h0001, 32'h3);
     end else begin
@@ -1825,6 +2204,7 @@ module mastic_hn_tb;
     end
     if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
       fail($sformatf("BIST ended with mbist_done %b and mbist_fail %b", mbist_done, mbist_fail));
+    bist_phase = 2;
     reg_expect(16'h0002, 32'h00FF_FF1F, 32'h00FF_000B, "STATUS after BIST");
     reg_expect(16'h0001, 32'h3, 32'h2, "CTRL after BIST");
     wait_link();
@@ -1870,9 +2250,12 @@ module mastic_hn_tb;
     rsp_credit_stall = 0;
     wait_cycles(300);
     traffic_on = 0;
+    audit_ecc_clean();
   endtask
 
   task automatic configure(string name);
+    if (name == "ecc")
+      irq_expected_low = 0;
     if (name == "credits") begin
       snp_credit_stall = 1;
       rsp_credit_stall = 1;
@@ -1912,12 +2295,17 @@ module mastic_hn_tb;
     mem_write_latency = 30;
     forward_latency = 2;
     credit_return_delay = 2;
+    hazard_stagger = 0;
     pair_responses = 0;
     snp_credit_stall = 0;
     rsp_credit_stall = 0;
     traffic_on = 0;
     traffic_percent = 50;
     traffic_limit = 48;
+    irq_expected_low = 1;
+    bist_phase = 0;
+    foreach (req_per_slice[s])
+      req_per_slice[s] = 0;
     set_delays(8);
     foreach (next_txn[i]) begin
       next_txn[i] = 0;
