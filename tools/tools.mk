@@ -49,3 +49,7 @@ equiv-hn_slice equiv-mastic_hn: equiv-%: eqcheck-%
 
 tools-versions:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do printf '%s: ' $$tool; $$tool --version 2>&1 | head -1; done
+
+# simulator command lines for the project's own checks (scripts/checks.mk)
+SIM_RUN = $(SIM) sim --threads 4 --seed 1 --top
+SIM_GATE_RUN = $(SIM) sim --threads 4 --seed 1 -nospecify --top
