@@ -58,6 +58,10 @@ step early-hn_slice make early-hn_slice
 step early-mastic_hn make early-mastic_hn
 step floorplan-hn_slice make check-floorplan-hn_slice
 step floorplan-check-fails make check-floorplan-selftest
+step place-mastic_hn make place-mastic_hn
+step floorplan-mastic_hn make check-floorplan-mastic_hn
+step own-checks make checks
+step own-checks-fail make check-selftest
 finish bench-mastic_hn
 finish bench-hn_slice
 

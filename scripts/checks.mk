@@ -1,0 +1,72 @@
+CHECKS := $(BUILD)/checks
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_MACROS := fakeram_256x128 fakeregfile_32x46
+CHECK_MODELS := models/ICGx1_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_32x46.v
+CELL_MODELS := $(CHECKS)/cells/cells.v
+
+# latest netlist of each level, final first
+CHECK_STAGES := 6_final 5_route 4_route 3_cts 2_place
+latest_netlist = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/pnr/$(stage).v)) $(BUILD)/$(1)/synth/synth.v)
+CHECK_NETLIST_hn_slice ?= $(call latest_netlist,hn_slice)
+CHECK_NETLIST_mastic_hn ?= $(call latest_netlist,mastic_hn)
+
+# SIM_RUN and SIM_GATE_RUN run the simulator on RTL and on netlists. They come
+# from tools/tools.mk and end in the option that names the top module.
+need_sim = @test -n "$(strip $($(1)))" || { echo "FAIL: $(1) is not set, tools/tools.mk gives it"; exit 1; }
+
+# the log is kept and shown, and the exit code survives without pipefail
+run_check = if $(1) >$(2) 2>&1; then cat $(2); else cat $(2); exit 1; fi
+
+SCAN_ARGS = $(CELL_MODELS:%=--models %) $(CHECK_MODELS:%=--models %) --bench tests/scan/scan_shift_tb.sv --sim "$(SIM_GATE_RUN)"
+SCAN_ARGS_hn_slice = --top hn_slice
+SCAN_ARGS_mastic_hn = --top mastic_hn --top-level --block $(CHECK_NETLIST_hn_slice)
+SLVT_ARGS_hn_slice = --top hn_slice
+SLVT_ARGS_mastic_hn = --top mastic_hn --block $(CHECK_NETLIST_hn_slice)
+FOURSTATE_ARGS = --sim "$(SIM_RUN)" --top fourstate_tb $(CHECK_MODELS:%=--file %) --file tests/fourstate/fourstate_tb.sv \
+    --pass-line "FOURSTATE PASS"
+
+.PHONY: checks check-fourstate check-peak-load check-selftest
+.PHONY: check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn
+
+CHECK_TARGETS := check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn check-fourstate check-peak-load
+checks: $(CHECK_TARGETS)
+
+# no bytecode beside the scripts in the checkout
+$(CHECK_TARGETS) check-selftest $(CELL_MODELS): export PYTHONDONTWRITEBYTECODE = 1
+
+$(CELL_MODELS): scripts/cell_models.py $(wildcard models/*.v)
+	python3 scripts/cell_models.py --kit $(FLOW_PLATFORM)/verilog/stdcell --models models --out $@
+
+# scan shift through every chain
+check-scan-hn_slice check-scan-mastic_hn: check-scan-%: $(CELL_MODELS)
+	$(call need_sim,SIM_GATE_RUN)
+	@mkdir -p $(CHECKS)/scan-$*
+	$(call run_check,python3 scripts/scan_chains.py $(CHECK_NETLIST_$*) $(SCAN_ARGS_$*) $(SCAN_ARGS) \
+	    --work $(CHECKS)/scan-$*,$(CHECKS)/scan-$*/result.txt)
+
+# SLVT share of cells
+check-slvt-hn_slice check-slvt-mastic_hn: check-slvt-%:
+	@mkdir -p $(CHECKS)/slvt-$*
+	$(call run_check,python3 scripts/vt_share.py $(CHECK_NETLIST_$*) $(SLVT_ARGS_$*) $(CHECK_MACROS:%=--macro %),\
+	    $(CHECKS)/slvt-$*/result.txt)
+
+# no unknown control output after reset
+check-fourstate:
+	$(call need_sim,SIM_RUN)
+	@mkdir -p $(CHECKS)/fourstate
+	$(call run_check,python3 scripts/run_bench.py $(FOURSTATE_ARGS) --work $(CHECKS)/fourstate,$(CHECKS)/fourstate/result.txt)
+
+# macro power of the two candidate workloads
+check-peak-load:
+	$(call need_sim,SIM_RUN)
+	@mkdir -p $(CHECKS)/peak
+	$(call run_check,python3 scripts/peak_load.py --sim "$(SIM_RUN)" $(CHECK_MODELS:%=--model %) \
+	    --run +test=storm --run +test=mbist --work $(CHECKS)/peak,$(CHECKS)/peak/result.txt)
+
+# every check above must fail on its bad input
+check-selftest: $(CELL_MODELS)
+	$(call need_sim,SIM_RUN)
+	$(call need_sim,SIM_GATE_RUN)
+	CHECKS=$(CHECKS)/selftest SLICE_NETLIST=$(CHECK_NETLIST_hn_slice) TOP_NETLIST=$(CHECK_NETLIST_mastic_hn) SIM_RUN="$(SIM_RUN)" \
+	    SCAN_ARGS='$(SCAN_ARGS)' FOURSTATE_ARGS='$(FOURSTATE_ARGS)' MACRO_MODELS='$(CHECK_MODELS)' \
+	    scripts/checks_selftest.sh
