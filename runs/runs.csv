@@ -12,3 +12,4 @@ hn_slice_place_6,2026-12-20,35ee200,hn_slice,place,0.094,0.000,-0.008,,,16417,33
 mastic_hn_place_2,2026-12-20,35ee200,mastic_hn,place,0.089,0.000,-0.008,,,208497,35580,top RTL as committed; slice views from an intermediate netlist of the uncommitted slice fixes; no setup repair
 mastic_hn_place_3,2026-12-20,35ee200,mastic_hn,place,0.202,0.000,-0.008,,,208505,35473,slice views from hn_slice_place_6 (slice RTL not yet committed); setup repair by sizing to 0.1 ns
 synth_hn_slice_2,2026-12-20,9fa8ef4,hn_slice,synth,,,,,,,27837,CI run; after the placement timing fixes; SLVT 2.1%
+mastic_hn_place_4,2026-12-20,c4036f3,mastic_hn,place,0.206,0.000,-0.008,,,208505,35471,CI run; scan chains by traced clock; SLVT 0.8%

@@ -1,5 +1,5 @@
-Trial netlist, CI run at 9fa8ef4
-================================
+Trial netlist, CI runs at 9fa8ef4 and c4036f3
+=============================================
 
 ``make ci`` ran in a clean clone of commit 9fa8ef4 with an empty build folder.
 Every step passed in about six minutes of wall time. The mutant check was not
@@ -53,3 +53,25 @@ copies and the cycle-7 entry registers that the placement timing fixes added
 (``runs/hn_slice_place_4.rst``). Hold with ideal clocks reads -8 ps at
 placement, which is the hold uncertainty alone; hold is repaired after the
 clock tree, which has not been built yet.
+
+A second clean run at c4036f3 added the mutant check of both levels, the top's
+placement and floorplan check, and the project's own checks. It passed all 15
+steps in 14 minutes of wall time, on a machine shared with other jobs.
+
+.. code-block:: text
+
+   mutants-mastic_hn  all 90 % (at least 85), 27 of 30 caught
+                      control 75 % (at least 70), 15 of 20 caught
+   mutants-hn_slice   all 90 % (at least 85), 27 of 30 caught
+                      control 70 % (at least 70), 14 of 20 caught
+   PASS scan_chains: hn_slice, 2 chains, 6419 scan flops
+   PASS scan_chains: mastic_hn, 19 chains, 58724 scan flops
+   PASS vt_share: SLVT is 7.17% of cells, within 35%
+   PASS vt_share: SLVT is 6.43% of cells, within 35%
+   PASS fourstate_tb
+   peak load: mbist, 258.6 mW in the macros over 1000 cycles
+   ci: 15 passed, 0 failed
+
+The top placed with +206 ps of setup slack and TNS 0 (35,471 cells with taps,
+SLVT 0.8% of its own cells). The slice's control mutants are caught at exactly
+the bar, so a change that moves the draw can fail it.

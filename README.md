@@ -30,25 +30,28 @@ target that needs a routed layout has a figure yet.
 | RTL of both levels, testbench and reference model | complete; eleven runs pass |
 | constraints by mode | func, shift and mbist at both levels; early sign-off passes (PARTIAL) |
 | synthesis and placement | both levels, within the placement timing target |
-| mutants | below the bars, listed in `signoff/pending` |
-| coverage, gate-level simulation, clock tree, routing, GDS, IR drop, DRC, LVS | not run |
+| mutants | both levels meet the bars (top 27 of 30 and 15 of 20, slice 27 of 30 and 14 of 20) |
+| project's own checks | scan shift through all chains, four-state reset, SLVT share and peak load pass on the placed netlists |
+| coverage | 99.0% of lines and 97.4% of branches at the top, outside CI (RTL not yet frozen) |
+| gate-level simulation, clock tree, routing, GDS, IR drop, DRC, LVS | not run |
 
-Figures below come from commit 9fa8ef4 unless a row says otherwise, from the
-CI run recorded in `runs/trial_netlist.rst`.
+Figures below come from the CI run at commit c4036f3 recorded in
+`runs/trial_netlist.rst`, unless a row says otherwise.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | slack >= 0 | func at placement, ideal clocks: slice +94 ps, top +202 ps; shift and mbist not yet timed | `runs/hn_slice_place_4.rst`, `runs/mastic_hn_place_2.rst` |
+| setup, every mode, SS with 5% OCV | slack >= 0 | func at placement, ideal clocks: slice +94 ps, top +206 ps; shift and mbist not yet timed | CI run, `runs/hn_slice_place_4.rst`, `runs/mastic_hn_place_2.rst` |
 | hold at SS and FF | slack >= 0 | not measured (no clock tree) | |
 | static IR drop at 1.25 times peak load | 3% per rail (slice 0.6%, top 1.8% of the 2.4% at peak) | not measured | |
-| SLVT share of cells | at most 35% | slice 6.4% placed, top 1.2% synthesized | `runs/runs.csv` |
+| SLVT share of cells | at most 35% | slice 7.2% placed, whole block 6.4% placed (the project's SLVT check) | CI run |
 | mesh port budgets | 500 ps in and out | held by the constraints; early sign-off sdc check passes at both levels | CI run |
 | register port budgets | 5 ns in and out | as above | CI run |
 | grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice | bench, test=latency |
 | sustained request rate | 1000 per 1000 cycles | 1000 | bench, test=workload |
 | memory BIST on the final netlist | passes | passes on RTL (test=mbist); no final netlist yet | |
+| peak load for IR | larger of the upgrade storm and BIST | BIST on all slices, 258.6 mW into the macros over 1,000 cycles (storm 4.6 mW) | CI run, peak-load check |
 | slice cells | ceiling 50,000 (estimate 25,000) | 27,837 synthesized, 33,283 placed with taps and buffers | `runs/synthesis.rst` |
 | top cells of its own | ceiling 28,000 (estimate 14,000) | 24,002 synthesized | `runs/synthesis.rst` |
 
