@@ -10,6 +10,11 @@ set_dont_use $dont_use_cells
 set reports $out/reports
 file mkdir $reports
 
+# level's own keep-outs
+if {[file exists $::env(FLOW_DIR)/$level/blockages.tcl]} {
+  source $::env(FLOW_DIR)/$level/blockages.tcl
+}
+
 global_placement -timing_driven -density $place_density
 
 # scan chains by location after the first placement

@@ -1,4 +1,4 @@
-# placement flow, included after tools/tools.mk, which gives PNR and PNR_THREADS
+# layout flow, included after tools/tools.mk, which gives PNR and PNR_THREADS
 
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLOW_SCRIPTS := flow/load.tcl flow/scan.tcl flow/checks.tcl
@@ -70,15 +70,66 @@ endef
 
 $(foreach level,hn_slice mastic_hn,$(eval $(call level_rules,$(level))))
 
-# Slice views for the top, one session a corner. The driving cell of the
-# inputs would be counted into every arc, so the views see constraints without it.
-$(SLICE_VIEWS)/views.digest: $(hn_slice_PNR)/2_place.done FORCE
-	$(call digest,$(hn_slice_PNR)/2_place.odb $(wildcard $(dir $(SDC_hn_slice))*.sdc) flow/load.tcl flow/views.tcl)
+# clock tree, routing and finishing of the slice, after its placement
+FINAL_hn_slice := $(BUILD)/hn_slice/final
+BACKEND_SCRIPTS := $(FLOW_SCRIPTS) flow/backend.tcl
+
+$(hn_slice_PNR)/3_cts.digest: $(hn_slice_PNR)/2_place.done FORCE
+	$(call digest,$(hn_slice_PNR)/2_place.odb $(wildcard $(dir $(SDC_hn_slice))*.sdc) $(BACKEND_SCRIPTS) flow/3_cts.tcl $(wildcard flow/hn_slice/*.tcl))
+
+$(hn_slice_PNR)/3_cts.done: $(hn_slice_PNR)/3_cts.digest
+	@rm -f $@
+	$(call stage_env,hn_slice) $(PNR) -exit flow/3_cts.tcl 2>&1 | tee $(hn_slice_PNR)/3_cts.log
+	@touch $@
+
+$(hn_slice_PNR)/4_route.digest: $(hn_slice_PNR)/3_cts.done FORCE
+	$(call digest,$(hn_slice_PNR)/3_cts.odb $(wildcard $(dir $(SDC_hn_slice))*.sdc) $(BACKEND_SCRIPTS) flow/4_route.tcl $(wildcard flow/hn_slice/*.tcl))
+
+$(hn_slice_PNR)/4_route.done: $(hn_slice_PNR)/4_route.digest
+	@rm -f $@
+	$(call stage_env,hn_slice) $(PNR) -exit flow/4_route.tcl 2>&1 | tee $(hn_slice_PNR)/4_route.log
+	@touch $@
+
+$(FINAL_hn_slice)/final.digest: $(hn_slice_PNR)/4_route.done FORCE
+	$(call digest,$(hn_slice_PNR)/4_route.odb $(wildcard $(dir $(SDC_hn_slice))*.sdc) $(BACKEND_SCRIPTS) flow/5_finish.tcl $(wildcard flow/hn_slice/*.tcl))
+
+$(FINAL_hn_slice)/final.done: $(FINAL_hn_slice)/final.digest
+	@rm -f $@
+	$(call stage_env,hn_slice) FLOW_FINAL=$(FINAL_hn_slice) $(PNR) -exit flow/5_finish.tcl 2>&1 | tee $(FINAL_hn_slice)/final.log
+	@touch $@
+
+$(FINAL_hn_slice)/final.def $(FINAL_hn_slice)/final.odb $(FINAL_hn_slice)/final.v $(FINAL_hn_slice)/final.spef: $(FINAL_hn_slice)/final.done
+	@test -f $@
+
+# Cells and the final DEF merged into one stream. The memories have no layout
+# and stay black boxes.
+PYTHON_EXE ?= python3
+STREAM_LEF := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeregfile_32x46.lef
+STREAM_GDS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_hn_slice)/final.gds: $(FINAL_hn_slice)/final.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py hn_slice $< $@.part --lyt $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(STREAM_LEF) --gds $(STREAM_GDS) --empty 'fake(ram|regfile)_.*'
+	mv $@.part $@
+
+.PHONY: cts-hn_slice route-hn_slice final-hn_slice gds-hn_slice
+cts-hn_slice: $(hn_slice_PNR)/3_cts.done
+route-hn_slice: $(hn_slice_PNR)/4_route.done
+final-hn_slice: $(FINAL_hn_slice)/final.done
+gds-hn_slice: $(FINAL_hn_slice)/final.gds
+
+# Slice views for the top from the routed slice, one session a corner. The
+# driving cell of the inputs would be counted into every arc, so the views see
+# constraints without it.
+$(SLICE_VIEWS)/views.digest: $(FINAL_hn_slice)/final.done FORCE
+	$(call digest,$(FINAL_hn_slice)/final.odb $(FINAL_hn_slice)/final.spef $(wildcard $(dir $(SDC_hn_slice))*.sdc) flow/load.tcl flow/views.tcl)
 
 $(SLICE_VIEWS)/hn_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/hn_slice_$(corner).lib) &: $(SLICE_VIEWS)/views.digest
 	for sdc in $(dir $(SDC_hn_slice))*.sdc; do grep -v set_driving_cell $$sdc > $(SLICE_VIEWS)/$$(basename $$sdc); done
 	for corner in $(VIEW_CORNERS); do \
 	  $(call stage_env,hn_slice) FLOW_CORNER=$$corner FLOW_VIEWS=$(SLICE_VIEWS) FLOW_SDC=$(SLICE_VIEWS)/$(notdir $(SDC_hn_slice)) \
+	    FLOW_VIEW_DB=$(FINAL_hn_slice)/final.odb FLOW_VIEW_SPEF=$(FINAL_hn_slice)/final.spef \
 	    $(PNR) -exit flow/views.tcl 2>&1 | tee $(SLICE_VIEWS)/views_$$corner.log; \
 	done
 

@@ -55,3 +55,35 @@ set setup_margin_ns 0.1
 # floorplan targets
 set pin_sides {* north}
 set min_channel_um 5.0
+
+# clock tree
+set clock_port clk
+set clock_layers M4-M6
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+# 75 ps at the slow corner keeps the typical slew under 60 ps
+set clock_sink_slew 75
+set clock_max_skew 40
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+# a memory's clock buffer hangs this many levels above the nearest leaf
+set clock_macro_lift 2
+
+# repair after the tree
+set cts_setup_margin 40
+set cts_setup_moves size,swap,vt_swap,buffer
+set cts_setup_floor_ns -0.030
+set hold_margin 5
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+set route_adjustment 0.0
+set route_setup_margin 20
+set route_time_limit 2400
+
+# finishing
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}

@@ -1,0 +1,74 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/$level/settings.tcl
+read_corner_libraries
+read_db $out/4_route.odb
+set_wire_values
+read_constraints_after_tree
+set reports $out/reports
+set final $::env(FLOW_FINAL)
+file mkdir $final
+set block [ord::get_db_block]
+
+# fill and supplies
+filler_placement $fill_cells
+global_connect
+check_legal $reports/5_finish_legal.rpt
+check_supplies $reports/5_finish_grid
+
+# wiring and rules
+set opens [check_wiring]
+if {$opens > 0} {
+  fail wiring "$opens faults in the wiring"
+} else {
+  pass wiring "no open, dead end or ring"
+}
+file delete $reports/5_finish_drc.rpt
+drt::check_drc -output_file $reports/5_finish_drc.rpt
+set violations [count_markers $reports/5_finish_drc.rpt]
+if {$violations > 0} {
+  fail routing "$violations rule violations"
+} else {
+  pass routing "no rule violation"
+}
+set antennas [check_antennas -report_file $reports/5_finish_antenna.rpt]
+if {$antennas > 0} {
+  fail antenna "$antennas nets over the antenna ratios"
+} else {
+  pass antenna "no antenna violation"
+}
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $final/final.odb
+write_def $final/final.def
+write_verilog -remove_cells [list TAPCELL* {*}$fill_cells] $final/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/final.spef
+read_spef $final/final.spef
+set slacks [corner_slacks]
+puts "extracted: $slacks"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/5_finish_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/5_finish_hold_fast.rpt
+report_clock_skew -digits 1 > $reports/5_finish_skew.rpt
+
+# figures for the run table
+set units [$block getDbUnitsPerMicron]
+set area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER}} {
+    continue
+  }
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  incr cells
+}
+dict set slacks area_um2 [format %.0f $area]
+dict set slacks cells $cells
+dict set slacks route_violations $violations
+dict set slacks wiring_faults $opens
+write_figures $final/final.figures $slacks
+finish_checks

@@ -1,0 +1,57 @@
+# slow and fast corners in one session, for repair once the clock tree stands
+proc read_corner_libraries {} {
+  define_corners slow fast
+  set lib $::platform/lib/NLDM
+  foreach {corner tag} {slow SS fast FF} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      foreach vt {RVT LVT SLVT} {
+        read_liberty -corner $corner [lindex [lsort [glob $lib/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+      }
+    }
+    foreach vt {RVT LVT SLVT} {
+      read_liberty -corner $corner $lib/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    # the memories have a typical view only, which both corners take
+    read_liberty -corner $corner $lib/fakeram_256x128.lib
+    read_liberty -corner $corner $lib/fakeregfile_32x46.lib
+  }
+}
+
+# worst setup slack, setup TNS and worst hold slack of each corner, in ns
+proc corner_slacks {} {
+  set figures {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    dict set figures ${corner}_wns_ns [format %.3f [expr {[sta::worst_slack_scene $scene max] * 1e9}]]
+    dict set figures ${corner}_tns_ns [format %.3f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]]
+    dict set figures ${corner}_hold_ns [format %.3f [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+  return $figures
+}
+
+proc write_figures {path figures} {
+  set channel [open $path w]
+  dict for {name value} $figures {
+    puts $channel "$name $value"
+  }
+  close $channel
+}
+
+# The constraints pick their reference register from the propagated tree, so
+# they are read again once the tree is built and wire estimates are in place.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# markers in a report of the router's checker; a missing report fails
+proc count_markers {report} {
+  if {![file exists $report]} {
+    error "no checker report at $report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
