@@ -13,3 +13,8 @@ mastic_hn_place_2,2026-12-20,35ee200,mastic_hn,place,0.089,0.000,-0.008,,,208497
 mastic_hn_place_3,2026-12-20,35ee200,mastic_hn,place,0.202,0.000,-0.008,,,208505,35473,slice views from hn_slice_place_6 (slice RTL not yet committed); setup repair by sizing to 0.1 ns
 synth_hn_slice_2,2026-12-20,9fa8ef4,hn_slice,synth,,,,,,,27837,CI run; after the placement timing fixes; SLVT 2.1%
 mastic_hn_place_4,2026-12-20,c4036f3,mastic_hn,place,0.206,0.000,-0.008,,,208505,35471,CI run; scan chains by traced clock; SLVT 0.8%
+mastic_hn_route_1,2026-12-20,787e2c9,mastic_hn,route,0.010,0.000,-0.025,0,,,,stopped in detailed routing with 2193 slice pins off the M5 tracks; figures on global routes before repair; clock tree and routing flow not yet committed
+mastic_hn_route_2,2026-12-20,787e2c9,mastic_hn,final,0.168,0.000,0.008,0,0,209340,44856,slices on the M5 pitch; extracted; WNS at the slow corner and hold at the fast; clock tree and routing flow not yet committed
+hn_slice_route_1,2026-12-20,9fa8ef4,hn_slice,route,-0.350,-3.740,-0.023,14,12829,,,placement as built; detailed routing left 12829 violations and made no more progress; figures on global routes after repair; pin channels full of logic; back-end flow not yet committed
+hn_slice_route_2,2026-12-20,9fa8ef4,hn_slice,final,0.023,0.000,0.004,0,0,16810,37987,soft placement blockages over the pin channels from a scratch copy of the placement stage; extracted; sign-off failed port_buffers; back-end flow not yet committed
+hn_slice_route_3,2026-12-20,9fa8ef4,hn_slice,final,0.055,0.000,0.006,0,0,16789,37586,as run 2 with every input buffered before the tree; extracted; WNS at the slow corner and hold at the fast; back-end flow not yet committed
