@@ -17,11 +17,13 @@ above them, and every pin is on the north edge.
 
 ## Status
 
-The design is not signed off. The trial netlist is complete: both levels are
-synthesized at full size and placed on the designed floorplan, with scan flops,
-clock gates and the power grid in, and the bench passes with both figures.
-Clock trees, routing, GDS and the whole sign-off run are the next work, and no
-target that needs a routed layout has a figure yet.
+The design is not signed off. `hn_slice` passes a whole sign-off run
+(SIGNOFF PASS, `runs/hn_slice_signoff_1.rst`), with three gaps that the
+specification asks to close: its IR run is fed over whole M6 straps rather
+than at the top's M7 crossings, its power is that of the sustained workload
+rather than of the peak load, and the memories' figures rest on typical-only,
+layout-free views. `mastic_hn` is placed on the L outline; its clock tree,
+routing and whole sign-off run are the next work.
 
 | item | state |
 |---|---|
@@ -29,31 +31,32 @@ target that needs a routed layout has a figure yet.
 | protocol models | both pass (`make model`, outside CI) |
 | RTL of both levels, testbench and reference model | complete; eleven runs pass |
 | constraints by mode | func, shift and mbist at both levels; early sign-off passes (PARTIAL) |
-| synthesis and placement | both levels, within the placement timing target |
 | mutants | both levels meet the bars (top 27 of 30 and 15 of 20, slice 27 of 30 and 14 of 20) |
+| coverage | slice 98.9% of lines and 98.2% of branches; top 99.0% and 97.4% (outside CI, RTL not yet frozen) |
 | project's own checks | scan shift through all chains, four-state reset, SLVT share and peak load pass on the placed netlists |
-| coverage | 99.0% of lines and 97.4% of branches at the top, outside CI (RTL not yet frozen) |
-| gate-level simulation, clock tree, routing, GDS, IR drop, DRC, LVS | not run |
+| hn_slice layout | routed, GDS and views written, SIGNOFF PASS |
+| mastic_hn layout | placed; clock tree, routing, GDS, flat timing, IR drop at the top and sign-off not yet committed |
+| RTL freeze, outline at 52% | not declared |
 
-Figures below come from the CI run at commit c4036f3 recorded in
-`runs/trial_netlist.rst`, unless a row says otherwise.
+Figures below come from the CI run at commit c4036f3 (`runs/trial_netlist.rst`)
+and the slice's sign-off run at 30ed22b (`runs/hn_slice_signoff_1.rst`).
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | slack >= 0 | func at placement, ideal clocks: slice +94 ps, top +206 ps; shift and mbist not yet timed | CI run, `runs/hn_slice_place_4.rst`, `runs/mastic_hn_place_2.rst` |
-| hold at SS and FF | slack >= 0 | not measured (no clock tree) | |
-| static IR drop at 1.25 times peak load | 3% per rail (slice 0.6%, top 1.8% of the 2.4% at peak) | not measured | |
-| SLVT share of cells | at most 35% | slice 7.2% placed, whole block 6.4% placed (the project's SLVT check) | CI run |
-| mesh port budgets | 500 ps in and out | held by the constraints; early sign-off sdc check passes at both levels | CI run |
-| register port budgets | 5 ns in and out | as above | CI run |
+| setup, every mode, SS with 5% OCV | slack >= 0 | slice +60 ps after routing in func, shift and mbist; top +206 ps at placement in func only | slice sign-off run, CI run |
+| hold at SS and FF | slack >= 0 | slice +6.5 ps after routing; top not measured | slice sign-off run |
+| static IR drop at 1.25 times peak load | 3% per rail, shared as 0.6% slice and 1.8% top of the 2.4% at peak | slice 0.53% at the workload's power, fed over whole straps (an estimate, not yet at peak load); top not measured | slice sign-off run |
+| SLVT share of cells | at most 35% | slice 7.2% placed, whole block 6.4% placed | CI run, SLVT check |
+| mesh port budgets | 500 ps in and out | held by the constraints; sdc check passes at both levels | CI run, early sign-off |
+| register port budgets | 5 ns in and out | as above | CI run, early sign-off |
 | grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice | bench, test=latency |
 | sustained request rate | 1000 per 1000 cycles | 1000 | bench, test=workload |
-| memory BIST on the final netlist | passes | passes on RTL (test=mbist); no final netlist yet | |
+| memory BIST on the final netlist | passes | every copy of the slice as its final netlist, inside the top's RTL, passes every bench run, test=mbist included (gatesim); the top's final netlist not yet | slice sign-off run |
 | peak load for IR | larger of the upgrade storm and BIST | BIST on all slices, 258.6 mW into the macros over 1,000 cycles (storm 4.6 mW) | CI run, peak-load check |
-| slice cells | ceiling 50,000 (estimate 25,000) | 27,837 synthesized, 33,283 placed with taps and buffers | `runs/synthesis.rst` |
-| top cells of its own | ceiling 28,000 (estimate 14,000) | 24,002 synthesized | `runs/synthesis.rst` |
+| slice cells | ceiling 50,000 (estimate 25,000) | 27,837 synthesized, 34,082 placed after routing | slice sign-off run |
+| top cells of its own | ceiling 28,000 (estimate 14,000) | 24,002 synthesized | CI run |
 
 ## Building and testing
 
