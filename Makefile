@@ -10,6 +10,7 @@ all: place-hn_slice
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/top.mk
 include scripts/checks.mk
 include models/murphi/model.mk
 

@@ -49,7 +49,16 @@ still meets anything but buffers a buffer of its own after the last repair
 on global routes, and in run 3 it buffered exactly these five. Run 3 is the
 run in the build folder, on the slice's views and GDS rewritten after the
 slice's own latest route, and its final database, netlist, parasitics and
-merged GDS are those in ``build/mastic_hn/final``.
+merged GDS are those in ``build/mastic_hn/final``. Its sign-off run of the
+same groups passed every item:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       24 of 24 items passed
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +126,7 @@ merged GDS are those in ``build/mastic_hn/final``.
    * - sign-off setup / hold slack (ns)
      - not run
      - 0.161 / 0.008
-     - see below
+     - 0.129 / 0.005
    * - cells with the slices and taps, without fill
      - not reached
      - 44,856

@@ -31,12 +31,22 @@ puts "floorplan: box [format %.1f $die_width] x [format %.1f $die_height] um, no
 
 # slices
 # Row 1 abuts the spine, and the west leg hangs below its first two slices.
+# Each column starts on a multiple of the pin layer's pitch, so that the
+# slice's pins stay on the top's tracks, and the channels come out a few
+# tens of nanometres under their nominal width.
+set pin_pitch [expr {round($slice_pin_pitch * $units)}]
+set x [expr {int(ceil($core_margin_x * $units / $pin_pitch)) * $pin_pitch}]
+set column_x {}
+foreach column {0 1 2 3} {
+  lappend column_x [expr {double($x) / $units}]
+  set x [expr {(($x + round($column_pitch * $units)) / $pin_pitch) * $pin_pitch}]
+}
 set row_y [list $row1_y [expr {$row1_y - $row_pitch}] [expr {$row1_y - 2 * $row_pitch}]]
 foreach names $slice_rows y $row_y {
-  set x $core_margin_x
-  foreach name $names {
-    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-    set x [expr {$x + $column_pitch}]
+  foreach name $names x $column_x {
+    if {$name ne ""} {
+      place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+    }
   }
 }
 

@@ -3,6 +3,8 @@ set site_width 0.054
 set row_height 0.27
 set slice_master hn_slice
 set channel_um 12.0
+# M5 track pitch, which the slice pins follow
+set slice_pin_pitch 0.048
 set spine_rows 133
 set pin_band_um [expr {4 * $row_height}]
 set core_margin_x [expr {4 * $site_width}]
@@ -64,4 +66,39 @@ set setup_margin_ns 0.1
 set pin_sides {
   req_* north  snp_* north  rspin0_* north  rspin1_* north  rspout_* north
   mesh_link_up north  clk north  * west
+}
+
+# ports
+set port_buffer BUFx4_ASAP7_75t_L
+
+# clock tree
+set clock_port clk
+set register_clock_port reg_clk
+# the bridge and the reset synchronizers of its own domain
+set register_clock_sinks {u_bridge.* u_reset.u_reg_sync.* u_reset.u_core_in_reg_sync.*}
+# M7 is the only layer that crosses a slice
+set clock_layers M4-M7
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_sink_slew 75
+set clock_max_skew 40
+set cts_setup_margin 40
+set cts_setup_moves size,swap,vt_swap,buffer
+set cts_setup_floor_ns -0.030
+set hold_margin 5
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+set route_adjustment 0.0
+set route_setup_margin 20
+set route_time_limit 3000
+# global route overflow, in tracks, past which detailed routing will not close
+set route_overflow_limit 200
+
+# finishing
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }

@@ -1,0 +1,73 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/$level/settings.tcl
+source $::env(FLOW_DIR)/$level/backend.tcl
+read_corner_libraries
+read_slice_views
+load_stage 2_place
+set_wire_values
+set_routing_layers -signal M2-$max_signal_layer -clock $clock_layers
+set_dont_use $dont_use_cells
+set reports $out/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# clock trees
+# The slices stay sinks of the core tree, which balances their clock pins
+# against the top's registers by the insertion delay in their views.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_sink_slew $clock_sink_slew -max_skew $clock_max_skew
+detailed_placement
+
+# constraints again, with port budgets against the built tree
+estimate_parasitics -placement
+read_constraints_after_tree
+check_register_clock
+report_clock_skew -include_internal_latency -digits 1 > $reports/3_cts_skew_before_repair.rpt
+set before [corner_slacks]
+puts "clock tree: $before"
+puts "clock balance: [clock_balance]"
+
+# Hold repair must see the scan links, which the functional constraints switch off.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -sequence $cts_setup_moves
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_dont_use $hold_delay_cells
+detailed_placement
+improve_placement
+global_connect
+check_legal $reports/3_cts_legal.rpt
+
+estimate_parasitics -placement
+set after [corner_slacks]
+set balance [clock_balance]
+puts "after repair: $after"
+puts "clock balance: $balance"
+report_clock_latency -include_internal_latency -digits 1 > $reports/3_cts_latency.rpt
+report_clock_skew -include_internal_latency -digits 1 > $reports/3_cts_skew.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/3_cts_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/3_cts_hold_fast.rpt
+report_checks -path_delay min -scenes slow -group_path_count 5 -digits 1 > $reports/3_cts_hold_slow.rpt
+
+set figures [dict merge $after $balance]
+dict set figures cells [llength [$block getInsts]]
+if {[dict get $after slow_wns_ns] < $cts_setup_floor_ns} {
+  fail setup "slow corner worst slack [dict get $after slow_wns_ns] ns below $cts_setup_floor_ns ns"
+} else {
+  pass setup "slow corner worst slack [dict get $after slow_wns_ns] ns"
+}
+if {[dict get $after fast_hold_ns] < 0 || [dict get $after slow_hold_ns] < 0} {
+  fail hold "worst hold slack [dict get $after fast_hold_ns] ns fast, [dict get $after slow_hold_ns] ns slow"
+} else {
+  pass hold "worst hold slack [dict get $after fast_hold_ns] ns fast, [dict get $after slow_hold_ns] ns slow"
+}
+write_figures $out/3_cts.figures $figures
+
+write_db $out/3_cts.odb
+write_def $out/3_cts.def
+finish_checks
