@@ -104,7 +104,20 @@ netlist at an override of 32 equals that of the default, byte for byte.
      - +0.011
 
 Eight entries cost 4,121 cells and 560 um², under 4% of the slice with its
-macros. The depth stays at 32, which the throughput goal needs.
+macros. Depth 24 comes nearest the estimate of 25,000 cells, but the depth
+stays at 32. At one request a cycle over eight slices, with every request an
+upgrade that snoops one sharer over a 200-cycle round trip, an entry lives
+about 214 cycles and a slice holds about 27 entries open, while 24 entries
+cover a round trip of about 170 cycles only. The specification asks for the
+200-cycle round trip at one request a cycle, so 24 would stall REQ there.
+
+A copy of the RTL at depth 24 (made outside the repository at commit 8b08d5e)
+still passed the bench's workload run at 1000 requests per 1000 cycles and the
+latency run at 12 cycles. Two requests in three of that workload are reads
+that close in about 20 cycles, so it holds about ten entries open per slice
+and does not reach the depth's sizing point. That is a weakness of the
+workload run, which stays listed until a run with only one-sharer upgrades
+measures the rate at the sizing point.
 
 Constraints after the first top placement
 -----------------------------------------

@@ -1,4 +1,4 @@
-include = "signoff/hn_slice.limits.toml"
+include = ["signoff/hn_slice.limits.toml", "signoff/hn_slice.feeds.toml"]
 design = "designs/hn_slice.json"
 patience = 2
 
@@ -40,3 +40,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after placement"
+
+# IR at the peak load, BIST on every macro, with the specification's macro power
+# for an access every cycle; the feed points are in hn_slice.feeds.toml
+[power]
+workload = "test=mbist"
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeregfile_32x46 = 1.0
