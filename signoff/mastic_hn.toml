@@ -29,6 +29,7 @@ model = ["models/fakeregfile_32x46.v"]
 [[macro]]
 name = "hn_slice"
 lef = "build/hn_slice/views/hn_slice.lef"
+gds = "build/hn_slice/final/final.gds"
 lib = { slow = "build/hn_slice/views/hn_slice_SS.lib", typical = "build/hn_slice/views/hn_slice_TT.lib", fast = "build/hn_slice/views/hn_slice_FF.lib" }
 
 # the register-port clock takes the core clock's uncertainty
@@ -50,3 +51,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after placement"
+
+# IR at the peak load, BIST on every slice; each slice counts with its own run's power
+[power]
+workload = "test=mbist"
+
+# reserved bits of the RSP-out flit are zero by the interface
+[[allow]]
+what = "constant_output"
+names = ["rspout_flit[27]", "rspout_flit[28]", "rspout_flit[29]", "rspout_flit[30]", "rspout_flit[31]", "rspout_flit[32]", "rspout_flit[33]", "rspout_flit[34]", "rspout_flit[35]", "rspout_flit[36]", "rspout_flit[37]", "rspout_flit[38]", "rspout_flit[39]"]
+reason = "reserved bits 39:27 of the RSP-out flit, driven zero as the interface defines them"
