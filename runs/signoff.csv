@@ -8,7 +8,7 @@ hn_slice,excepted_endpoints,0
 hn_slice,exceptions,6
 hn_slice,hold_slack_ns,0.006456
 hn_slice,period_ns,1.25
-hn_slice,power_mw,32.6603
+hn_slice,power_mw,64.8365
 hn_slice,setup_slack_ns,0.059955
 hn_slice,synth_cells,27837
 hn_slice,timed_endpoints,42789
