@@ -61,3 +61,41 @@ workload = "test=mbist"
 what = "constant_output"
 names = ["rspout_flit[27]", "rspout_flit[28]", "rspout_flit[29]", "rspout_flit[30]", "rspout_flit[31]", "rspout_flit[32]", "rspout_flit[33]", "rspout_flit[34]", "rspout_flit[35]", "rspout_flit[36]", "rspout_flit[37]", "rspout_flit[38]", "rspout_flit[39]"]
 reason = "reserved bits 39:27 of the RSP-out flit, driven zero as the interface defines them"
+
+# register bridge handshake, each level through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.core_ack", "u_bridge.core_busy", "u_bridge.transfer"]
+reason = "four-phase request and acknowledge of the register bridge, and the core half's busy level"
+
+# request fields held by the reg_clk half until the synchronized acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_write", "u_bridge.hold_wdata", "u_bridge.hold_addr"]
+reason = "held stable from before the request rises until the acknowledge returns; the core half loads them on the synchronized request"
+
+# read data held by the core half until the request falls
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata"]
+reason = "held stable while the acknowledge is high; the reg_clk half loads it on the synchronized acknowledge"
+
+# both resets are synchronized in every domain they reach
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset.u_reg_in_core_sync.first_stage", "u_reset.u_reg_in_core_sync.second_stage", "u_reset.u_reg_sync.first_stage", "u_reset.u_reg_sync.second_stage"]
+reason = "the register-port reset, synchronized into clk and reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_in_reg_sync.first_stage", "u_reset.u_core_in_reg_sync.second_stage", "u_reset.u_core_sync.first_stage", "u_reset.u_core_sync.second_stage"]
+reason = "the core reset, synchronized into clk and reg_clk"
+
+# behind the synchronizer's asynchronous clear
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.core_pipe_n", "u_reset.core_sync_previous_n", "u_reset.epoch", "u_reset.with_reg_reset"]
+reason = "the core reset's asynchronous assertion reaches the reset pipeline and the epoch through the synchronizer's clear; they act on a reset held for many cycles, or on its synchronous release, so a metastable first sample has no effect"
