@@ -20,3 +20,4 @@ hn_slice_route_2,2026-12-20,9fa8ef4,hn_slice,final,0.023,0.000,0.004,0,0,16810,3
 hn_slice_route_3,2026-12-20,9fa8ef4,hn_slice,final,0.055,0.000,0.006,0,0,16789,37586,as run 2 with every input buffered before the tree; extracted; WNS at the slow corner and hold at the fast; back-end flow not yet committed
 mastic_hn_route_3,2026-12-20,787e2c9,mastic_hn,final,0.112,0.000,0.005,0,0,209217,44121,slice views of the slice's latest route; five bare input ports buffered; sign-off placement electrical slack routing and clocks pass (setup 0.129 hold 0.005); clock tree and routing flow not yet committed
 hn_slice_ir_1,2026-12-20,05e3818,hn_slice,ir,,,,,,,,fed at 1110 M7-to-M6 crossings at the BIST peak; IR 1.34% against 0.6%; Liberty macro power added to the specification's
+mastic_hn_signoff_1,2026-12-20,01a4b74,mastic_hn,signoff,0.129,0.000,0.005,0,51934,209217,44121,whole sign-off run; FAIL on ir 2.27%, drc V6 spacing, levels, record; structure and crossings listed since

@@ -17,13 +17,23 @@ above them, and every pin is on the north edge.
 
 ## Status
 
-The design is not signed off. `hn_slice` passes a whole sign-off run
-(SIGNOFF PASS, `runs/hn_slice_signoff_1.rst`), with three gaps that the
-specification asks to close: its IR run is fed over whole M6 straps rather
-than at the top's M7 crossings, its power is that of the sustained workload
-rather than of the peak load, and the memories' figures rest on typical-only,
-layout-free views. `mastic_hn` is placed on the L outline; its clock tree,
-routing and whole sign-off run are the next work.
+The design is not signed off. Both levels are routed and streamed to GDS from
+the committed scripts, and each has had a whole sign-off run.
+
+`hn_slice` passed its first whole run (SIGNOFF PASS,
+`runs/hn_slice_signoff_1.rst`). Its IR run was then fed as the specification
+asks, at the crossings of the top's M7 straps with its M6 supply pins and at
+the BIST peak, and reads 1.34% against the slice's 0.6% share
+(`runs/hn_slice_ir_1.rst`). That miss stands in `signoff/pending`. The kit's
+views of the memories add their own power to the specification's, so the
+figure is high, and the fix is the next work.
+
+`mastic_hn` is routed with no overflow and no router violation, and its first
+whole run passed 24 checks, timing in every mode and corner among them
+(`runs/mastic_hn_signoff_1.rst`). It misses the top's IR share (2.27% against
+1.8%) and the kit's V6 spacing rule in the grid's M2-to-M7 via arrays, and the
+slice's GDS must be judged again by a slice run before the levels check can
+pass. These stand in `signoff/pending`.
 
 | item | state |
 |---|---|
@@ -33,27 +43,28 @@ routing and whole sign-off run are the next work.
 | constraints by mode | func, shift and mbist at both levels; early sign-off passes (PARTIAL) |
 | mutants | both levels meet the bars (top 27 of 30 and 15 of 20, slice 27 of 30 and 14 of 20) |
 | coverage | slice 98.9% of lines and 98.2% of branches; top 99.0% and 97.4% (outside CI, RTL not yet frozen) |
-| project's own checks | scan shift through all chains, four-state reset, SLVT share and peak load pass on the placed netlists |
-| hn_slice layout | routed, GDS and views written, SIGNOFF PASS |
-| mastic_hn layout | placed; clock tree, routing, GDS, flat timing, IR drop at the top and sign-off not yet committed |
-| RTL freeze, outline at 52% | not declared |
+| project's own checks | scan shift through all 19 chains, four-state reset, SLVT share and peak load pass on the placed netlists |
+| hn_slice layout | routed, GDS and views written; whole run passed before the IR feed was corrected |
+| mastic_hn layout | routed, GDS with the slice merged; first whole run: 24 checks pass, IR, DRC and levels open |
+| flat timing across the levels, IR at 1.25 times load, outline at 52%, RTL freeze | not done |
 
-Figures below come from the CI run at commit c4036f3 (`runs/trial_netlist.rst`)
-and the slice's sign-off run at 30ed22b (`runs/hn_slice_signoff_1.rst`).
+Figures below come from the CI run at commit 01a4b74, the slice's sign-off run
+at 30ed22b, its IR run at 05e3818 and the top's first sign-off run at 05e3818 with the configuration of 01a4b74,
+as the source column says.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | slack >= 0 | slice +60 ps after routing in func, shift and mbist; top +206 ps at placement in func only | slice sign-off run, CI run |
-| hold at SS and FF | slack >= 0 | slice +6.5 ps after routing; top not measured | slice sign-off run |
-| static IR drop at 1.25 times peak load | 3% per rail, shared as 0.6% slice and 1.8% top of the 2.4% at peak | slice 0.53% at the workload's power, fed over whole straps (an estimate, not yet at peak load); top not measured | slice sign-off run |
+| setup, every mode, SS with 5% OCV | slack >= 0 | slice +60 ps and top +129 ps after routing, func, shift and mbist, each level with the other's views | slice and top sign-off runs |
+| hold at SS and FF | slack >= 0 | slice +6.5 ps, top +5.3 ps | slice and top sign-off runs |
+| static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | slice 1.34% at the BIST peak fed at the M7 crossings (over its share); top 2.27% at the BIST peak fed over the bump pads (over its share) | `runs/hn_slice_ir_1.rst`, top sign-off run |
 | SLVT share of cells | at most 35% | slice 7.2% placed, whole block 6.4% placed | CI run, SLVT check |
 | mesh port budgets | 500 ps in and out | held by the constraints; sdc check passes at both levels | CI run, early sign-off |
 | register port budgets | 5 ns in and out | as above | CI run, early sign-off |
 | grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice | bench, test=latency |
 | sustained request rate | 1000 per 1000 cycles | 1000 | bench, test=workload |
-| memory BIST on the final netlist | passes | every copy of the slice as its final netlist, inside the top's RTL, passes every bench run, test=mbist included (gatesim); the top's final netlist not yet | slice sign-off run |
+| memory BIST on the final netlist | passes | every bench run, test=mbist included, passes on each level's final netlist (gatesim at both levels) | slice and top sign-off runs |
 | peak load for IR | larger of the upgrade storm and BIST | BIST on all slices, 258.6 mW into the macros over 1,000 cycles (storm 4.6 mW) | CI run, peak-load check |
 | slice cells | ceiling 50,000 (estimate 25,000) | 27,837 synthesized, 34,082 placed after routing | slice sign-off run |
 | top cells of its own | ceiling 28,000 (estimate 14,000) | 24,002 synthesized | CI run |
