@@ -38,7 +38,7 @@ ci:
 	scripts/ci_steps.sh
 
 # whole sign-off of every level, outside ci
-signoff: place-hn_slice place-mastic_hn
+signoff: gds-hn_slice views-hn_slice gds-mastic_hn checks
 	signoff run signoff/hn_slice.toml --out $(BUILD)/signoff/hn_slice
 	signoff run signoff/mastic_hn.toml --out $(BUILD)/signoff/mastic_hn
 
