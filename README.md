@@ -77,15 +77,19 @@ It runs these steps and ends with a line that counts passed and failed steps:
 | step | what it checks |
 |---|---|
 | lock | the limits in `signoff/` equal the locked copies |
-| bench-mastic_hn, bench-hn_slice | `signoff run --only lock,design,bench` at both levels |
+| bench-mastic_hn, bench-hn_slice | `signoff run --only lock,design,bench,mutants` at both levels, beside the other steps |
 | synth-hn_slice, synth-mastic_hn | synthesis of both levels |
 | place-hn_slice | floorplan, grid, scan swap and stitching, placement of the slice; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | equiv-hn_slice | the placed slice netlist against the RTL |
 | early-hn_slice, early-mastic_hn | `signoff run --early` on the placed slice and the synthesized top |
 | floorplan-hn_slice, floorplan-check-fails | the floorplan and scan check on the placed slice, and the same check refusing two damaged layouts |
+| place-mastic_hn, floorplan-mastic_hn | the top placed on the L outline with the slice's views, and its floorplan check |
+| own-checks, own-checks-fail | the project's scan shift, four-state reset, SLVT and peak-load checks, and each of them refusing its bad inputs |
 
-Other targets: `make place-mastic_hn`, `make model` (protocol models, outside
-CI), `make signoff` (every level to sign-off, outside CI).
+Other targets: `make gds-hn_slice`, `make gds-mastic_hn`, `make model`
+(protocol models, outside CI; needs Debian's rumur), and `make signoff`, which
+builds every level to GDS and runs the project's checks and the sign-off
+command at each level, outside CI.
 
 The project needs the `signoff` command installed on the machine, which is the
 project's sign-off, together with OpenROAD, Verilator and the ASAP7 platform of
@@ -107,3 +111,19 @@ listed in [tools/README.rst](tools/README.rst).
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the run table and a record of each run that decided something |
+
+## Open work
+
+- The IR shares at both levels (`signoff/pending`): macro views with the
+  specification's power alone, finer M5 straps over the payload macros, and
+  more M7 or M8 over the spine's clock buffers; then the split of the 2.4%
+  between the levels is revisited.
+- The V6 spacing of the top grid's M2-to-M7 via arrays, a whole slice run on
+  the GDS that the top merges, and the top's recorded figures.
+- Flat timing across the hierarchy in every mode and corner, the IR check at
+  1.25 times the peak load, and the utilization of the L outline at 52%,
+  which sets the outline at RTL freeze.
+- The sustained workload run holds about ten pending entries per slice, so it
+  does not show the depth of 32 at its sizing point (`runs/synthesis.rst`).
+- The slice and top stage scripts repeat each other in places and are to be
+  folded into shared procedures.
