@@ -14,21 +14,28 @@ include flow/top.mk
 include scripts/checks.mk
 include models/murphi/model.mk
 
+# Memory views for sign-off without the kit's energy tables, since the
+# specification's memory power is added to each instance
+MACRO_VIEWS := $(BUILD)/macros/fakeram_256x128.lib $(BUILD)/macros/fakeregfile_32x46.lib
+$(BUILD)/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_views.py
+	@mkdir -p $(dir $@)
+	python3 scripts/macro_views.py $< $@
+
 # sign-off command, one output folder per call
 lock:
 	signoff lock
 
-bench-%:
+bench-%: $(MACRO_VIEWS)
 	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/bench-$*
 
-mutants-%:
+mutants-%: $(MACRO_VIEWS)
 	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants-$*
 
-early-hn_slice: $(BUILD)/hn_slice/pnr/2_place.def
-	signoff run signoff/hn_slice.toml --early $< --out $(BUILD)/signoff/early-hn_slice
+early-hn_slice: $(BUILD)/hn_slice/pnr/2_place.def $(MACRO_VIEWS)
+	signoff run signoff/hn_slice.toml --early $(word 1,$^) --out $(BUILD)/signoff/early-hn_slice
 
-early-mastic_hn: $(BUILD)/mastic_hn/synth/synth.v
-	signoff run signoff/mastic_hn.toml --early $< --out $(BUILD)/signoff/early-mastic_hn
+early-mastic_hn: $(BUILD)/mastic_hn/synth/synth.v $(MACRO_VIEWS)
+	signoff run signoff/mastic_hn.toml --early $(word 1,$^) --out $(BUILD)/signoff/early-mastic_hn
 
 bench: bench-hn_slice bench-mastic_hn
 early: early-hn_slice early-mastic_hn
@@ -38,7 +45,7 @@ ci:
 	scripts/ci_steps.sh
 
 # whole sign-off of every level, outside ci
-signoff: gds-hn_slice views-hn_slice gds-mastic_hn checks
+signoff: gds-hn_slice views-hn_slice gds-mastic_hn handoff checks $(MACRO_VIEWS)
 	signoff run signoff/hn_slice.toml --out $(BUILD)/signoff/hn_slice
 	signoff run signoff/mastic_hn.toml --out $(BUILD)/signoff/mastic_hn
 

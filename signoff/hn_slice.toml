@@ -21,9 +21,11 @@ sdc = ["constraints/hn_slice/mbist.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/macros/fakeram_256x128.lib", typical = "build/macros/fakeram_256x128.lib", fast = "build/macros/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
+lib = { slow = "build/macros/fakeregfile_32x46.lib", typical = "build/macros/fakeregfile_32x46.lib", fast = "build/macros/fakeregfile_32x46.lib" }
 model = ["models/fakeregfile_32x46.v"]
 
 # budgets of the slice's own ports, from the top's boundary paths
