@@ -11,9 +11,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch $bump_pitch -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
-# the deck wants wider via spacing above M6 than pdngen draws by default
+
+# The default V6 and V8 arrays stand 34 nm apart, below the deck's spacing,
+# so these connections get a wider cut pitch.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # each slice is fed where the M7 straps cross its M6 supply pins
