@@ -5,8 +5,7 @@ CHECK_MODELS := models/ICGx1_ASAP7_75t_R.v models/fakeram_256x128.v models/faker
 CELL_MODELS := $(CHECKS)/cells/cells.v
 
 # latest netlist of each level, final first
-CHECK_STAGES := 6_final 5_route 4_route 3_cts 2_place
-latest_netlist = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/pnr/$(stage).v)) $(BUILD)/$(1)/synth/synth.v)
+latest_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/pnr/2_place.v) $(BUILD)/$(1)/synth/synth.v)
 CHECK_NETLIST_hn_slice ?= $(call latest_netlist,hn_slice)
 CHECK_NETLIST_mastic_hn ?= $(call latest_netlist,mastic_hn)
 
