@@ -142,3 +142,10 @@ check-floorplan-selftest: $(hn_slice_PNR)/2_place.done
 	  "$(call stage_env,hn_slice) $(PNR) -exit scripts/check_floorplan.tcl"
 
 FORCE:
+
+# The slice's IR feed points, where the top's M7 straps (10.8 um pitch, VSS at
+# 2.0 um and VDD at 7.4 um from the slice's west edge) cross its M6 pins. The
+# output is committed and regenerated whenever the slice's grid or height change.
+.PHONY: slice-feeds
+slice-feeds: $(FINAL_hn_slice)/final.def
+	python3 scripts/slice_feeds.py $< signoff/hn_slice.feeds.toml --pitch 10.8 --vdd-offset 7.4 --vss-offset 2.0

@@ -9,7 +9,7 @@ set channel_row_um [expr {270 * $site_width}]
 set pin_band_um [expr {4 * $row_height}]
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
-set core_rows 473
+set core_rows 458
 set ram_master fakeram_256x128
 set payload_master fakeregfile_32x46
 set pending_pattern {u_pend.* u_pend/*}

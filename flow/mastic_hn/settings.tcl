@@ -5,7 +5,7 @@ set slice_master hn_slice
 set channel_um 12.0
 # M5 track pitch, which the slice pins follow
 set slice_pin_pitch 0.048
-set spine_rows 133
+set spine_rows 111
 set pin_band_um [expr {4 * $row_height}]
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
