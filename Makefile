@@ -13,13 +13,19 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
 include models/murphi/model.mk
+include scripts/outline.mk
+include scripts/flat.mk
 
 # Memory views for sign-off without the kit's energy tables, since the
 # specification's memory power is added to each instance
 MACRO_VIEWS := $(BUILD)/macros/fakeram_256x128.lib $(BUILD)/macros/fakeregfile_32x46.lib
 $(BUILD)/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_views.py
 	@mkdir -p $(dir $@)
-	python3 scripts/macro_views.py $< $@
+	python3 scripts/macro_views.py $< $@.part
+	mv $@.part $@
+
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
 
 # sign-off command, one output folder per call
 lock:
@@ -29,7 +35,7 @@ bench-%: $(MACRO_VIEWS)
 	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/bench-$*
 
 mutants-%: $(MACRO_VIEWS)
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants-$*
 
 early-hn_slice: $(BUILD)/hn_slice/pnr/2_place.def $(MACRO_VIEWS)
 	signoff run signoff/hn_slice.toml --early $(word 1,$^) --out $(BUILD)/signoff/early-hn_slice
@@ -45,7 +51,7 @@ ci:
 	scripts/ci_steps.sh
 
 # whole sign-off of every level, outside ci
-signoff: gds-hn_slice views-hn_slice gds-mastic_hn handoff checks $(MACRO_VIEWS)
+signoff: gds-hn_slice views-hn_slice gds-mastic_hn handoff checks flat-timing $(MACRO_VIEWS)
 	signoff run signoff/hn_slice.toml --out $(BUILD)/signoff/hn_slice
 	signoff run signoff/mastic_hn.toml --out $(BUILD)/signoff/mastic_hn
 

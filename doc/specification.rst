@@ -522,7 +522,7 @@ Area and floorplan
    :header-rows: 1
 
    * - region
-     - size (um)
+     - first estimate (um)
      - contents
    * - bounding box
      - 820 x 450
@@ -544,13 +544,12 @@ Area and floorplan
      - 12
      - plain
 
-A slice is 196 x 129 um with every pin on its north edge. Four slices and
-three channels make the 820 um width, and the spine, three slice rows and two
-channels make 447 um of the height. The L covers 369,000 - 109,080 = 259,920
-um², and the notch is 30% of the box. The estimated content (8 x 15,800 um² of
-slice and 2,200 um² of top) fills the L to 49.5%. At RTL freeze the outline is
-set from the synthesized content at 52%, and the slice aspect may be traded
-to bring the notch nearer a quarter of the box.
+In the first estimate a slice is 196 x 129 um with every pin on its north
+edge. Four slices and three channels make the 820 um width, and the spine,
+three slice rows and two channels make 447 um of the height. The L covers
+369,000 - 109,080 = 259,920 um², and the notch is 30% of the box. The
+estimated content (8 x 15,800 um² of slice and 2,200 um² of top) fills the L
+to 49.5%.
 
 Top-level signals cross a slice only on M7, which is vertical, so every
 horizontal run of the top lies in a channel or in the spine. Buses from the
@@ -559,6 +558,85 @@ eight ``fakeram_256x128`` stand along the south edge as four facing pairs (MY
 and R0), so one pin channel serves two macros and the backs abut. The logic
 lies between the macros and the north pins, with the payload macros beside the
 pending table.
+
+At RTL freeze the outline is set from the synthesized content at a starting
+utilization of 52%, counted as in the first estimate: the standard-cell area
+of the eight slices and of the top's own cells, plus the area of every memory
+macro, over the die area of the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - cell area (um²)
+     - macros
+     - macro area (um²)
+   * - ``hn_slice``, each
+     - 27,837
+     - 4,229
+     - 8 ``fakeram_256x128``, 2 ``fakeregfile_32x46``
+     - 11,440
+   * - ``mastic_hn``, own cells
+     - 24,002
+     - 3,768
+     - 8 ``hn_slice``
+     -
+   * - the L
+     - 246,698
+     - 37,601
+     -
+     - 91,521
+
+The content of the L is 129,122 um², so at 52% its die area is 248,312 um².
+The slice keeps the width of its four facing macro pairs (196.88 um) and the
+channels stay 12 um. The spine is held at 111 rows (29.97 um) for the top's
+horizontal wiring, which can run only there and in the channels, since a
+spine sized for its cells alone (about 10 um) has fewer horizontal tracks than
+the routed spine uses. The slice then takes the largest number of rows for
+which the L is at 52% or more. That is 458 rows, and 459 would give 51.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - at 52%
+     - first layout
+   * - slice (um)
+     - 196.88 x 125.01 (458 rows)
+     - 196.88 x 129.06 (473 rows)
+   * - spine
+     - 111 rows
+     - 133 rows
+   * - bounding box (um)
+     - 823.99 x 430.38
+     - 823.99 x 448.47
+   * - notch, south-east (um)
+     - 405.97 x 262.17 (30.0% of the box)
+     - 405.97 x 270.27 (29.7% of the box)
+   * - die area of the L (um²)
+     - 248,193
+     - 259,811
+   * - utilization
+     - 52.0%
+     - 49.7%
+
+The figures come from ``make outline`` on the netlists synthesized at commit
+0f8c9a3, with the outline derivation from the working tree. The slice
+settings hold ``core_rows`` 458 and the top's hold ``spine_rows`` 111, and
+the layouts built from them at commit baa5feb have exactly the outline at
+52%. Their placed cells, clock tree and repair buffers included, bring the L
+to 56.8%.
+
+``make check-outline`` reads the newest placed or final layout of each level.
+Spine rows are counted as whole rows between the north edge of row 1 and the
+top of the core. The check fails when the slice rows or the spine rows differ
+from the outline at 52%, when an edge of the slice, the bounding box or the
+notch lies more than one row height (0.27 um) from it, when a slice lies
+outside the L, or when an input cannot be read. It reports the synthesized
+content over the layout's die area and, for information, the placed content
+over the same area. ``make check-outline-selftest`` shows it refusing edited,
+cut and missing layouts.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

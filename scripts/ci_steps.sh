@@ -48,6 +48,7 @@ finish() {
 }
 
 step lock make lock
+step macro-views make macro-views
 background bench-mastic_hn make mutants-mastic_hn
 background bench-hn_slice make mutants-hn_slice
 step synth-hn_slice make synth-hn_slice
@@ -60,6 +61,8 @@ step floorplan-hn_slice make check-floorplan-hn_slice
 step floorplan-check-fails make check-floorplan-selftest
 step place-mastic_hn make place-mastic_hn
 step floorplan-mastic_hn make check-floorplan-mastic_hn
+step outline make check-outline
+step outline-check-fails make check-outline-selftest
 step own-checks make checks
 step own-checks-fail make check-selftest
 finish bench-mastic_hn

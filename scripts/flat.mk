@@ -1,0 +1,51 @@
+# Flat timing of the routed top with every slice copy in place, one layout
+# tool session a mode and corner. Included after tools/tools.mk, which gives
+# PNR and PNR_THREADS.
+
+FLAT := $(BUILD)/flat
+FLAT_OUT ?= $(FLAT)
+FLAT_INPUTS ?= $(FLAT)/inputs
+FLAT_MODES := func shift mbist
+FLAT_CORNERS := SS FF
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_JOBS ?= 2
+FLAT_TIMEOUT ?= 1200
+FLAT_SDC ?=
+
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+define flat_env
+FLOW_DIR=flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_LEVEL=mastic_hn FLOW_OUT=$(FLAT_OUT)/$(1) \
+FLOW_MODE=$(call flat_mode,$(1)) FLOW_CORNER=$(call flat_corner,$(1)) \
+FLOW_SDC=$(or $(FLAT_SDC),constraints/mastic_hn/$(call flat_mode,$(1)).sdc) \
+FLOW_NETLIST=$(FLAT_INPUTS)/mastic_hn/final.v FLOW_SPEF=$(FLAT_INPUTS)/mastic_hn/final.spef \
+FLOW_BLOCK=hn_slice FLOW_BLOCK_NETLIST=$(FLAT_INPUTS)/hn_slice/final.v FLOW_BLOCK_SPEF=$(FLAT_INPUTS)/hn_slice/final.spef \
+FLOW_EXTRA_LEF= FLOW_EXTRA_LIB= PNR_THREADS=$(PNR_THREADS)
+endef
+
+.PHONY: flat-timing flat-inputs flat-timing-selftest $(FLAT_SESSIONS:%=flat-session-%)
+
+# The routed results can be rebuilt at any time, so the sessions read copies.
+flat-inputs:
+	@scripts/flat_inputs.sh $(BUILD) $(FLAT)/inputs
+
+$(FLAT_SESSIONS:%=flat-session-%): flat-session-%:
+	@rm -rf $(FLAT_OUT)/$* && mkdir -p $(FLAT_OUT)/$*
+	@start=$$(date +%s); status=0; \
+	$(call flat_env,$*) timeout $(FLAT_TIMEOUT) $(PNR) -exit flow/flat_timing.tcl > $(FLAT_OUT)/$*/session.log 2>&1 || status=$$?; \
+	printf 'exit %s\nseconds %s\n' $$status $$(( $$(date +%s) - start )) > $(FLAT_OUT)/$*/session.status; \
+	grep '^check ' $(FLAT_OUT)/$*/session.log | sed 's/^/$*: /' || true; \
+	exit $$status
+
+# every session runs, then the table judges them all
+flat-timing: flat-inputs
+	@rm -f $(FLAT_OUT)/summary.txt
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) $(FLAT_SESSIONS:%=flat-session-%) || status=$$?; \
+	python3 scripts/flat_summary.py $(FLAT_OUT) $(FLAT_SESSIONS) --out $(FLAT_OUT)/summary.txt || status=1; \
+	exit $$status
+
+# must refuse a cut clock period, missing inputs, a session out of time and damaged outputs
+flat-timing-selftest: flat-inputs
+	scripts/flat_selftest.sh $(FLAT)/selftest "$(MAKE) --no-print-directory flat-session-func_SS"
