@@ -1,7 +1,8 @@
 # tool commands for the rest of the build
 SYNTH = gatesyn
 PNR = laypnr
-PNR_THREADS = 4
+# layouts repeat exactly only at one thread count; every recorded layout was built at 8
+PNR_THREADS = 8
 SIM = poppy
 EQCHECK = eqcheck
 
@@ -53,3 +54,6 @@ tools-versions:
 # simulator command lines for the project's own checks (scripts/checks.mk)
 SIM_RUN = $(SIM) sim --threads 4 --seed 1 --top
 SIM_GATE_RUN = $(SIM) sim --threads 4 --seed 1 -nospecify --top
+
+# hook of the IR check (flow/ir.tcl): activity of the dump's nets on their pins
+PNR_IR_HOOK = tools/ir_activity.tcl
