@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
+include scripts/ir.mk
 include models/murphi/model.mk
 include scripts/outline.mk
 include scripts/flat.mk
@@ -51,7 +52,7 @@ ci:
 	scripts/ci_steps.sh
 
 # whole sign-off of every level, outside ci
-signoff: gds-hn_slice views-hn_slice gds-mastic_hn handoff checks flat-timing $(MACRO_VIEWS)
+signoff: gds-hn_slice views-hn_slice gds-mastic_hn handoff checks flat-timing check-ir $(MACRO_VIEWS)
 	signoff run signoff/hn_slice.toml --out $(BUILD)/signoff/hn_slice
 	signoff run signoff/mastic_hn.toml --out $(BUILD)/signoff/mastic_hn
 
