@@ -43,6 +43,9 @@ set tap_distance 25
 set max_signal_layer M7
 set bump_pitch 50.0
 set bump_pad_um 16.0
+# centre of the south-west pad, so that the top row of pads clears the north edge
+set bump_origin {10.0 21.0}
+set power_strap_pitch 10.0
 
 # scan: two chains of clk registers, one of reg_clk registers
 set clock_chains {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]}}
