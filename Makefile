@@ -51,10 +51,17 @@ early: early-hn_slice early-mastic_hn
 ci:
 	scripts/ci_steps.sh
 
-# whole sign-off of every level, outside ci
-signoff: gds-hn_slice views-hn_slice gds-mastic_hn handoff checks flat-timing check-ir $(MACRO_VIEWS)
-	signoff run signoff/hn_slice.toml --out $(BUILD)/signoff/hn_slice
-	signoff run signoff/mastic_hn.toml --out $(BUILD)/signoff/mastic_hn
+# Whole sign-off of every level, outside ci, then the project's own checks.
+# Each step runs even after another has failed. SIGNOFF_FLAGS=--record writes
+# the figures to runs/signoff.csv in place of comparing them.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-hn_slice signoff-mastic_hn checks flat-timing check-ir check-outline
+.PHONY: signoff-hn_slice signoff-mastic_hn
+signoff: gds-hn_slice views-hn_slice gds-mastic_hn handoff $(MACRO_VIEWS)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+
+signoff-hn_slice signoff-mastic_hn: signoff-%: $(MACRO_VIEWS)
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 clean:
 	rm -rf $(BUILD)/*
