@@ -626,7 +626,9 @@ The figures come from ``make outline`` on the netlists synthesized at commit
 settings hold ``core_rows`` 458 and the top's hold ``spine_rows`` 111, and
 the layouts built from them at commit baa5feb have exactly the outline at
 52%. Their placed cells, clock tree and repair buffers included, bring the L
-to 56.8%.
+to 56.8%. Sign-off's figure ``die_area_um2`` counts the bounding box, which is
+354,627 um² for this outline (``runs/mastic_hn_signoff_2.rst``), while the L
+itself covers 248,193 um². A goal on ``die_area_um2`` takes the first.
 
 ``make check-outline`` reads the newest placed or final layout of each level.
 Spine rows are counted as whole rows between the north edge of row 1 and the
@@ -641,19 +643,68 @@ cut and missing layouts.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Bumps form a staggered VDD/VSS array at 50 um pitch over the whole L, about
-104 bumps, landing on M9. M8 (horizontal) and M9 (vertical) carry the mesh, M7
-straps join it to the slices and the spine, and each slice has M5 straps over
-its macros, which reach the macros' M4 pins, and M6 straps that are its supply
-pins. Slices route signals on M1 to M6 and the top on M1 to M7.
+Bumps form a staggered VDD/VSS array at 50 um pitch over the whole L, landing
+on M9, with the south-west pad centred at (10, 21) um so that the rows beside
+the notch and along the north edge keep their pads. A pad is 16 um square and
+joins every M9 strap of its net beneath it. The 824.0 x 430.4 um L holds 113
+pads, 57 on VDD and 56 on VSS. M8 (horizontal) and M9 (vertical) carry no
+signal, so their 1.6 um straps of each net stand at a 10 um pitch. M7 straps
+(0.544 um at 10.8 um) join them to the slices and to the M2 rails of the spine
+and channels. Each slice has M5 straps over its macros, which reach the
+macros' M4 pins, and M6 straps that are its supply pins. Slices route signals
+on M1 to M6 and the top on M1 to M7.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of a net (um)
+     - level
+   * - M9
+     - vertical
+     - 1.6
+     - 10.0
+     - top
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.0
+     - top
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - top
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - slice, its supply pins
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - slice
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - every row
+     - both
 
 Static drop is linear in current, so 3% at 1.25 times peak power is 2.4% at
 peak power. The drops of the two levels add, and the budget is split as 0.6%
 inside the slice and 1.8% from the bumps to the slice pins. The slice's own
 run is fed only where the top's M7 straps cross its M6 straps, so the drop
 along M6 between crossings counts in the slice's share. The top's run is fed
-at several points over each bump pad on M9. The split is revised before RTL
-freeze if the first runs show it wrong.
+over the bump pads on M9.
+
+For IR analysis each memory draws exactly the power given below. The kit's
+Liberty views of the memories carry energy tables and leakage of their own,
+so sign-off and the IR check read copies without them
+(``scripts/macro_views.py``), and the figures below are added to each
+instance.
 
 The peak load is the larger of two workloads: back-to-back upgrades of lines
 held by every cluster with SNP and both RSP-in lanes saturated, and BIST on

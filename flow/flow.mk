@@ -66,6 +66,13 @@ doc/images/$(1)_place.png: $$($(1)_PNR)/2_place.done scripts/picture.tcl
 	$(call stage_env,$(1)) FLOW_DEF=$$($(1)_PNR)/2_place.def FLOW_IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/picture.tcl
 	$(CONVERT) $$@ -colors 16 $$@
+
+# the routed layout, from the final DEF
+picture-route-$(1): $(BUILD)/$(1)/final/final.def scripts/picture.tcl
+	@mkdir -p doc/images
+	$(call stage_env,$(1)) FLOW_DEF=$$< FLOW_IMAGE=doc/images/$(1)_route.png FLOW_PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/picture.tcl
+	$(CONVERT) doc/images/$(1)_route.png -colors 64 doc/images/$(1)_route.png
 endef
 
 $(foreach level,hn_slice mastic_hn,$(eval $(call level_rules,$(level))))
@@ -113,6 +120,7 @@ $(FINAL_hn_slice)/final.gds: $(FINAL_hn_slice)/final.def scripts/stream_gds.py
 	  --lef $(STREAM_LEF) --gds $(STREAM_GDS) --empty 'fake(ram|regfile)_.*'
 	mv $@.part $@
 
+.PHONY: picture-route-hn_slice picture-route-mastic_hn
 .PHONY: cts-hn_slice route-hn_slice final-hn_slice gds-hn_slice
 cts-hn_slice: $(hn_slice_PNR)/3_cts.done
 route-hn_slice: $(hn_slice_PNR)/4_route.done

@@ -10,10 +10,13 @@ foreach extra [split [string trim $::env(FLOW_EXTRA_LEF)]] {
 }
 read_def $::env(FLOW_DEF)
 
-# cells, macros and pins only, to keep the picture small
+# cells, macros and pins only, to keep the picture small; a routed picture
+# keeps the metal layers and leaves out the cuts
+set routed [expr {[info exists ::env(FLOW_PICTURE_ROUTED)] && $::env(FLOW_PICTURE_ROUTED)}]
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ni {ROUTING CUT}} {
+  set type [$layer getType]
+  if {$type ni {ROUTING CUT} || ($routed && $type eq "ROUTING")} {
     continue
   }
   lappend options -display_option [list "Layers/[$layer getName]" false]
