@@ -21,3 +21,9 @@ hn_slice_route_3,2026-12-20,9fa8ef4,hn_slice,final,0.055,0.000,0.006,0,0,16789,3
 mastic_hn_route_3,2026-12-20,787e2c9,mastic_hn,final,0.112,0.000,0.005,0,0,209217,44121,slice views of the slice's latest route; five bare input ports buffered; sign-off placement electrical slack routing and clocks pass (setup 0.129 hold 0.005); clock tree and routing flow not yet committed
 hn_slice_ir_1,2026-12-20,05e3818,hn_slice,ir,,,,,,,,fed at 1110 M7-to-M6 crossings at the BIST peak; IR 1.34% against 0.6%; Liberty macro power added to the specification's
 mastic_hn_signoff_1,2026-12-20,01a4b74,mastic_hn,signoff,0.129,0.000,0.005,0,51934,209217,44121,whole sign-off run; FAIL on ir 2.27%, drc V6 spacing, levels, record; structure and crossings listed since
+hn_slice_signoff_2,2026-12-20,baa5feb,hn_slice,signoff,0.051,0.000,0.004,0,0,16773,35298,whole sign-off run at the outline of 52% with the memories at the specification's power; SIGNOFF PASS; IR 0.27% against 0.6%
+flat_timing_1,2026-12-20,baa5feb,mastic_hn,flat,0.079,0.000,0.005,,,,,flat timing of the routed top with every slice copy in place; every mode at SS and FF passes; clk skew 48 ps over 58589 flops
+ir_125_1,2026-12-20,baa5feb,mastic_hn,ir,,,,,,,,IR check at 1.25 times the BIST peak; slice 0.44% of 0.75%; top 6.31% of 2.25%; flat 6.70% of 3%
+mastic_hn_signoff_2,2026-12-20,baa5feb,mastic_hn,signoff,0.190,0.000,0.008,0,0,202860,41714,whole sign-off run; 28 pass; FAIL on ir 4.77% against 1.8% (north row of pads with no VSS strap; thin M8 and M9); V6 spacing and levels closed
+ir_125_2,2026-12-20,1e878e5,mastic_hn,ir,,,,,,,,M8 and M9 straps at 10 um and pads over every strap of their net; built in a scratch folder; top 1.51% VDD and 1.60% VSS of 2.25%; flat 1.93% of 3%
+mastic_hn_signoff_3,2026-12-20,5a9ff25,mastic_hn,signoff,0.151,0.000,0.007,0,0,202915,42435,make signoff from a clean checkout; slice PASS again with the same figures; top 28 pass and FAIL on ir 2.67% at the eight lumped slice nodes (tool row; 1.72% elsewhere); own IR check top 1.60% of 2.25% and flat 1.93% of 3%; flat timing passes

@@ -9,65 +9,70 @@ in eight 256x128 SRAMs and a 32-entry pending table, sit under the top level
 `mastic_hn`, which holds the mesh adapter, address steering, the egress
 arbiters, the register port and the memory BIST controller.
 
-![hn_slice after placement](doc/images/hn_slice_place.png)
+![mastic_hn routed](doc/images/mastic_hn_route.png)
 
-The slice after placement: the eight directory macros stand as four facing
-pairs along the south edge, the logic band and the two payload macros lie
-above them, and every pin is on the north edge.
+The routed block: the spine along the north edge, row 1 of four slices under
+it and the west leg of four, with the memory controller's notch at the
+south-east. The routed slice is in `doc/images/hn_slice_route.png`, and the
+IR maps at 1.25 times the peak load in `doc/images/*_ir_*.png`.
 
 ## Status
 
-The design is not signed off. Both levels are routed and streamed to GDS from
-the committed scripts, and each has had a whole sign-off run.
+The slice is signed off (SIGNOFF PASS). The top is not: its whole run failed
+on IR alone, an item that the sign-off command cannot judge at a hierarchical
+top. `make signoff` ran from
+a clean checkout of commit 5a9ff25 (`runs/mastic_hn_signoff_3.rst`): it
+rebuilt both levels to GDS, `hn_slice` ended in SIGNOFF PASS, and `mastic_hn`
+passed 28 checks and failed IR alone. Every project check passed in the same
+run: scan shift, four-state reset, SLVT share, peak load, flat timing, the IR
+check at 1.25 times the peak load at each level and flat, and the outline.
 
-`hn_slice` passed its first whole run (SIGNOFF PASS,
-`runs/hn_slice_signoff_1.rst`). Its IR run was then fed as the specification
-asks, at the crossings of the top's M7 straps with its M6 supply pins and at
-the BIST peak, and reads 1.34% against the slice's 0.6% share
-(`runs/hn_slice_ir_1.rst`). That miss stands in `signoff/pending`. The kit's
-views of the memories add their own power to the specification's, so the
-figure is high, and the fix is the next work.
+The top's IR item stands in `signoff/pending` as a `tool:` row. The command's
+IR solution loads each slice copy's whole current (54 mA) at one node of one
+of its M6 pins, and its eight worst points (2.67% against 1.8%) are those
+nodes. Every other instance of the top is within 1.72% in the same solution.
+The project's IR check, which loads each of the slice's 1,073 crossings with
+the top's M7 straps with its own current, stands in for it and passes: top
+1.60% against 2.25% and flat 1.93% against 3%, at 1.25 times the peak.
 
-`mastic_hn` is routed with no overflow and no router violation, and its first
-whole run passed 24 checks, timing in every mode and corner among them
-(`runs/mastic_hn_signoff_1.rst`). It misses the top's IR share (2.27% against
-1.8%) and the kit's V6 spacing rule in the grid's M2-to-M7 via arrays, and the
-slice's GDS must be judged again by a slice run before the levels check can
-pass. These stand in `signoff/pending`.
+The RTL is frozen at commit 9fa8ef4 (`runs/rtl_freeze.rst`); a later RTL
+change needs a reason from a report, a review or a failing test.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, review table | written (`doc/`) |
 | protocol models | both pass (`make model`, outside CI) |
-| RTL of both levels, testbench and reference model | complete; eleven runs pass |
-| constraints by mode | func, shift and mbist at both levels; early sign-off passes (PARTIAL) |
-| mutants | both levels meet the bars (top 27 of 30 and 15 of 20, slice 27 of 30 and 14 of 20) |
-| coverage | slice 98.9% of lines and 98.2% of branches; top 99.0% and 97.4% (outside CI, RTL not yet frozen) |
-| project's own checks | scan shift through all 19 chains, four-state reset, SLVT share and peak load pass on the placed netlists |
-| hn_slice layout | routed, GDS and views written; whole run passed before the IR feed was corrected |
-| mastic_hn layout | routed, GDS with the slice merged; first whole run: 24 checks pass, IR, DRC and levels open |
-| flat timing across the levels, IR at 1.25 times load, outline at 52%, RTL freeze | not done |
+| RTL of both levels, testbench and reference model | frozen at 9fa8ef4; eleven runs pass on RTL and on both final netlists |
+| outline | set from the synthesized content at 52%: L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² (specification, Area and floorplan); `check-outline` holds both layouts to it in CI |
+| hn_slice | SIGNOFF PASS, reproduced from a clean checkout (`runs/hn_slice_signoff_2.rst`, `runs/mastic_hn_signoff_3.rst`) |
+| mastic_hn | 28 checks pass; IR open as a `tool:` row, the project's IR check standing in (`runs/mastic_hn_signoff_3.rst`) |
+| flat timing across the levels | passes in func, shift and mbist at SS and FF (`make signoff` run; `runs/flat_timing_1.rst`) |
+| IR at 1.25 times the peak load, each level and flat | passes: slice 0.44%, top 1.60%, flat 1.93% (`make check-ir`; maps in `doc/images`) |
+| project's own checks | scan shift through all 19 chains, four-state reset, SLVT share and peak load pass on the final netlists |
+| hand-off | `make handoff`: block GDS, netlist, SPEF and SDC, the slice's LEF, Liberty views (SS, TT, FF), GDS, netlist and SPEF, with checksums |
 
-Figures below come from the CI run at commit 01a4b74, the slice's sign-off run
-at 30ed22b, its IR run at 05e3818 and the top's first sign-off run at 05e3818 with the configuration of 01a4b74,
-as the source column says.
+Figures below come from the `make signoff` run at commit 5a9ff25, whose
+sign-off figures are in `runs/signoff.csv`, unless the source column names
+another run. The layouts of the later commits are the same; their changes
+are documents, records and the pending row.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | slack >= 0 | slice +60 ps and top +129 ps after routing, func, shift and mbist, each level with the other's views | slice and top sign-off runs |
-| hold at SS and FF | slack >= 0 | slice +6.5 ps, top +5.3 ps | slice and top sign-off runs |
-| static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | slice 1.34% at the BIST peak fed at the M7 crossings (over its share); top 2.27% at the BIST peak fed over the bump pads (over its share) | `runs/hn_slice_ir_1.rst`, top sign-off run |
-| SLVT share of cells | at most 35% | slice 7.2% placed, whole block 6.4% placed | CI run, SLVT check |
-| mesh port budgets | 500 ps in and out | held by the constraints; sdc check passes at both levels | CI run, early sign-off |
-| register port budgets | 5 ns in and out | as above | CI run, early sign-off |
+| setup, every mode, SS with 5% OCV | slack >= 0 | slice +51 ps, top +151 ps; flat +78.6 ps | `make signoff` run |
+| hold at SS and FF | slack >= 0 | slice +4.2 ps, top +7.1 ps; flat +0.3 ps at one output port, +5.2 ps inside the slices | `make signoff` run |
+| static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | sign-off: slice 0.27%; top 2.67% at the lumped slice nodes (`tool:` row), 1.72% elsewhere. Own check at 1.25 times: slice 0.44%, top 1.60%, flat 1.93% | `make signoff` run |
+| SLVT share of cells | at most 35% | slice 1.95%, whole block 2.15% | `make signoff` run |
+| outline | fixed at RTL freeze from 52% | L of 248,193 um² at 52.0% (bounding box 823.99 x 430.38 um, sign-off's die_area_um2 354,627) | `make outline`, `make signoff` run |
+| mesh port budgets | 500 ps in and out | held by the constraints; sdc and slack pass at the top | `make signoff` run |
+| register port budgets | 5 ns in and out | as above | `make signoff` run |
 | grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice | bench, test=latency |
 | sustained request rate | 1000 per 1000 cycles | 1000 | bench, test=workload |
-| memory BIST on the final netlist | passes | every bench run, test=mbist included, passes on each level's final netlist (gatesim at both levels) | slice and top sign-off runs |
-| peak load for IR | larger of the upgrade storm and BIST | BIST on all slices, 258.6 mW into the macros over 1,000 cycles (storm 4.6 mW) | CI run, peak-load check |
-| slice cells | ceiling 50,000 (estimate 25,000) | 27,837 synthesized, 34,082 placed after routing | slice sign-off run |
-| top cells of its own | ceiling 28,000 (estimate 14,000) | 24,002 synthesized | CI run |
+| peak load for IR | larger of the upgrade storm and BIST | BIST on all slices, 313.2 mW for the block (300.6 mW in the slices and memories) | `make signoff` run |
+| coverage | 90% of lines and branches | slice 98.9% and 98.2%, top 99.0% and 97.4% | `make signoff` run, and CI |
+| slice cells | ceiling 50,000 (estimate 25,000) | 27,837 synthesized, 35,298 placed after routing | `make signoff` run |
+| top cells of its own | ceiling 28,000 (estimate 14,000) | 24,002 synthesized, 42,435 placed after routing | `make signoff` run |
 
 ## Building and testing
 
@@ -77,25 +82,37 @@ It runs these steps and ends with a line that counts passed and failed steps:
 | step | what it checks |
 |---|---|
 | lock | the limits in `signoff/` equal the locked copies |
-| bench-mastic_hn, bench-hn_slice | `signoff run --only lock,design,bench,mutants` at both levels, beside the other steps |
+| macro-views | the memories' Liberty views without the kit's energy tables, for sign-off |
+| bench-mastic_hn, bench-hn_slice | `signoff run --only lock,design,bench,coverage,mutants` at both levels, beside the other steps |
 | synth-hn_slice, synth-mastic_hn | synthesis of both levels |
 | place-hn_slice | floorplan, grid, scan swap and stitching, placement of the slice; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | equiv-hn_slice | the placed slice netlist against the RTL |
 | early-hn_slice, early-mastic_hn | `signoff run --early` on the placed slice and the synthesized top |
 | floorplan-hn_slice, floorplan-check-fails | the floorplan and scan check on the placed slice, and the same check refusing two damaged layouts |
 | place-mastic_hn, floorplan-mastic_hn | the top placed on the L outline with the slice's views, and its floorplan check |
+| outline, outline-check-fails | both layouts against the outline at 52%, and the check refusing ten bad inputs |
 | own-checks, own-checks-fail | the project's scan shift, four-state reset, SLVT and peak-load checks, and each of them refusing its bad inputs |
 
-Other targets: `make gds-hn_slice`, `make gds-mastic_hn`, `make model`
-(protocol models, outside CI; needs Debian's rumur), and `make signoff`, which
-builds every level to GDS and runs the project's checks and the sign-off
-command at each level, outside CI.
+`make signoff` runs outside CI. It builds both levels from the RTL to GDS and
+the hand-off views, runs the sign-off command on the slice and then the top,
+and then the project's checks on the final netlists, flat timing
+(`make flat-timing`), the IR check at 1.25 times the peak load
+(`make check-ir`, which also writes the activity file of the BIST peak,
+`build/ir/activity/mbist.vcd`) and the outline check. Each step runs even when
+another has failed. `SIGNOFF_FLAGS=--record` writes the figures to
+`runs/signoff.csv`. The self-tests of the checks that need routed layouts are
+`make flat-timing-selftest` and `make check-ir-selftest`. Other targets:
+`make gds-LEVEL`, `make handoff`, `make picture-route-LEVEL`, `make outline`,
+`make slice-feeds` (the slice's IR feed points, committed in
+`signoff/hn_slice.feeds.toml`) and `make model` (protocol models; needs
+Debian's rumur).
 
 The project needs the `signoff` command installed on the machine, which is the
-project's sign-off, together with OpenROAD, Verilator and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. The synthesis, place-and-route,
-simulation and equivalence tools, their versions and which step each runs are
-listed in [tools/README.rst](tools/README.rst).
+project's sign-off, together with OpenROAD, Verilator, KLayout's Python module
+(`$PYTHON_EXE`), ImageMagick's `convert` for the pictures and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The synthesis,
+place-and-route, simulation and equivalence tools, their versions and which
+step each runs are listed in [tools/README.rst](tools/README.rst).
 
 ## Contents
 
@@ -106,24 +123,25 @@ listed in [tools/README.rst](tools/README.rst).
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `tests/cases/` | directed cases read by the races run |
 | `constraints/` | SDC by level and mode (func, shift, mbist) |
-| `flow/` | floorplan, grid, scan and placement scripts by stage |
+| `flow/` | layout scripts by stage, flat timing and the IR script |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, review table |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
+| `scripts/`, `tests/` | the CI driver and the project's own checks with their self-tests |
 
 ## Open work
 
-- The IR shares at both levels (`signoff/pending`): macro views with the
-  specification's power alone, finer M5 straps over the payload macros, and
-  more M7 or M8 over the spine's clock buffers; then the split of the 2.4%
-  between the levels is revisited.
-- The V6 spacing of the top grid's M2-to-M7 via arrays, a whole slice run on
-  the GDS that the top merges, and the top's recorded figures.
-- Flat timing across the hierarchy in every mode and corner, the IR check at
-  1.25 times the peak load, and the utilization of the L outline at 52%,
-  which sets the outline at RTL freeze.
+- `mastic_hn:ir` (`tool:`): the sign-off command's IR check at the top lumps
+  each hardened slice's current at one node; the project's IR check stands in.
+  The top's whole run therefore ends in SIGNOFF FAIL on that item alone; a
+  run with the row in place, which would read OPEN, has not been made.
+- Flat hold at the FF corner is +0.3 ps at the output port `rspin0_credit`,
+  because flat the constraints take the port's reference from a register
+  inside a slice. Inside the slices flat hold is +5.2 ps.
 - The sustained workload run holds about ten pending entries per slice, so it
   does not show the depth of 32 at its sizing point (`runs/synthesis.rst`).
 - The slice and top stage scripts repeat each other in places and are to be
   folded into shared procedures.
+- The deck of the sign-off command runs on a sample of windows (731 of 3,652
+  at the top, 52 of 260 in the slice); other draws (`--seed`) are not run.
