@@ -2,6 +2,7 @@
 # runs each project check on a bad input and passes only if every one fails as expected
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source tests/expect.sh
 
 : "${CHECKS:?}" "${SLICE_NETLIST:?}" "${TOP_NETLIST:?}" "${SIM_RUN:?}" "${SCAN_ARGS:?}" "${FOURSTATE_ARGS:?}" "${MACRO_MODELS:?}"
 mkdir -p "$CHECKS"
@@ -10,16 +11,7 @@ missed=0
 # expect NAME PATTERN COMMAND: the command must exit non-zero and print PATTERN
 expect() {
     local name=$1 pattern=$2 command=$3
-    local log=$CHECKS/$name.log
-    if eval "$command" >"$log" 2>&1; then
-        echo "MISSED $name: the check passed on a bad input"
-        missed=$((missed + 1))
-    elif ! grep -q -- "$pattern" "$log"; then
-        echo "MISSED $name: failed without '$pattern', see $log"
-        missed=$((missed + 1))
-    else
-        echo "caught $name: $(grep -m1 -- "$pattern" "$log")"
-    fi
+    expect_failure "$name" "$pattern" "$CHECKS/$name.log" eval "$command"
 }
 
 # scan: a flop bypassed in the slice and in the top, a flop without scan enable,

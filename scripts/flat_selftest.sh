@@ -3,6 +3,7 @@
 # below. SESSION runs the func_SS session and takes make variables after it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source tests/expect.sh
 
 dir=$1
 session=$2
@@ -13,16 +14,8 @@ missed=0
 # expect NAME PATTERN FOLDER: the table of FOLDER/func_SS must fail and print PATTERN
 expect() {
     local name=$1 pattern=$2 folder=$3
-    local log=$dir/$name.log
-    if python3 scripts/flat_summary.py "$folder" func_SS --out "$folder/summary.txt" >"$log" 2>&1; then
-        echo "MISSED $name: the run passed on a bad input"
-        missed=$((missed + 1))
-    elif ! grep -q -- "$pattern" "$log"; then
-        echo "MISSED $name: failed without '$pattern', see $log"
-        missed=$((missed + 1))
-    else
-        echo "caught $name: $(grep -m1 -- "$pattern" "$log")"
-    fi
+    expect_failure "$name" "$pattern" "$dir/$name.log" \
+        python3 scripts/flat_summary.py "$folder" func_SS --out "$folder/summary.txt"
 }
 
 # session NAME VARIABLES: a session that must exit non-zero

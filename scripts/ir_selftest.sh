@@ -2,6 +2,7 @@
 # runs the IR check on bad inputs and passes only if every one fails as expected
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source tests/expect.sh
 
 : "${IR:?}" "${FEEDS:?}" "${LIMITS:?}" "${SCALE:?}" "${SUPPLY:?}" "${FEED_SIZE:?}" "${MACRO_MW:?}" "${PNR:?}"
 : "${SLICE_ENV:?}" "${TOP_ENV:?}"
@@ -14,16 +15,7 @@ missed=0
 # expect NAME PATTERN COMMAND: the command must exit non-zero and print PATTERN
 expect() {
     local name=$1 pattern=$2 command=$3
-    local log=$WORK/$name.log
-    if eval "$command" >"$log" 2>&1; then
-        echo "MISSED $name: the check passed on a bad input"
-        missed=$((missed + 1))
-    elif ! grep -q -- "$pattern" "$log"; then
-        echo "MISSED $name: failed without '$pattern', see $log"
-        missed=$((missed + 1))
-    else
-        echo "caught $name: $(grep -m1 -- "$pattern" "$log")"
-    fi
+    expect_failure "$name" "$pattern" "$WORK/$name.log" eval "$command"
 }
 
 report="python3 scripts/ir_drop.py report $LIMITS --scale $SCALE --supply $SUPPLY"

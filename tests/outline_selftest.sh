@@ -9,6 +9,7 @@ top_def=$4
 check=$5
 mkdir -p "$dir"
 missed=0
+source "$(dirname "$0")/expect.sh"
 
 # the check reads no further than the components
 for level in slice top; do
@@ -83,26 +84,18 @@ awk '!done && /^ *- .* [A-Z]+[0-9]*x[0-9a-z]+_ASAP7_75t_[A-Z]+ / { sub(/_ASAP7_7
     "$dir/good-slice.def" >"$dir/unknown-cell.def"
 echo "not an outline" >"$dir/broken.json"
 
-# run NAME SLICE TOP DERIVED ABSTRACT: the check's exit code, with its output in NAME.log
+# run NAME SLICE TOP DERIVED ABSTRACT: the check on one layout
 run() {
-    eval "$check --slice-abstract $5 --derived $4 --slice-def $2 --top-def $3" >"$dir/$1.log" 2>&1
+    eval "$check --slice-abstract $5 --derived $4 --slice-def $2 --top-def $3"
 }
 
 # expect NAME PATTERN SLICE TOP [DERIVED [ABSTRACT]]: the check must fail and print PATTERN
 expect() {
     local name=$1 pattern=$2
-    if run "$name" "$3" "$4" "${5:-$derived}" "${6:-$dir/hn_slice.lef}"; then
-        echo "MISSED $name: the check passed on a bad input"
-        missed=$((missed + 1))
-    elif ! grep -q -- "$pattern" "$dir/$name.log"; then
-        echo "MISSED $name: failed without '$pattern', see $dir/$name.log"
-        missed=$((missed + 1))
-    else
-        echo "caught $name: $(grep -m1 -- "$pattern" "$dir/$name.log")"
-    fi
+    expect_failure "$name" "$pattern" "$dir/$name.log" run "$name" "$3" "$4" "${5:-$derived}" "${6:-$dir/hn_slice.lef}"
 }
 
-if run good "$dir/good-slice.def" "$dir/good-top.def" "$derived" "$dir/hn_slice.lef" &&
+if run good "$dir/good-slice.def" "$dir/good-top.def" "$derived" "$dir/hn_slice.lef" >"$dir/good.log" 2>&1 &&
     grep -q "^PASS outline" "$dir/good.log"; then
     echo "passed good: $(grep -m1 "^PASS outline" "$dir/good.log")"
 else
