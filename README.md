@@ -53,8 +53,9 @@ change needs a reason from a report, a review or a failing test.
 
 Figures below come from the `make signoff` run at commit 5a9ff25, whose
 sign-off figures are in `runs/signoff.csv`, unless the source column names
-another run. The layouts of the later commits are the same; their changes
-are documents, records and the pending row.
+another run. The commits after it change no layout: they add documents,
+records, the pending row, the routed pictures and a helper shared by the
+self-tests, which were run again on that run's layouts.
 
 ## Targets and results
 
