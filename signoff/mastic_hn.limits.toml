@@ -61,3 +61,9 @@ min = 1000
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 13
+
+# the L outline fixed at RTL freeze from 52% starting utilization; the figure
+# counts the bounding box (823.99 x 430.38 um), not the notched L
+[[goal]]
+figure = "die_area_um2"
+max = 354650
