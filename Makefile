@@ -55,13 +55,18 @@ ci:
 # Each step runs even after another has failed. SIGNOFF_FLAGS=--record writes
 # the figures to runs/signoff.csv in place of comparing them.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-hn_slice signoff-mastic_hn checks flat-timing check-ir check-outline
+SIGNOFF_STEPS := signoff-hn_slice signoff-mastic_hn checks flat-timing check-ir check-outline cell-counts
 .PHONY: signoff-hn_slice signoff-mastic_hn
 signoff: gds-hn_slice views-hn_slice gds-mastic_hn handoff $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
 signoff-hn_slice signoff-mastic_hn: signoff-%: $(MACRO_VIEWS)
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+
+# cells of both levels by stage and by what the layout flow added
+.PHONY: cell-counts
+cell-counts:
+	PYTHONDONTWRITEBYTECODE=1 python3 scripts/cell_counts.py --build $(BUILD) --out $(BUILD)/cell_counts.txt
 
 clean:
 	rm -rf $(BUILD)/*

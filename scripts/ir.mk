@@ -20,7 +20,7 @@ IR_CELLS := $(IR)/cells/cells.v
 # Routed layouts are copied before use, because they can be rebuilt during a
 # run. They are never prerequisites here, so that no layout stage is started.
 IR_COPY := hn_slice/final/final.odb hn_slice/final/final.spef hn_slice/final/final.v \
-  mastic_hn/final/final.odb mastic_hn/final/final.spef mastic_hn/final/final.v \
+  mastic_hn/final/final.odb mastic_hn/final/final.spef mastic_hn/final/final.v mastic_hn/final/final.def \
   hn_slice/views/hn_slice.lef hn_slice/views/hn_slice_$(IR_CORNER).lib
 
 # ir_run LEVEL OUT: the IR script of one level on the copied layout
@@ -90,7 +90,8 @@ $(IR)/mastic_hn/ir.log: $(IR)/hn_slice/ir.log flow/ir.tcl flow/load.tcl constrai
 
 check-ir: $(IR)/mastic_hn/ir.log
 	$(call run_check,python3 scripts/ir_drop.py report --feeds $(IR_FEEDS) --slice-log $(IR)/hn_slice/ir.log \
-	    --top-log $(IR)/mastic_hn/ir.log $(IR_LIMITS) --scale $(IR_SCALE) --supply $(IR_SUPPLY) --maps $(IR)/maps,\
+	    --top-log $(IR)/mastic_hn/ir.log $(IR_LIMITS) --scale $(IR_SCALE) --supply $(IR_SUPPLY) --maps $(IR)/maps \
+	    --top-def $(IR_LAYOUT)/mastic_hn/final/final.def,\
 	    $(IR)/result.txt)
 
 # the check must fail on a starved slice, on ten times the power, and where it cannot run

@@ -373,8 +373,10 @@ def report(args):
             raise Failure(f"{args.top_log}: {net} solved {run['total_w'] * 1e3:.2f} mW, set {expected:.2f} mW")
     pattern = re.compile(r"^ir_feed_(\w+?)_(VDD|VSS)_(\d+)$")
     top_feed = {}
+    top_files = {}
     for run in runs:
         net = run["net"]
+        top_files[net] = run["voltage_file"]
         rows = read_voltages(run["voltage_file"], net, args.supply)
         name, x, y, drop = worst_of(rows, run, run["voltage_file"])
         cells = [row for row in rows if not pattern.match(row[0])]
@@ -413,8 +415,60 @@ def report(args):
         judge(f"flat {net}", total * percent, limits["flat"],
               f"{copy}: {feed[3] * percent:.3f}% to its feed point ({feed[1]:.3f}, {feed[2]:.3f}) and "
               f"{inside[3] * percent:.3f}% inside at {inside[0]}")
+        if args.top_def:
+            flat_map(args, net, copies, top_files[net], top_feed, own, percent, (copy, feed, inside))
 
     return verdict(figures, failures, args.scale)
+
+
+def slice_origins(path, copies):
+    """Lower-left corner of every slice copy in the top's DEF, in um."""
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+hn_slice\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    units, origins = None, {}
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            match = pattern.match(line)
+            if match:
+                name, x, y, orientation = match.groups()
+                if orientation != "N":
+                    raise Failure(f"{path}: {name} is placed {orientation}; only N is mapped flat")
+                origins[name] = (int(x) / units, int(y) / units)
+    missing = [copy for copy in copies if copy not in origins]
+    if units is None or missing:
+        raise Failure(f"{path}: no units or no placement of {', '.join(missing) or 'any copy'}")
+    return origins
+
+
+def flat_map(args, net, copies, top_file, top_feed, own, percent, worst):
+    """Flat drop at every pin: the top's own pins, and each slice pin's drop inside its copy on top of
+    the top's worst feed point of that copy, with the table behind the picture."""
+    origins = slice_origins(args.top_def, copies)
+    pattern = re.compile(r"^ir_feed_")
+    rows = [row for row in read_voltages(top_file, net, args.supply) if not pattern.match(row[0])]
+    for copy in copies:
+        x0, y0 = origins[copy]
+        feed_drop = top_feed[(copy, net)][3]
+        rows += [(f"{copy}/{name}", x0 + x, y0 + y, feed_drop + drop)
+                 for name, x, y, drop in read_voltages(own[(copy, net)][1], net, args.supply)]
+    copy, feed, inside = worst
+    name, x, y, drop = max(rows, key=lambda row: row[3])
+    if abs(drop - feed[3] - inside[3]) > 1e-9:
+        raise Failure(f"flat {net}: the map's worst {drop:.6f} V differs from the figure's "
+                      f"{feed[3] + inside[3]:.6f} V")
+    table = os.path.join(args.maps, f"flat_{net}.drop.csv")
+    with open(table, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["Instance", "X location", "Y location", "Drop (V)"])
+        for row in rows:
+            writer.writerow([row[0], f"{row[1]:.4f}", f"{row[2]:.4f}", f"{row[3]:.6f}"])
+    size = draw_map(os.path.join(args.maps, f"flat_{net}.png"), rows, net, args.supply, [], (name, x, y), 6.0)
+    print(f"map flat_{net}.png and flat_{net}.drop.csv, {len(rows)} pins, worst {drop * percent:.3f}% "
+          f"at {name}, {size // 1024} kB")
 
 
 def verdict(figures, failures, scale):
@@ -450,6 +504,7 @@ def main():
     figures.add_argument("--scale", type=float, required=True)
     figures.add_argument("--supply", type=float, required=True)
     figures.add_argument("--maps", required=True)
+    figures.add_argument("--top-def", help="the top's DEF, for the flat maps")
     args = parser.parse_args()
     try:
         if args.command == "sources":

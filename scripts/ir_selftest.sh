@@ -92,6 +92,12 @@ sed 's/voltage_file=\(.*\)u_slice3_VSS/voltage_file=\1gone_VSS/' "$IR/hn_slice/i
 expect voltage-gone "FAIL ir_drop: .*gone_VSS.voltage.csv is missing" \
     "$report --feeds $FEEDS --slice-log $WORK/gone.log --maps $WORK/maps"
 
+# a slice copy that the flat map cannot place
+grep -E '^ *- u_slice[0-7] hn_slice |^UNITS ' "$IR/layout/mastic_hn/final/final.def" |
+    sed 's/^\( *- u_slice5 hn_slice .*\) N ;$/\1 FS ;/' >"$WORK/flipped.def"
+expect flat-flipped "FAIL ir_drop: .*u_slice5 is placed FS" "$report $full --top-log $IR/mastic_hn/ir.log \
+    --top-def $WORK/flipped.def"
+
 # a simulator that fails, and a window past the BIST peak
 activity="python3 scripts/ir_activity.py --slice-netlist $IR/layout/hn_slice/final/final.v \
     --top-netlist $IR/layout/mastic_hn/final/final.v --window $IR/peak/mbist/window.txt"
