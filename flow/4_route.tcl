@@ -1,7 +1,9 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/backend.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/$level/settings.tcl
+source $::env(FLOW_DIR)/$level/backend.tcl
 read_corner_libraries
 read_db $out/3_cts.odb
 set_wire_values
@@ -15,7 +17,16 @@ set block [ord::get_db_block]
 
 # global route
 set_global_routing_layer_adjustment M2-$max_signal_layer $route_adjustment
-global_route -congestion_report_file $reports/4_route_congestion.rpt -verbose
+# the top routes on through congestion and fails only above its overflow limit
+if {$top_level} {
+  set overflow [route_globally -congestion_report_file $reports/4_route_congestion.rpt -allow_congestion -verbose]
+  if {$overflow > $route_overflow_limit} {
+    fail global_route "overflow of $overflow tracks, over $route_overflow_limit"
+    finish_checks
+  }
+} else {
+  global_route -congestion_report_file $reports/4_route_congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
 set global [corner_slacks]
 puts "global route: $global"
@@ -27,13 +38,26 @@ repair_timing -setup -setup_margin $route_setup_margin -sequence $cts_setup_move
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set_dont_use $hold_delay_cells
+if {$top_level} {
+  buffer_bare_inputs $port_buffer
+}
 detailed_placement
 global_connect
 check_legal $reports/4_route_legal.rpt
-global_route -congestion_report_file $reports/4_route_congestion_2.rpt
+if {$top_level} {
+  set overflow_after [route_globally -congestion_report_file $reports/4_route_congestion_2.rpt -allow_congestion -verbose]
+} else {
+  global_route -congestion_report_file $reports/4_route_congestion_2.rpt
+}
 estimate_parasitics -global_routing
 set repaired [corner_slacks]
-puts "after repair on global routes: $repaired"
+if {$top_level} {
+  puts "after repair on global routes: $repaired, overflow $overflow_after"
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/4_route_global_setup_slow.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/4_route_global_hold_fast.rpt
+} else {
+  puts "after repair on global routes: $repaired"
+}
 
 # detailed route
 file delete $reports/4_route_drc.rpt
@@ -46,6 +70,10 @@ dict for {name value} $global {
 }
 dict for {name value} $repaired {
   dict set figures repaired_$name $value
+}
+if {$top_level} {
+  dict set figures global_overflow $overflow
+  dict set figures repaired_overflow $overflow_after
 }
 dict set figures route_violations $violations
 dict set figures antenna_violations $antennas

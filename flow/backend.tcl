@@ -15,6 +15,13 @@ proc read_corner_libraries {} {
     read_liberty -corner $corner $lib/fakeram_256x128.lib
     read_liberty -corner $corner $lib/fakeregfile_32x46.lib
   }
+
+  # timing views of the level's hardened blocks
+  foreach {corner tag} {slow SS fast FF} {
+    foreach view [split [string trim $::env(FLOW_EXTRA_LIB)]] {
+      read_liberty -corner $corner [string map [list @CORNER@ $tag] $view]
+    }
+  }
 }
 
 # worst setup slack, setup TNS and worst hold slack of each corner, in ns

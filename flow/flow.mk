@@ -77,36 +77,49 @@ endef
 
 $(foreach level,hn_slice mastic_hn,$(eval $(call level_rules,$(level))))
 
-# clock tree, routing and finishing of the slice, after its placement
-FINAL_hn_slice := $(BUILD)/hn_slice/final
+# Clock tree, routing and finishing of each level, after its placement. The
+# top's stages also take the slice's timing views at both corners.
 BACKEND_SCRIPTS := $(FLOW_SCRIPTS) flow/backend.tcl
 
-$(hn_slice_PNR)/3_cts.digest: $(hn_slice_PNR)/2_place.done FORCE
-	$(call digest,$(hn_slice_PNR)/2_place.odb $(wildcard $(dir $(SDC_hn_slice))*.sdc) $(BACKEND_SCRIPTS) flow/3_cts.tcl $(wildcard flow/hn_slice/*.tcl))
+define backend_rules
+FINAL_$(1) := $(BUILD)/$(1)/final
+$(1)_VIEWS := $(foreach corner,SS FF,$(subst @CORNER@,$(corner),$(EXTRA_LIB_$(1))))
+$(1)_BACKEND := $$($(1)_VIEWS) $$(wildcard $$(dir $$(SDC_$(1)))*.sdc) $(BACKEND_SCRIPTS)
 
-$(hn_slice_PNR)/3_cts.done: $(hn_slice_PNR)/3_cts.digest
-	@rm -f $@
-	$(call stage_env,hn_slice) $(PNR) -exit flow/3_cts.tcl 2>&1 | tee $(hn_slice_PNR)/3_cts.log
-	@touch $@
+$$($(1)_PNR)/3_cts.digest: $$($(1)_PNR)/2_place.done $$($(1)_VIEWS) FORCE
+	$$(call digest,$$($(1)_PNR)/2_place.odb $$($(1)_BACKEND) flow/3_cts.tcl $$(wildcard flow/$(1)/*.tcl))
 
-$(hn_slice_PNR)/4_route.digest: $(hn_slice_PNR)/3_cts.done FORCE
-	$(call digest,$(hn_slice_PNR)/3_cts.odb $(wildcard $(dir $(SDC_hn_slice))*.sdc) $(BACKEND_SCRIPTS) flow/4_route.tcl $(wildcard flow/hn_slice/*.tcl))
+$$($(1)_PNR)/3_cts.done: $$($(1)_PNR)/3_cts.digest
+	@rm -f $$@
+	$(call stage_env,$(1)) $$(PNR) -exit flow/3_cts.tcl 2>&1 | tee $$($(1)_PNR)/3_cts.log
+	@touch $$@
 
-$(hn_slice_PNR)/4_route.done: $(hn_slice_PNR)/4_route.digest
-	@rm -f $@
-	$(call stage_env,hn_slice) $(PNR) -exit flow/4_route.tcl 2>&1 | tee $(hn_slice_PNR)/4_route.log
-	@touch $@
+$$($(1)_PNR)/4_route.digest: $$($(1)_PNR)/3_cts.done FORCE
+	$$(call digest,$$($(1)_PNR)/3_cts.odb $$($(1)_BACKEND) flow/4_route.tcl $$(wildcard flow/$(1)/*.tcl))
 
-$(FINAL_hn_slice)/final.digest: $(hn_slice_PNR)/4_route.done FORCE
-	$(call digest,$(hn_slice_PNR)/4_route.odb $(wildcard $(dir $(SDC_hn_slice))*.sdc) $(BACKEND_SCRIPTS) flow/5_finish.tcl $(wildcard flow/hn_slice/*.tcl))
+$$($(1)_PNR)/4_route.done: $$($(1)_PNR)/4_route.digest
+	@rm -f $$@
+	$(call stage_env,$(1)) $$(PNR) -exit flow/4_route.tcl 2>&1 | tee $$($(1)_PNR)/4_route.log
+	@touch $$@
 
-$(FINAL_hn_slice)/final.done: $(FINAL_hn_slice)/final.digest
-	@rm -f $@
-	$(call stage_env,hn_slice) FLOW_FINAL=$(FINAL_hn_slice) $(PNR) -exit flow/5_finish.tcl 2>&1 | tee $(FINAL_hn_slice)/final.log
-	@touch $@
+$$(FINAL_$(1))/final.digest: $$($(1)_PNR)/4_route.done FORCE
+	$$(call digest,$$($(1)_PNR)/4_route.odb $$($(1)_BACKEND) flow/5_finish.tcl $$(wildcard flow/$(1)/*.tcl))
 
-$(FINAL_hn_slice)/final.def $(FINAL_hn_slice)/final.odb $(FINAL_hn_slice)/final.v $(FINAL_hn_slice)/final.spef: $(FINAL_hn_slice)/final.done
-	@test -f $@
+$$(FINAL_$(1))/final.done: $$(FINAL_$(1))/final.digest
+	@rm -f $$@
+	$(call stage_env,$(1)) FLOW_FINAL=$$(FINAL_$(1)) $$(PNR) -exit flow/5_finish.tcl 2>&1 | tee $$(FINAL_$(1))/final.log
+	@touch $$@
+
+$$(FINAL_$(1))/final.def $$(FINAL_$(1))/final.odb $$(FINAL_$(1))/final.v $$(FINAL_$(1))/final.spef: $$(FINAL_$(1))/final.done
+	@test -f $$@
+
+.PHONY: cts-$(1) route-$(1) final-$(1)
+cts-$(1): $$($(1)_PNR)/3_cts.done
+route-$(1): $$($(1)_PNR)/4_route.done
+final-$(1): $$(FINAL_$(1))/final.done
+endef
+
+$(foreach level,hn_slice mastic_hn,$(eval $(call backend_rules,$(level))))
 
 # Cells and the final DEF merged into one stream. The memories have no layout
 # and stay black boxes.
@@ -121,10 +134,7 @@ $(FINAL_hn_slice)/final.gds: $(FINAL_hn_slice)/final.def scripts/stream_gds.py
 	mv $@.part $@
 
 .PHONY: picture-route-hn_slice picture-route-mastic_hn
-.PHONY: cts-hn_slice route-hn_slice final-hn_slice gds-hn_slice
-cts-hn_slice: $(hn_slice_PNR)/3_cts.done
-route-hn_slice: $(hn_slice_PNR)/4_route.done
-final-hn_slice: $(FINAL_hn_slice)/final.done
+.PHONY: gds-hn_slice
 gds-hn_slice: $(FINAL_hn_slice)/final.gds
 
 # Slice views for the top from the routed slice, one session a corner. The

@@ -1,37 +1,7 @@
-# Clock tree, routing and finishing of the top, after its placement. This file
-# is included after flow/flow.mk, whose digest, stage_env and slice rules it uses.
+# The top's GDS and the hand-off. This file is included after flow/flow.mk,
+# whose stage rules build the top's final layout.
 
-FINAL_mastic_hn := $(BUILD)/mastic_hn/final
-TOP_SCRIPTS := $(FLOW_SCRIPTS) flow/backend.tcl
-TOP_VIEWS := $(SLICE_VIEWS)/hn_slice_SS.lib $(SLICE_VIEWS)/hn_slice_FF.lib
 TOP_SDC := $(wildcard $(dir $(SDC_mastic_hn))*.sdc)
-
-$(mastic_hn_PNR)/3_cts.digest: $(mastic_hn_PNR)/2_place.done $(TOP_VIEWS) FORCE
-	$(call digest,$(mastic_hn_PNR)/2_place.odb $(TOP_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top_3_cts.tcl $(wildcard flow/mastic_hn/*.tcl))
-
-$(mastic_hn_PNR)/3_cts.done: $(mastic_hn_PNR)/3_cts.digest
-	@rm -f $@
-	$(call stage_env,mastic_hn) $(PNR) -exit flow/top_3_cts.tcl 2>&1 | tee $(mastic_hn_PNR)/3_cts.log
-	@touch $@
-
-$(mastic_hn_PNR)/4_route.digest: $(mastic_hn_PNR)/3_cts.done FORCE
-	$(call digest,$(mastic_hn_PNR)/3_cts.odb $(TOP_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top_4_route.tcl $(wildcard flow/mastic_hn/*.tcl))
-
-$(mastic_hn_PNR)/4_route.done: $(mastic_hn_PNR)/4_route.digest
-	@rm -f $@
-	$(call stage_env,mastic_hn) $(PNR) -exit flow/top_4_route.tcl 2>&1 | tee $(mastic_hn_PNR)/4_route.log
-	@touch $@
-
-$(FINAL_mastic_hn)/final.digest: $(mastic_hn_PNR)/4_route.done FORCE
-	$(call digest,$(mastic_hn_PNR)/4_route.odb $(TOP_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS) flow/top_5_finish.tcl $(wildcard flow/mastic_hn/*.tcl))
-
-$(FINAL_mastic_hn)/final.done: $(FINAL_mastic_hn)/final.digest
-	@rm -f $@
-	$(call stage_env,mastic_hn) FLOW_FINAL=$(FINAL_mastic_hn) $(PNR) -exit flow/top_5_finish.tcl 2>&1 | tee $(FINAL_mastic_hn)/final.log
-	@touch $@
-
-$(FINAL_mastic_hn)/final.def $(FINAL_mastic_hn)/final.odb $(FINAL_mastic_hn)/final.v $(FINAL_mastic_hn)/final.spef: $(FINAL_mastic_hn)/final.done
-	@test -f $@
 
 # The slice's own GDS fills its abstract. The memories inside it have no
 # layout and stay black boxes.
@@ -41,10 +11,7 @@ $(FINAL_mastic_hn)/final.gds: $(FINAL_mastic_hn)/final.def $(FINAL_hn_slice)/fin
 	  --block hn_slice=$(FINAL_hn_slice)/final.gds --empty 'fake(ram|regfile)_.*'
 	mv $@.part $@
 
-.PHONY: cts-mastic_hn route-mastic_hn final-mastic_hn gds-mastic_hn
-cts-mastic_hn: $(mastic_hn_PNR)/3_cts.done
-route-mastic_hn: $(mastic_hn_PNR)/4_route.done
-final-mastic_hn: $(FINAL_mastic_hn)/final.done
+.PHONY: gds-mastic_hn
 gds-mastic_hn: $(FINAL_mastic_hn)/final.gds
 
 # Hand-off to chip integration: the block's layout, netlist, parasitics and

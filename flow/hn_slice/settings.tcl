@@ -1,3 +1,6 @@
+# level
+set top_level 0
+
 # floorplan
 set site_width 0.054
 set row_height 0.27
@@ -66,6 +69,7 @@ set clock_cluster_diameter 40
 # 75 ps at the slow corner keeps the typical slew under 60 ps
 set clock_sink_slew 75
 set clock_max_skew 40
+set clock_report_options {}
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
 # a memory's clock buffer hangs this many levels above the nearest leaf
 set clock_macro_lift 2

@@ -1,12 +1,3 @@
-# slice timing views at the corner of each scene, beside the cells
-proc read_slice_views {} {
-  foreach {corner tag} {slow SS fast FF} {
-    foreach view [split [string trim $::env(FLOW_EXTRA_LIB)]] {
-      read_liberty -corner $corner [string map [list @CORNER@ $tag] $view]
-    }
-  }
-}
-
 # Latest rising clock arrival at each slice clock pin and the mean over the
 # top's own core registers, in ps. The slices' views add their own insertion
 # delay.

@@ -1,3 +1,6 @@
+# level
+set top_level 1
+
 # floorplan
 set site_width 0.054
 set row_height 0.27
@@ -87,6 +90,8 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_sink_slew 75
 set clock_max_skew 40
+# the slices' views hold their own insertion delay, which the clock reports add in
+set clock_report_options -include_internal_latency
 set cts_setup_margin 40
 set cts_setup_moves size,swap,vt_swap,buffer
 set cts_setup_floor_ns -0.030
