@@ -57,3 +57,6 @@ SIM_GATE_RUN = $(SIM) sim --threads 4 --seed 1 -nospecify --top
 
 # hook of the IR check (flow/ir.tcl): activity of the dump's nets on their pins
 PNR_IR_HOOK = tools/ir_activity.tcl
+
+# hook of the slice's finishing stage (flow/5_finish.tcl): the router's wiring check
+PNR_WIRING_HOOK = tools/wiring_check.tcl
