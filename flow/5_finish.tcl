@@ -24,7 +24,12 @@ if {$top_level} {
 
 # wiring and rules
 if {!$top_level} {
-  set opens [check_wiring]
+  if {![info exists ::env(FLOW_WIRING_HOOK)] || $::env(FLOW_WIRING_HOOK) eq ""} {
+    fail wiring "no wiring check was given"
+    finish_checks
+  }
+  source $::env(FLOW_WIRING_HOOK)
+  set opens [count_wiring_faults]
   if {$opens > 0} {
     fail wiring "$opens faults in the wiring"
   } else {

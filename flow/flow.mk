@@ -103,11 +103,11 @@ $$($(1)_PNR)/4_route.done: $$($(1)_PNR)/4_route.digest
 	@touch $$@
 
 $$(FINAL_$(1))/final.digest: $$($(1)_PNR)/4_route.done FORCE
-	$$(call digest,$$($(1)_PNR)/4_route.odb $$($(1)_BACKEND) flow/5_finish.tcl $$(wildcard flow/$(1)/*.tcl))
+	$$(call digest,$$($(1)_PNR)/4_route.odb $$($(1)_BACKEND) flow/5_finish.tcl $$(wildcard flow/$(1)/*.tcl) $(PNR_WIRING_HOOK))
 
 $$(FINAL_$(1))/final.done: $$(FINAL_$(1))/final.digest
 	@rm -f $$@
-	$(call stage_env,$(1)) FLOW_FINAL=$$(FINAL_$(1)) $$(PNR) -exit flow/5_finish.tcl 2>&1 | tee $$(FINAL_$(1))/final.log
+	$(call stage_env,$(1)) FLOW_FINAL=$$(FINAL_$(1)) FLOW_WIRING_HOOK=$(PNR_WIRING_HOOK) $$(PNR) -exit flow/5_finish.tcl 2>&1 | tee $$(FINAL_$(1))/final.log
 	@touch $$@
 
 $$(FINAL_$(1))/final.def $$(FINAL_$(1))/final.odb $$(FINAL_$(1))/final.v $$(FINAL_$(1))/final.spef: $$(FINAL_$(1))/final.done
