@@ -188,7 +188,7 @@ Wiring check as a hook
 The slice's finishing stage called the router's own ``check_wiring``, which
 now stands in a hook under ``tools/`` (``PNR_WIRING_HOOK``) and is sourced by
 ``flow/5_finish.tcl``. The slice's finishing stage was run again in the same
-folder at commit 684405e with the hook (``make final-hn_slice``). The check
+folder at commit 9bddfe0 with the hook (``make final-hn_slice``). The check
 printed ``check wiring: PASS no open, dead end or ring``, and the final DEF,
 netlist and SPEF hashed as in the table above (``3320bb8b…``, ``ebffbcc3…``,
 ``0a1d7945…``).
