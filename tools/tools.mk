@@ -57,3 +57,22 @@ SIM_GATE_RUN = $(SIM) sim --threads 4 --seed 1 -nospecify --top
 
 # hook of the IR check (flow/ir.tcl): activity of the dump's nets on their pins
 PNR_IR_HOOK = tools/ir_activity.tcl
+
+# one bench run on the RTL outside sign-off: make sim-bench TEST=workload [PT_DEPTH=24].
+# Sign-off lets the bench override no parameter, so PT_DEPTH reaches the eight
+# slice copies through defparams in a second top written into the build folder.
+TEST ?= workload
+SIM_BENCH = $(BUILD)/sim-bench/$(TEST)$(if $(PT_DEPTH),-depth$(PT_DEPTH))
+
+.PHONY: sim-bench
+sim-bench:
+	@mkdir -p $(SIM_BENCH)
+	@{ tools/sources.sh mastic_hn; ls models/*.v; \
+	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; } > $(SIM_BENCH)/files.f
+	@$(if $(PT_DEPTH),{ echo "module pt_depth_trial;"; \
+	   for slice in 0 1 2 3 4 5 6 7; do echo "  defparam mastic_hn_tb.dut.u_slice$$slice.PT_DEPTH = $(PT_DEPTH);"; done; \
+	   echo "endmodule"; } > $(SIM_BENCH)/depth.sv,true)
+	$(SIM) sim --threads 4 --seed 1 --top mastic_hn_tb $(if $(PT_DEPTH),--top pt_depth_trial $(SIM_BENCH)/depth.sv) \
+	    -f $(SIM_BENCH)/files.f +test=$(TEST) > $(SIM_BENCH)/sim.log 2>&1 || { tail -20 $(SIM_BENCH)/sim.log; exit 1; }
+	@grep -h "^workload:\|^FIGURE\|^BENCH" $(SIM_BENCH)/sim.log
+	@grep -q "^BENCH PASS" $(SIM_BENCH)/sim.log && ! grep -q "BENCH FAIL" $(SIM_BENCH)/sim.log
