@@ -1201,14 +1201,14 @@ module mastic_hn_tb;
     $display("FIGURE grant_latency_cycles %0d", worst);
   endtask
 
-  // workload: reads and single-snoop upgrades, slices in turn
+  // workload: upgrades that each invalidate one sharer, slices in turn
   typedef struct packed {
     logic [45:0] line;
-    logic [5:0] first;
-    logic [5:0] second;
-    logic [1:0] step;
-  } life_t;
+    logic [5:0] upgrader;
+    logic [5:0] sharer;
+  } upgrade_t;
 
+  // same cluster or same position, so the snoop set is the pair
   function automatic int partner(int core);
     int other;
     if ($urandom_range(1)) begin
@@ -1219,99 +1219,127 @@ module mastic_hn_tb;
     return other;
   endfunction
 
+  // open requests per slice and snoop round trips, seen at the ports
+  bit port_watch;
+  int port_cycle;
+  int port_open[8];
+  int port_peak;
+  int snoop_sent[bit [7:0]];
+  int trip_min;
+  int trip_max;
+
+  function automatic void snoop_answered(logic [47:0] flit);
+    int trip;
+    if (!snoop_sent.exists(flit[15:8]))
+      return;
+    trip = port_cycle - snoop_sent[flit[15:8]];
+    snoop_sent.delete(flit[15:8]);
+    if (trip < trip_min)
+      trip_min = trip;
+    if (trip > trip_max)
+      trip_max = trip;
+  endfunction
+
+  always @(posedge clk) begin
+    if (port_watch) begin
+      port_cycle++;
+      if (req_valid)
+        port_open[slice_of(req_flit[62:17])]++;
+      if (rspout_valid)
+        port_open[rspout_flit[20:18]]--;
+      foreach (port_open[s])
+        if (port_open[s] > port_peak)
+          port_peak = port_open[s];
+      if (snp_valid && snp_flit[2:0] == SNP_INVALID)
+        snoop_sent[snp_flit[62:55]] = port_cycle;
+      if (rspin0_valid)
+        snoop_answered(rspin0_flit);
+      if (rspin1_valid)
+        snoop_answered(rspin1_flit);
+    end
+  end
+
   task automatic test_workload();
-    life_t active[$];
-    life_t ready[8][$];
-    logic [45:0] done_lines[$];
-    int next_slice;
-    int tag;
+    upgrade_t upgrades[$];
+    int count;
+    int next;
     int warm;
     int window;
+    int elapsed;
     int start_count;
     int end_count;
-    int start_cycle;
     int rate;
-    int elapsed;
-    set_delays(190);
-    mem_read_latency = 20;
-    age_bound = 3000;
-    next_slice = 0;
-    tag = 5000;
-    warm = 1000;
+    warm = 500;
     window = 4000;
+    count = warm + window + 64;
+    for (int i = 0; i < count; i++) begin
+      upgrade_t upgrade;
+      upgrade.upgrader = $urandom_range(CORES - 1);
+      upgrade.sharer = partner(upgrade.upgrader);
+      upgrade.line = make_line(i % 8, (i / 8) % 512, 5000 + i);
+      upgrades.push_back(upgrade);
+    end
+    foreach (port_open[s])
+      port_open[s] = 0;
+    port_peak = 0;
+    port_cycle = 0;
+    trip_min = 1 << 30;
+    trip_max = 0;
+    port_watch = 1;
+
+    // sharers, outside the window
+    foreach (upgrades[i]) begin
+      while (req_queue.size() >= 4)
+        @(negedge clk);
+      must_issue(upgrades[i].upgrader, OP_READ_SHARED, upgrades[i].line);
+    end
+    foreach (upgrades[i]) begin
+      while (req_queue.size() >= 4)
+        @(negedge clk);
+      must_issue(upgrades[i].sharer, OP_READ_SHARED, upgrades[i].line);
+    end
+    drain(2000, "workload sharers");
+
+    // one upgrade a cycle with a 200-cycle snoop round trip at the ports
+    set_delays(199);
+    age_bound = 3000;
+    next = 0;
     elapsed = 0;
     start_count = 0;
-    end_count = 0;
-    start_cycle = cycle;
-    while (1) begin
-      life_t keep[$];
-      bit generate_new;
-      bit pending;
+    while (elapsed < warm + window) begin
       @(negedge clk);
       elapsed++;
-      foreach (active[i]) begin
-        int core;
-        core = active[i].step == 2'd1 ? active[i].second : active[i].first;
-        if (line_busy(core, active[i].line)) begin
-          keep.push_back(active[i]);
-        end else if (active[i].step == 2'd2) begin
-          done_lines.push_back(active[i].line);
-        end else begin
-          life_t next;
-          next = active[i];
-          next.step++;
-          ready[slice_of(next.line)].push_back(next);
-        end
-      end
-      active = keep;
       if (elapsed == warm)
         start_count = requests_sent;
-      if (elapsed == warm + window)
-        end_count = requests_sent;
-      generate_new = elapsed < warm + window;
-      pending = active.size() > 0;
-      foreach (ready[s])
-        if (ready[s].size() > 0)
-          pending = 1;
-      if (!generate_new && !pending)
-        break;
-      if (elapsed > warm + window + 3000)
-        fail("workload lines did not finish");
       if (req_queue.size() < 2) begin
-        for (int k = 0; k < 8; k++) begin
-          int s;
-          life_t life;
-          int core;
-          logic [2:0] op;
-          s = (next_slice + k) % 8;
-          if (ready[s].size() > 0) begin
-            life = ready[s].pop_front();
-          end else if (generate_new) begin
-            life.first = $urandom_range(CORES - 1);
-            life.second = partner(life.first);
-            life.line = make_line(s, $urandom_range(511), tag);
-            life.step = 0;
-            tag++;
-          end else begin
-            continue;
-          end
-          core = life.step == 2'd1 ? life.second : life.first;
-          op = life.step == 2'd2 ? OP_CLEAN_UNIQUE : OP_READ_SHARED;
-          must_issue(core, op, life.line);
-          active.push_back(life);
-          next_slice = (s + 1) % 8;
-          break;
-        end
+        if (next == count)
+          fail("workload ran out of upgrades");
+        must_issue(upgrades[next].upgrader, OP_CLEAN_UNIQUE, upgrades[next].line);
+        next++;
       end
     end
+    end_count = requests_sent;
+    drain(3000, "workload upgrades");
+    port_watch = 0;
+
+    for (int i = 0; i < next; i++) begin
+      logic [45:0] line;
+      line = upgrades[i].line;
+      if (!snoops_by_line.exists(line) || snoops_by_line[line] != 1 || invalid_log[line] != 64'd1 << upgrades[i].sharer)
+        fail($sformatf("workload upgrade of line %h by core %0d did not invalidate core %0d alone", line,
+                       upgrades[i].upgrader, upgrades[i].sharer));
+      if (state_of(upgrades[i].upgrader, line) != ST_UD || state_of(upgrades[i].sharer, line) != ST_I)
+        fail($sformatf("workload line %h not left with core %0d as its only owner", line, upgrades[i].upgrader));
+    end
     rate = (end_count - start_count) * 1000 / window;
-    foreach (done_lines[i])
-      if (!snoops_by_line.exists(done_lines[i]) || snoops_by_line[done_lines[i]] != 1)
-        fail($sformatf("workload upgrade of line %h sent %0d snoops, expected one", done_lines[i],
-                       snoops_by_line.exists(done_lines[i]) ? snoops_by_line[done_lines[i]] : 0));
-    $display("workload: %0d lines, %0d requests in the %0d-cycle window", done_lines.size(),
-             end_count - start_count, window);
+    $display("workload: %0d upgrades, %0d in the %0d-cycle window, snoop round trip %0d to %0d cycles", next,
+             end_count - start_count, window, trip_min, trip_max);
     $display("FIGURE req_per_kcycle %0d", rate);
+    $display("FIGURE pending_peak_entries %0d", port_peak);
+    if (trip_min != 200 || trip_max != 200)
+      fail($sformatf("snoop round trip %0d to %0d cycles, not 200", trip_min, trip_max));
+    if (port_peak > 32)
+      fail($sformatf("%0d requests open in one slice, above the 32 pending entries", port_peak));
   endtask
 
   // storm: upgrades of lines held by every cluster, then three-snoop upgrades
