@@ -27,3 +27,4 @@ ir_125_1,2026-12-20,baa5feb,mastic_hn,ir,,,,,,,,IR check at 1.25 times the BIST 
 mastic_hn_signoff_2,2026-12-20,baa5feb,mastic_hn,signoff,0.190,0.000,0.008,0,0,202860,41714,whole sign-off run; 28 pass; FAIL on ir 4.77% against 1.8% (north row of pads with no VSS strap; thin M8 and M9); V6 spacing and levels closed
 ir_125_2,2026-12-20,1e878e5,mastic_hn,ir,,,,,,,,M8 and M9 straps at 10 um and pads over every strap of their net; built in a scratch folder; top 1.51% VDD and 1.60% VSS of 2.25%; flat 1.93% of 3%
 mastic_hn_signoff_3,2026-12-20,5a9ff25,mastic_hn,signoff,0.151,0.000,0.007,0,0,202915,42435,make signoff from a clean checkout; slice PASS again with the same figures; top 28 pass and FAIL on ir 2.67% at the eight lumped slice nodes (tool row; 1.72% elsewhere); own IR check top 1.60% of 2.25% and flat 1.93% of 3%; flat timing passes
+throughput_1,2026-12-20,7060fd6,mastic_hn,bench,,,,,,,,workload of one-sharer upgrades at a 200-cycle snoop round trip; 1000 requests per 1000 cycles at depth 32 with at most 29 open in a slice; a depth-24 copy gives 838; bench 12.8 s of 40 s

@@ -1,5 +1,6 @@
 name,figure,value
 hn_slice,bench_grant_latency_cycles,12
+hn_slice,bench_pending_peak_entries,29
 hn_slice,bench_req_per_kcycle,1000
 hn_slice,cell_area_um2,5332.88
 hn_slice,core_area_um2,24293.3
@@ -14,6 +15,7 @@ hn_slice,synth_cells,27837
 hn_slice,timed_endpoints,42789
 hn_slice,wire_length_um,411264
 mastic_hn,bench_grant_latency_cycles,12
+mastic_hn,bench_pending_peak_entries,29
 mastic_hn,bench_req_per_kcycle,1000
 mastic_hn,cell_area_um2,6015.26
 mastic_hn,core_area_um2,249932
