@@ -21,17 +21,19 @@ SCAN_ARGS_hn_slice = --top hn_slice
 SCAN_ARGS_mastic_hn = --top mastic_hn --top-level --block $(CHECK_NETLIST_hn_slice)
 SLVT_ARGS_hn_slice = --top hn_slice
 SLVT_ARGS_mastic_hn = --top mastic_hn --block $(CHECK_NETLIST_hn_slice)
+BIST_ARGS = $(CELL_MODELS:%=--model %) $(CHECK_MODELS:%=--model %) --sim "$(SIM_GATE_RUN)"
 FOURSTATE_ARGS = --sim "$(SIM_RUN)" --top fourstate_tb $(CHECK_MODELS:%=--file %) --file tests/fourstate/fourstate_tb.sv \
     --pass-line "FOURSTATE PASS"
 
-.PHONY: checks check-fourstate check-peak-load check-selftest
+.PHONY: checks check-fourstate check-peak-load check-selftest check-bist-netlist check-bist-netlist-selftest
 .PHONY: check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn
 
-CHECK_TARGETS := check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn check-fourstate check-peak-load
+CHECK_TARGETS := check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn check-fourstate check-peak-load \
+  check-bist-netlist
 checks: $(CHECK_TARGETS)
 
 # no bytecode beside the scripts in the checkout
-$(CHECK_TARGETS) check-selftest $(CELL_MODELS): export PYTHONDONTWRITEBYTECODE = 1
+$(CHECK_TARGETS) check-selftest check-bist-netlist-selftest $(CELL_MODELS): export PYTHONDONTWRITEBYTECODE = 1
 
 $(CELL_MODELS): scripts/cell_models.py $(wildcard models/*.v)
 	python3 scripts/cell_models.py --kit $(FLOW_PLATFORM)/verilog/stdcell --models models --out $@
@@ -61,6 +63,19 @@ check-peak-load:
 	@mkdir -p $(CHECKS)/peak
 	$(call run_check,python3 scripts/peak_load.py --sim "$(SIM_RUN)" $(CHECK_MODELS:%=--model %) \
 	    --run +test=storm --run +test=mbist --work $(CHECKS)/peak,$(CHECKS)/peak/result.txt)
+
+# memory BIST and grant latency on the top's netlist with every slice copy's netlist
+check-bist-netlist: $(CELL_MODELS)
+	$(call need_sim,SIM_GATE_RUN)
+	@mkdir -p $(CHECKS)/bist-netlist
+	$(call run_check,python3 scripts/bist_netlist.py $(BIST_ARGS) --top-netlist $(CHECK_NETLIST_mastic_hn) \
+	    --block $(CHECK_NETLIST_hn_slice) --work $(CHECKS)/bist-netlist,$(CHECKS)/bist-netlist/result.txt)
+
+# the BIST check must fail on a broken memory pin in one slice copy
+check-bist-netlist-selftest: $(CELL_MODELS)
+	$(call need_sim,SIM_GATE_RUN)
+	CHECKS=$(CHECKS)/bist-selftest SLICE_NETLIST=$(CHECK_NETLIST_hn_slice) TOP_NETLIST=$(CHECK_NETLIST_mastic_hn) \
+	    BIST_ARGS='$(BIST_ARGS)' scripts/bist_selftest.sh
 
 # every check above must fail on its bad input
 check-selftest: $(CELL_MODELS)
