@@ -33,7 +33,7 @@ CHECK_TARGETS := check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice ch
 checks: $(CHECK_TARGETS)
 
 # no bytecode beside the scripts in the checkout
-$(CHECK_TARGETS) check-selftest check-bist-netlist-selftest $(CELL_MODELS): export PYTHONDONTWRITEBYTECODE = 1
+$(CHECK_TARGETS) check-selftest $(CELL_MODELS): export PYTHONDONTWRITEBYTECODE = 1
 
 $(CELL_MODELS): scripts/cell_models.py $(wildcard models/*.v)
 	python3 scripts/cell_models.py --kit $(FLOW_PLATFORM)/verilog/stdcell --models models --out $@
@@ -76,6 +76,26 @@ check-bist-netlist-selftest: $(CELL_MODELS)
 	$(call need_sim,SIM_GATE_RUN)
 	CHECKS=$(CHECKS)/bist-selftest SLICE_NETLIST=$(CHECK_NETLIST_hn_slice) TOP_NETLIST=$(CHECK_NETLIST_mastic_hn) \
 	    BIST_ARGS='$(BIST_ARGS)' scripts/bist_selftest.sh
+
+# Activity of the routed top and slices over each peak-load candidate's window,
+# for hand-off. storm=lane:snp in ACTIVITY_WINDOWS takes the storm's busiest
+# SNP cycles in place of its macro peak.
+ACTIVITY := $(CHECKS)/activity
+ACTIVITY_WINDOWS ?= mbist=$(CHECKS)/peak/mbist/window.txt storm=$(CHECKS)/peak/storm/window.txt
+.PHONY: activity activity-selftest
+activity activity-selftest check-bist-netlist-selftest: export PYTHONDONTWRITEBYTECODE = 1
+
+activity: check-peak-load $(CELL_MODELS)
+	$(call need_sim,SIM_GATE_RUN)
+	@mkdir -p $(ACTIVITY)
+	$(call run_check,python3 scripts/activity.py $(BIST_ARGS) --slice-netlist $(CHECK_NETLIST_hn_slice) \
+	    --top-netlist $(CHECK_NETLIST_mastic_hn) $(ACTIVITY_WINDOWS:%=--window %) --work $(ACTIVITY),$(ACTIVITY)/result.txt)
+
+# activity must fail on a run that leaves the lanes idle, and where it cannot run
+activity-selftest: $(CELL_MODELS)
+	$(call need_sim,SIM_GATE_RUN)
+	WORK=$(ACTIVITY)-selftest SLICE_NETLIST=$(CHECK_NETLIST_hn_slice) TOP_NETLIST=$(CHECK_NETLIST_mastic_hn) \
+	    ACTIVITY_ARGS='$(BIST_ARGS)' scripts/activity_selftest.sh
 
 # every check above must fail on its bad input
 check-selftest: $(CELL_MODELS)
