@@ -21,13 +21,15 @@ SCAN_ARGS_hn_slice = --top hn_slice
 SCAN_ARGS_mastic_hn = --top mastic_hn --top-level --block $(CHECK_NETLIST_hn_slice)
 SLVT_ARGS_hn_slice = --top hn_slice
 SLVT_ARGS_mastic_hn = --top mastic_hn --block $(CHECK_NETLIST_hn_slice)
+BIST_ARGS = $(CELL_MODELS:%=--model %) $(CHECK_MODELS:%=--model %) --sim "$(SIM_GATE_RUN)"
 FOURSTATE_ARGS = --sim "$(SIM_RUN)" --top fourstate_tb $(CHECK_MODELS:%=--file %) --file tests/fourstate/fourstate_tb.sv \
     --pass-line "FOURSTATE PASS"
 
-.PHONY: checks check-fourstate check-peak-load check-selftest
+.PHONY: checks check-fourstate check-peak-load check-selftest check-bist-netlist check-bist-netlist-selftest
 .PHONY: check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn
 
-CHECK_TARGETS := check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn check-fourstate check-peak-load
+CHECK_TARGETS := check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn check-fourstate check-peak-load \
+  check-bist-netlist
 checks: $(CHECK_TARGETS)
 
 # no bytecode beside the scripts in the checkout
@@ -61,6 +63,39 @@ check-peak-load:
 	@mkdir -p $(CHECKS)/peak
 	$(call run_check,python3 scripts/peak_load.py --sim "$(SIM_RUN)" $(CHECK_MODELS:%=--model %) \
 	    --run +test=storm --run +test=mbist --work $(CHECKS)/peak,$(CHECKS)/peak/result.txt)
+
+# memory BIST and grant latency on the top's netlist with every slice copy's netlist
+check-bist-netlist: $(CELL_MODELS)
+	$(call need_sim,SIM_GATE_RUN)
+	@mkdir -p $(CHECKS)/bist-netlist
+	$(call run_check,python3 scripts/bist_netlist.py $(BIST_ARGS) --top-netlist $(CHECK_NETLIST_mastic_hn) \
+	    --block $(CHECK_NETLIST_hn_slice) --work $(CHECKS)/bist-netlist,$(CHECKS)/bist-netlist/result.txt)
+
+# the BIST check must fail on a broken memory pin in one slice copy
+check-bist-netlist-selftest: $(CELL_MODELS)
+	$(call need_sim,SIM_GATE_RUN)
+	CHECKS=$(CHECKS)/bist-selftest SLICE_NETLIST=$(CHECK_NETLIST_hn_slice) TOP_NETLIST=$(CHECK_NETLIST_mastic_hn) \
+	    BIST_ARGS='$(BIST_ARGS)' scripts/bist_selftest.sh
+
+# Activity of the routed top and slices over each peak-load candidate's window,
+# for hand-off. storm=lane:snp in ACTIVITY_WINDOWS takes the storm's busiest
+# SNP cycles in place of its macro peak.
+ACTIVITY := $(CHECKS)/activity
+ACTIVITY_WINDOWS ?= mbist=$(CHECKS)/peak/mbist/window.txt storm=$(CHECKS)/peak/storm/window.txt
+.PHONY: activity activity-selftest
+activity activity-selftest check-bist-netlist-selftest: export PYTHONDONTWRITEBYTECODE = 1
+
+activity: check-peak-load $(CELL_MODELS)
+	$(call need_sim,SIM_GATE_RUN)
+	@mkdir -p $(ACTIVITY)
+	$(call run_check,python3 scripts/activity.py $(BIST_ARGS) --slice-netlist $(CHECK_NETLIST_hn_slice) \
+	    --top-netlist $(CHECK_NETLIST_mastic_hn) $(ACTIVITY_WINDOWS:%=--window %) --work $(ACTIVITY),$(ACTIVITY)/result.txt)
+
+# activity must fail on a run that leaves the lanes idle, and where it cannot run
+activity-selftest: $(CELL_MODELS)
+	$(call need_sim,SIM_GATE_RUN)
+	WORK=$(ACTIVITY)-selftest SLICE_NETLIST=$(CHECK_NETLIST_hn_slice) TOP_NETLIST=$(CHECK_NETLIST_mastic_hn) \
+	    ACTIVITY_ARGS='$(BIST_ARGS)' scripts/activity_selftest.sh
 
 # every check above must fail on its bad input
 check-selftest: $(CELL_MODELS)
