@@ -78,10 +78,11 @@ check-bist-netlist-selftest: $(CELL_MODELS)
 	    BIST_ARGS='$(BIST_ARGS)' scripts/bist_selftest.sh
 
 # Activity of the routed top and slices over each peak-load candidate's window,
-# for hand-off. storm=lane:snp in ACTIVITY_WINDOWS takes the storm's busiest
-# SNP cycles in place of its macro peak.
+# for hand-off. The storm's window is its busiest SNP cycles, since the window
+# of its macro peak opens in the read phase before SNP is saturated. Each snoop
+# has one answer, so the two RSP-in lanes carry one flit a cycle between them.
 ACTIVITY := $(CHECKS)/activity
-ACTIVITY_WINDOWS ?= mbist=$(CHECKS)/peak/mbist/window.txt storm=$(CHECKS)/peak/storm/window.txt
+ACTIVITY_WINDOWS ?= mbist=$(CHECKS)/peak/mbist/window.txt storm=lane:snp
 .PHONY: activity activity-selftest
 activity activity-selftest check-bist-netlist-selftest: export PYTHONDONTWRITEBYTECODE = 1
 
