@@ -65,6 +65,7 @@ step outline make check-outline
 step outline-check-fails make check-outline-selftest
 step own-checks make checks
 step own-checks-fail make check-selftest
+step bist-check-fails make check-bist-netlist-selftest
 finish bench-mastic_hn
 finish bench-hn_slice
 
