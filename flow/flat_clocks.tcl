@@ -111,17 +111,33 @@ dict for {clock_name pins} $sinks {
   puts $channel "earliest early arrival: [format %.1f [tcl::mathfunc::min {*}$early_all]] ps"
 }
 
-# The port budgets count from the register that at_mean_arrival of the
-# constraints picks, here among the flops of the top and of every copy.
+# Stand-alone constraints name the reference registers of the port budgets.
+# Source constraints have at_mean_arrival pick one, here among the flops of
+# the top and of every copy.
 puts $channel ""
+set sdc_channel [open $::env(FLOW_SDC)]
+set named [lsort -unique [lmap {match name} [regexp -all -inline -- {-reference_pin \[get_pins \{([^\}]+)\}\]} [read $sdc_channel]] {set name}]]
+close $sdc_channel
+set references {}
 foreach clock_name [dict keys $sinks] {
-  set reference [lindex [at_mean_arrival $clock_name] end]
-  if {[catch {get_full_name $reference} reference_name]} {
-    puts $channel "port budgets of $clock_name count from the ideal edge"
-  } else {
-    set late [lindex [dict get $sinks $clock_name $reference_name] 2]
-    puts $channel "port budgets of $clock_name count from $reference_name, latency [format %.1f $late] ps"
+  foreach name $named {
+    if {[dict exists $sinks $clock_name $name]} {
+      lappend references $clock_name $name
+    }
   }
+  if {[llength $named] == 0 && [info commands at_mean_arrival] ne ""} {
+    set reference [lindex [at_mean_arrival $clock_name] end]
+    if {![catch {get_full_name $reference} reference_name]} {
+      lappend references $clock_name $reference_name
+    }
+  }
+}
+if {[llength $references] == 0} {
+  puts $channel "port budgets count from the ideal edge"
+}
+foreach {clock_name reference_name} $references {
+  set late [lindex [dict get $sinks $clock_name $reference_name] 2]
+  puts $channel "port budgets of $clock_name count from $reference_name, latency [format %.1f $late] ps"
 }
 
 # Launch and capture latency of the worst boundary paths. A port has no

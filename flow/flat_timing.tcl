@@ -8,7 +8,7 @@ set block_netlist $::env(FLOW_BLOCK_NETLIST)
 set block_spef $::env(FLOW_BLOCK_SPEF)
 set figures_file $out/figures
 set timing_report $out/timing.rpt
-file delete $figures_file $timing_report $out/clocks.rpt $out/unannotated.rpt
+file delete $figures_file $timing_report $out/clocks.rpt $out/unannotated.rpt $out/boundary.tsv $out/ports.tsv
 
 # inputs
 foreach path [list $::env(FLOW_NETLIST) $top_spef $block_netlist $block_spef $::env(FLOW_SDC)] {
@@ -214,6 +214,40 @@ foreach {side check} {max setup min hold} {
   dict set figures boundary_${check}_wns_ps [format %.1f $worst]
 }
 set boundary_ends [lsort -real -index 2 [dict values $found]]
+
+# Worst slack through each data pin of a copy. Every path through a leaf load
+# beyond the pin passes the pin, so their worst slack is the pin's.
+set channel [open $out/boundary.tsv.part w]
+foreach copy $copies {
+  foreach pin [get_pins -of_objects [get_cells $copy]] {
+    set name [get_full_name $pin]
+    set direction [expr {[get_property $pin direction] eq "input" ? "into" : "out"}]
+    set loads {}
+    set clocked 0
+    foreach leaf [get_fanout -from $pin -levels 1 -pin_levels 1 -flat] {
+      if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "input"} {
+        lappend loads $leaf
+        incr clocked [llength [get_property $leaf clocks]]
+      }
+    }
+    if {$clocked > 0} {
+      continue
+    }
+    set setup 1e30
+    set hold 1e30
+    foreach leaf $loads {
+      set setup [expr {min($setup, [get_property $leaf slack_max])}]
+      set hold [expr {min($hold, [get_property $leaf slack_min])}]
+    }
+    if {abs($setup) > 1e6 && abs($hold) > 1e6} {
+      continue
+    }
+    puts $channel [format "%s\t%s\t%s\t%.3f\t%.3f" $copy [string range $name [string length $copy/] end] $direction $setup $hold]
+  }
+}
+close $channel
+file rename -force $out/boundary.tsv.part $out/boundary.tsv
+source $::env(FLOW_DIR)/port_slacks.tcl
 
 # report
 set channel [open $timing_report w]
