@@ -51,14 +51,17 @@ early: early-hn_slice early-mastic_hn
 ci:
 	scripts/ci_steps.sh
 
-# Whole sign-off of every level, outside ci, then the project's own checks.
-# Each step runs even after another has failed. SIGNOFF_FLAGS=--record writes
+# Whole sign-off of every level, outside ci, then the project's own checks and
+# the hand-off, which takes the checks' results. Each step runs even after
+# another has failed. SIGNOFF_FLAGS=--record writes
 # the figures to runs/signoff.csv in place of comparing them.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-hn_slice signoff-mastic_hn checks flat-timing check-ir check-outline cell-counts
+SIGNOFF_STEPS := signoff-hn_slice signoff-mastic_hn check-sdc checks activity flat-timing flat-boundary check-ir \
+  check-outline cell-counts
 .PHONY: signoff-hn_slice signoff-mastic_hn
-signoff: gds-hn_slice views-hn_slice gds-mastic_hn handoff $(MACRO_VIEWS)
-	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+signoff: gds-hn_slice views-hn_slice gds-mastic_hn $(MACRO_VIEWS)
+	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; exit $$status
 
 signoff-hn_slice signoff-mastic_hn: signoff-%: $(MACRO_VIEWS)
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*

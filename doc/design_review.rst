@@ -187,3 +187,90 @@ file, and runs planned but not yet made are marked so.
      - Memory matches releases by requester and transaction number, and a
        core does not reuse a transaction number within 4,096 cycles.
      - ``messages.number_reuse``, test=races (``release_after_forward``)
+
+Implementation review
+---------------------
+
+Rows RV-1 to RV-10 come from reading the implementation that first passed
+sign-off at the slice (the run at commit 5a9ff25) against the requirements
+and the hand-off that chip integration needs. Each names the run or record
+that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - RV-1
+     - The workload run met the request rate with two requests in three short
+       reads, so a slice held about ten open entries and a depth-24 pending
+       table passed it too. The rate at the table's sizing point was never
+       measured.
+     - Every request in the window is a CleanUnique that invalidates one
+       sharer over a 200-cycle snoop round trip, slices in turn. The run
+       prints the most open requests in a slice and fails above 32. A
+       depth-24 copy reaches 838 requests per 1000 cycles.
+     - test=workload, ``runs/throughput_1.rst``
+   * - RV-2
+     - No run simulated memory BIST on the netlist that is handed off: the
+       top's sign-off run simulates the slices as RTL, and the slice's run
+       one slice alone.
+     - ``make check-bist-netlist`` runs test=mbist and test=latency on the
+       top's routed netlist linked with eight copies of the slice's routed
+       netlist, and refuses a copy with a broken memory pin.
+     - ``runs/bist_netlist_1.rst``, the release run
+   * - RV-3
+     - No record named the surviving mutants or the tests that answer them,
+       and the slice's control mutants were caught exactly at the bar.
+     - Every survivor of three draws at both levels is answered by a directed
+       case or a stronger bench check, or explained as unobservable.
+     - ``runs/mutants_1.rst``
+   * - RV-4
+     - The top's IR item stood as a ``tool:`` row, but no whole run had been
+       made with it in place.
+     - ``make signoff`` from a clean checkout with the row in place; the run
+       record quotes the command's own solution beside the project's IR check.
+     - ``runs/release_1_0.rst``
+   * - RV-5
+     - The deck ran on one draw of windows at each level (731 of 3,652 at the
+       top, 52 of 260 in the slice).
+     - Four more draws of the slice and two of the top on the same layouts.
+     - ``runs/drc_draws_1.rst``
+   * - RV-6
+     - Flat, the hold margin of ``rspin0_credit`` was +0.3 ps, because the port
+       reference computed on the flat netlist lands on a register inside a
+       slice, where the top's run gives +7.1 ps.
+     - Flat timing takes each top port's reference from the registers of the
+       top's run.
+     - ``runs/flat_timing_2.rst``
+   * - RV-7
+     - The shipped constraints sourced a helper of the sign-off installation
+       and computed the port references while read, so integration could not
+       read them.
+     - Stand-alone constraints for each level, mode and corner, written from
+       the sign-off run's timing, and a check that times them without the
+       helper against the sign-off figures.
+     - ``runs/sdc_1.rst``, the release run
+   * - RV-8
+     - The hand-off lacked the peak-workload activity files, the IR maps at
+       1.25 times the peak, and figures that show the slice's timing models
+       are not optimistic.
+     - ``make handoff`` ships both candidates' activity on the final
+       netlists, the maps of each level and flat with their tables, and the
+       integration notes compare boundary slack on the models with flat
+       timing.
+     - ``doc/integration.rst``, the release run
+   * - RV-9
+     - The slice's and the top's stage scripts for the clock tree, routing
+       and finishing repeated each other.
+     - One script a stage for both levels, with each level's settings; both
+       levels rebuilt to byte-identical DEFs.
+     - ``runs/flow_fold_1.rst``
+   * - RV-10
+     - The README's targets table had no row for memory BIST on the final
+       netlist or for the size.
+     - Both rows added, with the run and commit of each figure.
+     - ``README.md``

@@ -115,3 +115,77 @@ serves a physical column of slices: ``{0, 4, 6}``, ``{1, 5, 7}``, ``{2}`` and
 ``{3}``. The second level, next to the mesh adapter, is a 4:1 round-robin
 arbiter with a three-flit buffer per column. Every slice therefore sees the same
 two stages between its output register and the RSP-out port register.
+
+Hand-off set
+------------
+
+``make handoff`` collects the set below into ``build/handoff`` after
+``make signoff`` has run, and writes ``MANIFEST`` with the SHA-256 checksum of
+every file. Paths are relative to that folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - format
+     - read by
+     - made by
+   * - ``mastic_hn/mastic_hn.gds``
+     - GDSII, the slice's layout merged under each copy
+     - chip assembly, DRC and LVS
+     - the finishing stage, then the GDS merge
+   * - ``mastic_hn/mastic_hn.v``
+     - structural Verilog, the slices as instances of ``hn_slice``
+     - timing, equivalence and simulation at the chip level
+     - the finishing stage
+   * - ``mastic_hn/mastic_hn.spef``
+     - SPEF of the top's own wires
+     - chip-level timing, with each slice copy's SPEF
+     - extraction in the finishing stage
+   * - ``mastic_hn/sdc/MODE_CORNER.sdc``
+     - SDC that stands alone, one file for each mode (func, shift, mbist)
+       and corner (SS, TT, FF), with every port reference resolved
+     - chip-level timing
+     - written from the sign-off run's timing of that mode and corner
+   * - ``mastic_hn/sdc/source/*.sdc``
+     - the project's constraints as the flow reads them
+     - the project's flow
+     - ``constraints/mastic_hn``
+   * - ``hn_slice/hn_slice.lef``
+     - LEF abstract: outline, pins on M4 to M6, blockages
+     - the chip's place and route
+     - written from the routed slice in the SS session
+   * - ``hn_slice/hn_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Liberty timing models, one corner a file
+     - timing of the top with the slice as a macro
+     - written from the routed slice, one session a corner, from constraints
+       without a driving cell
+   * - ``hn_slice/hn_slice.gds``, ``.v``, ``.spef``
+     - the slice's layout, netlist and parasitics
+     - flat timing, chip assembly
+     - the slice's finishing stage
+   * - ``hn_slice/sdc/MODE_CORNER.sdc``, ``hn_slice/sdc/source/*.sdc``
+     - the slice's constraints, stand-alone and as sourced
+     - timing of the slice alone
+     - as for the top
+   * - ``ir/LEVEL_NET.png``
+     - pictures of the static drop at 1.25 times the peak load, for
+       ``hn_slice``, ``mastic_hn`` and ``flat``, VDD and VSS
+     - power-grid review
+     - ``make check-ir``
+   * - ``ir/hn_slice_NET.voltage.csv``, ``ir/mastic_hn_NET.voltage.csv``
+     - voltage at every instance's supply pin (instance, terminal, layer, x,
+       y in um, volts), the slice for its worst copy
+     - power-grid review
+     - the IR check's solution of each level
+   * - ``ir/flat_NET.drop.csv``
+     - drop at every pin of the flat block (instance, x, y in um, drop in
+       volts), each slice pin's own drop added to the top's worst feed point
+       of its copy
+     - power-grid review
+     - ``make check-ir``
+   * - ``activity/mbist.vcd``, ``activity/storm.vcd``, ``activity/summary.txt``
+     - value-change dumps of the final netlists over each peak-load
+       candidate's window, and the windows, cycles and lane use
+     - power and IR analysis at the chip level
+     - ``make activity``

@@ -711,4 +711,6 @@ held by every cluster with SNP and both RSP-in lanes saturated, and BIST on
 every slice at once. A ``fakeram_256x128`` accessed every cycle draws 4.0 mW
 and a ``fakeregfile_32x46`` 1.0 mW. BIST alone puts 8 x (8 x 4.0 + 2 x 1.0) =
 272 mW into the macros, far above the upgrade workload, whose SNP limit keeps
-directory lookups rare.
+directory lookups rare. Each snoop has exactly one answer, so with SNP
+busy every cycle the two RSP-in lanes carry one flit a cycle between them,
+half of each lane, and that is the most the workload can load them.

@@ -91,12 +91,20 @@ check-sdc-selftest: $(STANDALONE)/mastic_hn/func_SS.sdc
 	scripts/sdc_selftest.sh $(STANDALONE) $(BUILD)/signoff "$(MAKE) --no-print-directory check-sdc-session-mastic_hn/func_SS"
 
 # Hand-off to chip integration: the block's layout, netlist, parasitics and
-# constraints, stand-alone and as sourced, and the slice's abstract, timing
-# views, layout and constraints, with a checksum of each file
+# constraints, stand-alone and as sourced, the slice's abstract, timing views,
+# layout and constraints, the IR maps and the peak-load activity, with a
+# checksum of each file
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES := $(FINAL_mastic_hn)/final.gds $(FINAL_mastic_hn)/final.v $(FINAL_mastic_hn)/final.spef \
   $(FINAL_hn_slice)/final.gds $(FINAL_hn_slice)/final.v $(FINAL_hn_slice)/final.spef \
   $(SLICE_VIEWS)/hn_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/hn_slice_$(corner).lib)
+
+# IR maps and tables at 1.25 times the peak, and the activity of both peak-load
+# candidates on the final netlists, from make check-ir and make activity
+HANDOFF_IR = $(IR)/result.txt $(foreach level,hn_slice mastic_hn flat,$(foreach net,VDD VSS,$(IR)/maps/$(level)_$(net).png)) \
+  $(foreach net,VDD VSS,$(IR)/maps/flat_$(net).drop.csv $(IR)/mastic_hn/top_$(net).voltage.csv \
+  $(foreach copy,0 1 2 3 4 5 6 7,$(IR)/hn_slice/u_slice$(copy)_$(net).voltage.csv))
+HANDOFF_ACTIVITY = $(ACTIVITY)/mbist/mbist.vcd $(ACTIVITY)/storm/storm.vcd $(ACTIVITY)/summary.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST
@@ -114,5 +122,13 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(TOP_SDC) $(STANDALONE_SDC)
 	cp $(SLICE_VIEWS)/hn_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/hn_slice_$(corner).lib) $(HANDOFF)/hn_slice/
 	cp $(filter $(STANDALONE)/hn_slice/%,$(STANDALONE_SDC)) $(HANDOFF)/hn_slice/sdc/
 	cp $(wildcard $(dir $(SDC_hn_slice))*.sdc) $(HANDOFF)/hn_slice/sdc/source/
+	@for file in $(HANDOFF_IR) $(HANDOFF_ACTIVITY); do \
+	  test -s $$file || { echo "FAIL handoff: $$file is missing; make check-ir and make activity write it"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)/ir/hn_slice $(HANDOFF)/activity
+	cp $(IR)/maps/*.png $(IR)/maps/flat_*.drop.csv $(IR)/result.txt $(HANDOFF)/ir/
+	cp $(IR)/hn_slice/u_slice*_V*.voltage.csv $(HANDOFF)/ir/hn_slice/
+	for net in VDD VSS; do cp $(IR)/mastic_hn/top_$$net.voltage.csv $(HANDOFF)/ir/mastic_hn_$$net.voltage.csv; done
+	cp $(HANDOFF_ACTIVITY) $(HANDOFF)/activity/
 	cd $(HANDOFF) && find . -type f ! -name "MANIFEST*" | sort | xargs sha256sum > MANIFEST.part && mv MANIFEST.part MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
