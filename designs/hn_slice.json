@@ -64,6 +64,7 @@
    "+test=evict",
    "+test=races",
    "+test=ecc",
+   "+test=ecc_sweep",
    "+test=core_reset",
    "+test=reg_reset",
    "+test=mbist",

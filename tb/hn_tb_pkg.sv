@@ -124,6 +124,22 @@ package hn_tb_pkg;
     return cross_set(clusters, positions);
   endfunction
 
+  // check column of directory entry bit `index`: the weight-3 bytes in rising order, then
+  // one bit each for the check bits
+  function automatic logic [7:0] secded_column(int index);
+    int found;
+    found = 0;
+    if (index >= 56)
+      return 8'd1 << (index - 56);
+    for (int value = 0; value < 256; value++)
+      if ($countones(value[7:0]) == 3) begin
+        if (found == index)
+          return value[7:0];
+        found++;
+      end
+    return 8'd0;
+  endfunction
+
   function automatic logic [7:0] xor_bytes(logic [87:0] bits, int count);
     logic [7:0] sum;
     sum = '0;

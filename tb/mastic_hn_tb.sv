@@ -134,6 +134,7 @@ module mastic_hn_tb;
   logic [63:0] invalid_round[bit [45:0]];
   logic [63:0] invalid_log[bit [45:0]];
   logic [63:0] evict_log[bit [45:0]];
+  int evict_cycle[bit [45:0]];
   int invalid_unanswered[bit [45:0]];
   int snoop_entry[bit [45:0]];
   int req_per_slice[8];
@@ -195,6 +196,8 @@ module mastic_hn_tb;
   bit failed;
   bit trace;
   bit in_reset;
+  bit lane_turn;
+  logic [63:0] noise;
 
   function automatic void fail(string message);
     if (!failed && !ref_model.failed)
@@ -529,8 +532,10 @@ module mastic_hn_tb;
     if (flit[2:0] == SNP_INVALID)
       check_invalid(ev.core, line);
     snoop_entry[line] = ev.entry;
-    if (flit[2:0] == SNP_EVICT || flit[2:0] == SNP_EVICT_OWNER)
+    if (flit[2:0] == SNP_EVICT || flit[2:0] == SNP_EVICT_OWNER) begin
       evict_log[line] = (evict_log.exists(line) ? evict_log[line] : 64'd0) | (64'd1 << ev.core);
+      evict_cycle[line] = cycle;
+    end
     snoops_by_opcode[flit[2:0]]++;
     if (snoops_by_line.exists(line))
       snoops_by_line[line]++;
@@ -800,12 +805,15 @@ module mastic_hn_tb;
     rsp_entry_t entry;
     cycle++;
     ref_model.cycle = cycle;
+    // an idle flit bus carries noise, since only the valid bit qualifies it; the noise
+    // has its own generator so that the traffic of every run stays as it was
+    noise = noise * 64'd6364136223846793005 + 64'd1442695040888963407;
     next_req_valid = 0;
-    next_req_flit = '0;
+    next_req_flit = {noise[63:32], noise[31:0] ^ noise[63:32], noise[31:0]};
     next_rspin0_valid = 0;
-    next_rspin0_flit = '0;
+    next_rspin0_flit = noise[47:0];
     next_rspin1_valid = 0;
-    next_rspin1_flit = '0;
+    next_rspin1_flit = noise[63:16];
     next_snp_credit = 0;
     next_rspout_credit = 0;
     if (cycle > watchdog_cycles) begin
@@ -884,32 +892,34 @@ module mastic_hn_tb;
           end
         end
 
-        // RSP in, two lanes
+        // RSP in, two lanes, the first lane taken in turn
         if (!pair_responses || rsp_queue.size() >= 2 ||
             (rsp_queue.size() == 1 && cycle - int'(rsp_queue[0].cycle) > 24)) begin
-          if (lane_credits[0] > 0 && rsp_queue.size() > 0) begin
-            entry = rsp_queue.pop_front();
-            lane_credits[0]--;
-            next_rspin0_valid = 1;
-            next_rspin0_flit = entry.flit;
-            rspin_flits++;
-            if (entry.invalid_answer)
-              invalid_unanswered[entry.line]--;
-          end
-          if (lane_credits[1] > 0 && rsp_queue.size() > 0) begin
-            entry = rsp_queue.pop_front();
-            lane_credits[1]--;
-            next_rspin1_valid = 1;
-            next_rspin1_flit = entry.flit;
-            rspin_flits++;
-            if (entry.invalid_answer)
-              invalid_unanswered[entry.line]--;
-            if (next_rspin0_valid) begin
-              both_lanes_cycles++;
-              if (next_rspin0_flit[15:8] == next_rspin1_flit[15:8] && next_rspin0_flit[1:0] != RSP_WRITE_DONE &&
-                  next_rspin1_flit[1:0] != RSP_WRITE_DONE)
-                same_entry_pairs++;
+          for (int k = 0; k < 2; k++) begin
+            int lane;
+            lane = k ^ int'(lane_turn);
+            if (lane_credits[lane] > 0 && rsp_queue.size() > 0) begin
+              entry = rsp_queue.pop_front();
+              lane_credits[lane]--;
+              if (lane == 0) begin
+                next_rspin0_valid = 1;
+                next_rspin0_flit = entry.flit;
+              end else begin
+                next_rspin1_valid = 1;
+                next_rspin1_flit = entry.flit;
+              end
+              rspin_flits++;
+              if (entry.invalid_answer)
+                invalid_unanswered[entry.line]--;
             end
+          end
+          if (next_rspin0_valid || next_rspin1_valid)
+            lane_turn = ~lane_turn;
+          if (next_rspin0_valid && next_rspin1_valid) begin
+            both_lanes_cycles++;
+            if (next_rspin0_flit[15:8] == next_rspin1_flit[15:8] && next_rspin0_flit[1:0] != RSP_WRITE_DONE &&
+                next_rspin1_flit[1:0] != RSP_WRITE_DONE)
+              same_entry_pairs++;
           end
         end
         if (next_rspin0_valid && next_rspin0_flit[1:0] == RSP_WRITE_DONE && next_rspin0_flit[18:16] == epoch)
@@ -1598,7 +1608,7 @@ module mastic_hn_tb;
       must_issue(8 * (i % 8) + (i / 8) % 8, OP_CLEAN_UNIQUE, list[i]);
     drain(2000, "hazard-table setup");
     mem_write_latency = 300;
-    hazard_stagger = 40;
+    hazard_stagger = 80;
     for (int i = 0; i < 64; i++)
       must_issue(8 * (i % 8) + i / 8, OP_WRITE_BACK, list[i]);
     wait_cycles(100);
@@ -1613,9 +1623,106 @@ module mastic_hn_tb;
         must_issue(40 + (k + s) % 8 + 8 * (s % 3), OP_READ_SHARED, list[8 * ((s + k) % 8) + s]);
     drain(4000, "full hazard table");
     hazard_stagger = 0;
+
+    // the table again, whose entries must all have come back, the first freed one
+    // included after it served the ninth WriteBack
+    list.delete();
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 8; s++) begin
+        list.push_back(make_line(s, 230 + 3 * k, 1950 + 10 * s + k));
+        must_issue(8 * s + k, OP_READ_SHARED, list[$]);
+      end
+    drain(2000, "second hazard-table setup");
+    foreach (list[i])
+      must_issue(8 * (i % 8) + i / 8, OP_CLEAN_UNIQUE, list[i]);
+    drain(2000, "second hazard-table setup");
+    mem_write_latency = 1500;
+    foreach (list[i])
+      must_issue(8 * (i % 8) + i / 8, OP_WRITE_BACK, list[i]);
+    wait_cycles(150);
+    for (int s = 0; s < 8; s++) begin
+      reg_read(slice_reg(s, 5), value);
+      if (value[11:8] != 8 || hazard_live[s] != 8)
+        fail($sformatf("slice %0d shows %0d live hazard entries in the second fill, expected 8 (bench %0d)", s,
+                       value[11:8], hazard_live[s]));
+    end
+    drain(4000, "second full hazard table");
     mem_write_latency = 30;
     mem_read_latency = 20;
+    pending_bursts();
     audit_ecc_clean();
+  endtask
+
+  // bursts of requests to one slice after another, so the pending table fills with
+  // allocations in back-to-back cycles; the sets alternate banks in fours, which keeps
+  // a lookup clear of the write four cycles ahead
+  function automatic logic [45:0] burst_line(int s, int i);
+    return make_line(s, 380 + 2 * i + (i / 4) % 2, 2100 + 40 * s + i);
+  endfunction
+
+  function automatic logic [45:0] owned_line(int s, int j);
+    return make_line(s, 440 + 2 * j + (j / 4) % 2, 2500 + 20 * s + j);
+  endfunction
+
+  // half of the first burst answers sooner: odd entries in slices 0 to 3, even ones in 4 to 7
+  function automatic bit burst_quick(int s, int i);
+    return i % 2 == (s < 4 ? 1 : 0);
+  endfunction
+
+  function automatic int burst_core(int s, int i);
+    return burst_quick(s, i) ? 56 + i % 8 : 8 * (i % 7) + (s + i / 7) % 8;
+  endfunction
+
+  task automatic pending_bursts();
+    int txn[8];
+    int core;
+    int latency;
+    set_delays(8);
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < 30; i++) begin
+        must_issue(burst_core(s, i), OP_READ_SHARED, burst_line(s, i));
+        must_issue(cluster_mate(burst_core(s, i)), OP_READ_SHARED, burst_line(s, i));
+      end
+      for (int j = 0; j < 15; j++)
+        must_issue(56 + j % 8, OP_READ_SHARED, owned_line(s, j));
+    end
+    drain(3000, "burst setup");
+    for (int s = 0; s < 8; s++)
+      for (int j = 0; j < 15; j++)
+        must_issue(56 + j % 8, OP_CLEAN_UNIQUE, owned_line(s, j));
+    drain(3000, "burst setup");
+
+    // thirty upgrades a slice, each with one snoop
+    set_delays(1800);
+    for (int c = 56; c < 64; c++)
+      snoop_delay[c] = 700;
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 30; i++)
+        must_issue(burst_core(s, i), OP_CLEAN_UNIQUE, burst_line(s, i));
+    wait_cycles(300);
+
+    // a read passes thirty open entries of other sets at the idle latency
+    for (int s = 0; s < 8; s++) begin
+      core = 40 + s;
+      txn[s] = issue(core, OP_READ_SHARED, make_line(s, 470 + s, 2900 + s));
+      if (txn[s] < 0)
+        fail("read beside a full pending table could not be issued");
+      wait_done(core, make_line(s, 470 + s, 2900 + s), 400);
+      latency = grant_cycle[{core[5:0], txn[s][7:0]}] - sent_cycle[{core[5:0], txn[s][7:0]}];
+      if (latency > 13)
+        fail($sformatf("read in slice %0d beside 30 open entries granted after %0d cycles", s, latency));
+    end
+
+    // once the quick half has closed, forwarded reads fill the holes it left, and a
+    // read right behind them takes the last free entry
+    wait_cycles(700);
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < 15; j++)
+        must_issue(8 * (j % 7) + (s + 3) % 8, OP_READ_SHARED, owned_line(s, j));
+      must_issue(48 + s, OP_READ_SHARED, make_line(s, 478, 2950 + s));
+    end
+    drain(4000, "bursts into a pending table with holes");
+    set_delays(8);
   endtask
 
   // evictions and parking on every slice
@@ -1624,6 +1731,14 @@ module mastic_hn_tb;
   endfunction
 
   int park_depths[8] = '{8, 12, 16, 21, 25, 17, 0, 4};
+  int filler_count[8] = '{0, 4, 8, 12, 16, 20, 22, 22};
+
+  // the first four holders of a held set take the ways whose index has bit 1 set
+  int holder_way[8] = '{2, 3, 6, 7, 0, 1, 4, 5};
+
+  function automatic int filler_core(int s, int f);
+    return 8 * (f % 7) + (s + 1 + f / 7) % 8;
+  endfunction
 
   function automatic int park_depth(int s);
     return park_depths[s];
@@ -1657,6 +1772,10 @@ module mastic_hn_tb;
     int owner_before;
     int sharer_before;
     int park_txn[8];
+    int holder_txn[64];
+    logic [45:0] ring_line[8][8];
+    logic [63:0] ring_holders[8][8];
+    int ring_last[8];
 
     // two full sets a slice, one in each bank, each line read by two cores of a cluster
     // the upgrades then show whether every way of every macro kept its entry
@@ -1720,34 +1839,86 @@ module mastic_hn_tb;
       for (int w = 0; w < 8; w++) begin
         int i;
         i = 8 * s + w;
+        ring_line[s][w] = list[i];
+        ring_holders[s][w] = cover_set((64'd1 << (8 * (i % 8) + s)) | (64'd1 << (8 * ((i + 3) % 8) + (s + 5) % 8)));
         if (evict_log.exists(list[i])) begin
           victims++;
-          expect_evicted(list[i], cover_set((64'd1 << (8 * (i % 8) + s)) | (64'd1 << (8 * ((i + 3) % 8) + (s + 5) % 8))),
-                         "shared victim");
+          expect_evicted(list[i], ring_holders[s][w], "shared victim");
+          ring_last[s] = w;
         end
       end
       if (victims != 1)
         fail($sformatf("a miss in full shared set of slice %0d evicted %0d lines", s, victims));
+      ring_line[s][ring_last[s]] = make_line(s, 90 + s, 880 + s);
+      ring_holders[s][ring_last[s]] = 64'd1 << 62;
     end
 
-    // every way of a set held by an open upgrade, so the miss parks until one closes
+    // nine more misses in each of these sets, one at a time, whose victims must take
+    // the ways in turn, since no way is held; each new line takes its victim's way
+    for (int round = 0; round < 9; round++) begin
+      for (int s = 0; s < 8; s++)
+        must_issue(48 + round, OP_READ_SHARED, make_line(s, 90 + s, 1600 + 8 * round + s));
+      drain(3000, "round-robin misses");
+      for (int s = 0; s < 8; s++) begin
+        int victims;
+        int way;
+        victims = 0;
+        way = -1;
+        for (int w = 0; w < 8; w++)
+          if (evict_log.exists(ring_line[s][w])) begin
+            victims++;
+            way = w;
+            expect_evicted(ring_line[s][w], ring_holders[s][w], "round-robin victim");
+          end
+        if (victims != 1 || way != (ring_last[s] + 1) % 8)
+          fail($sformatf("miss %0d in full set %0d of slice %0d evicted %0d lines, from way %0d after way %0d", round,
+                         90 + s, s, victims, way, ring_last[s]));
+        ring_line[s][way] = make_line(s, 90 + s, 1600 + 8 * round + s);
+        ring_holders[s][way] = 64'd1 << (48 + round);
+        ring_last[s] = way;
+      end
+    end
+
+    // every way of a set held by an open upgrade, so the miss parks until one closes;
+    // upgrades of other sets open first take the lowest entries, a different number in
+    // each slice, so that holders of ways 2, 3, 6 and 7 sit in every entry from 0 to 29
     list.delete();
     for (int i = 0; i < 64; i++) begin
       list.push_back(make_line(i / 8, 110 + i / 8, 900 + i));
       must_issue(8 * (i % 8) + i / 8, OP_READ_SHARED, list[i]);
       must_issue(cluster_mate(8 * (i % 8) + i / 8), OP_READ_SHARED, list[i]);
     end
+    for (int s = 0; s < 8; s++)
+      for (int f = 0; f < filler_count[s]; f++) begin
+        must_issue(filler_core(s, f), OP_READ_SHARED, make_line(s, 190 + f, 3100 + 32 * s + f));
+        must_issue(cluster_mate(filler_core(s, f)), OP_READ_SHARED, make_line(s, 190 + f, 3100 + 32 * s + f));
+      end
     drain(3000, "held-set setup");
-    set_delays(400);
-    foreach (list[i])
-      must_issue(8 * (i % 8) + i / 8, OP_CLEAN_UNIQUE, list[i]);
-    wait_cycles(120);
+    set_delays(500);
+    for (int s = 0; s < 8; s++)
+      for (int f = 0; f < filler_count[s]; f++)
+        must_issue(filler_core(s, f), OP_CLEAN_UNIQUE, make_line(s, 190 + f, 3100 + 32 * s + f));
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 8; s++) begin
+        int w;
+        w = holder_way[(k + (s == 7 ? 4 : 0)) % 8];
+        holder_txn[8 * s + w] = issue(8 * w + s, OP_CLEAN_UNIQUE, list[8 * s + w]);
+        if (holder_txn[8 * s + w] < 0)
+          fail("held-set upgrade could not be issued");
+      end
+    wait_cycles(200);
     for (int s = 0; s < 8; s++) begin
       park_txn[s] = issue(61, OP_READ_SHARED, make_line(s, 110 + s, 980 + s));
       if (park_txn[s] < 0)
         fail("parked read could not be issued");
     end
     drain(4000, "parked misses");
+    foreach (list[i]) begin
+      int core;
+      core = 8 * (i % 8) + i / 8;
+      if (evict_cycle.exists(list[i]) && evict_cycle[list[i]] < grant_cycle[{core[5:0], holder_txn[i][7:0]}])
+        fail($sformatf("line %h of a held set was evicted while its upgrade was open", list[i]));
+    end
     for (int s = 0; s < 8; s++)
       if (grant_cycle[{6'd61, park_txn[s][7:0]}] < sent_cycle[{6'd61, park_txn[s][7:0]}] + 250)
         fail($sformatf("a miss in slice %0d whose set was entirely held was granted before any way was free", s));
@@ -1936,7 +2107,9 @@ module mastic_hn_tb;
     drain(2000, "ways below the injected one");
     for (int s = 0; s < 8; s++)
       reg_write_word(slice_reg(s, 4), 32'h1 | (32'(s % 2 == 1 ? 56 + s : (5 + 7 * s) % 34) << 2));
-    reg_expect(slice_reg(5, 4), 32'hFF, 32'h1 | (32'd61 << 2), "ECC_INJECT");
+    for (int s = 0; s < 8; s++)
+      reg_expect(slice_reg(s, 4), 32'hFF, 32'h1 | (32'(s % 2 == 1 ? 56 + s : (5 + 7 * s) % 34) << 2),
+                 $sformatf("ECC_INJECT of slice %0d", s));
     for (int s = 0; s < 8; s++)
       must_issue(8 * s + s, OP_READ_SHARED, make_line(s, 33, 7000 + 8 * s + s));
     drain(2000, "one-bit injection");
@@ -1972,6 +2145,8 @@ module mastic_hn_tb;
     for (int s = 0; s < 8; s++)
       reg_write_word(slice_reg(s, 4), 32'h2 | (32'(9 + 3 * s) << 2));
     for (int s = 0; s < 8; s++)
+      reg_expect(slice_reg(s, 4), 32'hFF, 32'h2 | (32'(9 + 3 * s) << 2), $sformatf("ECC_INJECT of slice %0d", s));
+    for (int s = 0; s < 8; s++)
       must_issue(10 + s, OP_READ_SHARED, make_line(s, 34, 7100 + s));
     drain(2000, "two-bit injection");
     for (int s = 0; s < 8; s++)
@@ -1979,7 +2154,9 @@ module mastic_hn_tb;
     drain(2000, "uncorrectable lookup");
     reg_expect(16'h0003, 32'hFF00, 32'hFF00, "ERR_STATUS slice bits");
     for (int s = 0; s < 8; s++)
-      reg_expect(slice_reg(s, 1), 32'h1FF, 32'd34, $sformatf("ECC_LOG set of slice %0d", s));
+      reg_expect(slice_reg(s, 1), 32'hF_FFFF,
+                 {12'd0, secded_column(9 + 3 * s) ^ secded_column(10 + 3 * s), 3'd0, 9'd34},
+                 $sformatf("ECC_LOG of slice %0d", s));
     reg_expect(slice_reg(6, 0), 32'h3, 32'h3, "ECC_STATUS after an uncorrectable entry");
     check_irq(1, "an uncorrectable entry");
     reg_write_word(16'h0001, 32'h0);
@@ -2019,11 +2196,139 @@ module mastic_hn_tb;
       reg_expect(slice_reg(s, 3), 32'hFFFF, 32'h1, $sformatf("ECC_UNCORR_COUNT of slice %0d", s));
       reg_expect(slice_reg(s, 0), 32'h3, 32'h2, $sformatf("ECC_STATUS of slice %0d", s));
     end
+    ecc_sweep(0);
+  endtask
+
+  // tags whose bits differ between the ways of a set in groups of eleven or more, so a
+  // damaged tag never equals another way's, and take both values in every way over the slices
+  function automatic longint sweep_tag(int s, int w);
+    longint tag;
+    int pattern;
+    tag = 0;
+    pattern = w ^ (5 * (s / 2));
+    for (int j = 0; j < 34; j++)
+      tag |= longint'(((pattern >> (j % 3)) & 1) ^ (j % 2)) << j;
+    return tag;
+  endfunction
+
+  function automatic logic [45:0] sweep_line(int s, int w);
+    return make_line(s, 36 + s % 2, sweep_tag(s, w));
+  endfunction
+
+  function automatic int sweep_core(int s, int w, int k);
+    return (8 * k + w + s) % CORES;
+  endfunction
+
+  task automatic sweep_requests(int k, logic [2:0] op, int w, string what);
+    for (int s = 0; s < 8; s++)
+      must_issue(sweep_core(s, w, k), op, sweep_line(s, w));
+    drain(2000, what);
+  endtask
+
+  // a slice's injection is written only once its previous sweep requests are done, and
+  // its read follows at once, so the write of that read takes the damage
+  task automatic sweep_step(int round, int w, bit tag_read);
+    drain(2000, "sweep step");
+    for (int s = 0; s < 8; s++)
+      if (!tag_read || 8 * round + (s + w) % 8 < 34) begin
+        reg_write_word(slice_reg(s, 4), 32'h1 | (32'(8 * round + (s + w) % 8) << 2));
+        must_issue(sweep_core(s, w, 1), OP_READ_SHARED, sweep_line(s, w));
+      end
+    for (int s = 0; s < 8; s++) begin
+      wait_done(sweep_core(s, w, 1), sweep_line(s, w), 400);
+      if (!tag_read)
+        must_issue(sweep_core(s, w, 1), OP_EVICT, sweep_line(s, w));
+      else if (8 * round + (s + w) % 8 < 34)
+        must_issue(sweep_core(s, w, 2), OP_READ_SHARED, sweep_line(s, w));
+    end
+    if (tag_read)
+      for (int s = 0; s < 8; s++)
+        if (8 * round + (s + w) % 8 < 34) begin
+          wait_done(sweep_core(s, w, 2), sweep_line(s, w), 400);
+          must_issue(sweep_core(s, w, 1), OP_EVICT, sweep_line(s, w));
+          must_issue(sweep_core(s, w, 2), OP_EVICT, sweep_line(s, w));
+        end
+  endtask
+
+  // one-bit errors in every way of a full set. With every_bit, in round r slice s
+  // damages bit 8 r + (s + w) mod 8 of way w, so that the slices cover all 64 bits of
+  // each way; a sharer's Evict looks the set up without a write of its own, so the word
+  // it rewrites carries the correction alone. The low tag bits are damaged once more
+  // and looked up by a new sharer, whose read must hit the damaged entry.
+  task automatic ecc_sweep(bit every_bit);
+    logic [31:0] value;
+    int corrected[8];
+    int uncorrectable[8];
+    int evictions;
+    for (int s = 0; s < 8; s++) begin
+      reg_read(slice_reg(s, 2), value);
+      corrected[s] = value[15:0];
+      reg_read(slice_reg(s, 3), value);
+      uncorrectable[s] = value[15:0];
+    end
+    evictions = snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER];
+    for (int w = 0; w < 8; w++) begin
+      for (int s = 0; s < 8; s++)
+        must_issue(sweep_core(s, w, 0), OP_READ_SHARED, sweep_line(s, w));
+      drain(2000, "sweep set fill");
+    end
+    if (every_bit)
+      for (int round = 0; round < 8; round++)
+        for (int w = 0; w < 8; w++) begin
+          sweep_step(round, w, 0);
+          for (int s = 0; s < 8; s++)
+            corrected[s]++;
+        end
+    for (int w = 0; w < 8; w++) begin
+      sweep_step(0, w, 1);
+      for (int s = 0; s < 8; s++)
+        corrected[s]++;
+    end
+    drain(2000, "sweep");
+
+    // four damaged entries in four words, each write of one word leaving the others
+    // damaged, then looked up at once: the first lookup counts all four
+    for (int w = 0; w < 8; w += 2) begin
+      for (int s = 0; s < 8; s++) begin
+        reg_write_word(slice_reg(s, 4), 32'h1 | (32'(40 + w + s) << 2));
+        must_issue(sweep_core(s, w, 1), OP_READ_SHARED, sweep_line(s, w));
+      end
+      drain(2000, "four damaged words");
+      for (int s = 0; s < 8; s++)
+        corrected[s] += w / 2;
+    end
+    for (int s = 0; s < 8; s++)
+      reg_expect(slice_reg(s, 2), 32'hFFFF, corrected[s],
+                 $sformatf("ECC_CORR_COUNT of slice %0d before four at once", s));
+    sweep_requests(1, OP_EVICT, 0, "lookup of four damaged entries");
+    for (int s = 0; s < 8; s++) begin
+      corrected[s] += 4;
+      reg_expect(slice_reg(s, 2), 32'hFFFF, corrected[s],
+                 $sformatf("ECC_CORR_COUNT of slice %0d after four at once", s));
+    end
+    for (int w = 2; w < 8; w += 2) begin
+      sweep_requests(1, OP_EVICT, w, "repair of the damaged words");
+      for (int s = 0; s < 8; s++)
+        corrected[s] += 4 - w / 2;
+    end
+
+    if (snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER] != evictions)
+      fail("a read of a damaged entry missed and evicted a line");
+    for (int s = 0; s < 8; s++) begin
+      reg_expect(slice_reg(s, 2), 32'hFFFF, corrected[s], $sformatf("ECC_CORR_COUNT of slice %0d after the sweep", s));
+      reg_expect(slice_reg(s, 3), 32'hFFFF, uncorrectable[s],
+                 $sformatf("ECC_UNCORR_COUNT of slice %0d after the sweep", s));
+      reg_expect(slice_reg(s, 0), 32'h1, 32'h0, $sformatf("ECC_STATUS of slice %0d after the sweep", s));
+    end
   endtask
 
   // core reset with responses in flight
   task automatic seed_stale_traffic(int tag);
     logic [45:0] line;
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 8; s++)
+        must_issue(8 * ((s + 1) % 8) + w, OP_READ_SHARED, make_line(s, swept_set(tag, s), tag + 200 + 8 * s + w));
+    drain(2000, "full sets before the reset");
     for (int s = 0; s < 8; s++) begin
       line = make_line(s, 300 + s, tag + s);
       must_issue(8 * s, OP_READ_SHARED, line);
@@ -2083,6 +2388,26 @@ module mastic_hn_tb;
       expect_invalidated(make_line(s, 300 + s, tag + s), 64'd1 << (8 * s + 6), "upgrade of a line used before the reset");
   endtask
 
+  // every way of a set filled before the reset must miss after it, so an upgrade sends no snoop
+  function automatic int swept_set(int tag, int s);
+    return (tag % 4000 == 0 ? 350 : 360) + s;
+  endfunction
+
+  task automatic check_swept(int tag);
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 8; s++)
+        must_issue(8 * ((s + 5) % 8) + w, OP_READ_SHARED, make_line(s, swept_set(tag, s), tag + 200 + 8 * s + w));
+    drain(2000, "reads of full sets from before the reset");
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 8; s++)
+        must_issue(8 * ((s + 5) % 8) + w, OP_CLEAN_UNIQUE, make_line(s, swept_set(tag, s), tag + 200 + 8 * s + w));
+    drain(2000, "upgrades of full sets from before the reset");
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 8; s++)
+        expect_invalidated(make_line(s, swept_set(tag, s), tag + 200 + 8 * s + w), 64'd0,
+                           "upgrade of a line whose set was full before the reset");
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     make_pool(16, 8);
@@ -2105,11 +2430,13 @@ module mastic_hn_tb;
     wait_link();
     drain(4000, "traffic after the first core reset");
     reuse_after_reset(20000);
+    check_swept(20000);
     seed_stale_traffic(22000);
     wait_cycles(60);
     core_reset(25);
     post_reset_traffic(23000);
     drain(4000, "traffic after two core resets");
+    check_swept(22000);
     reg_expect(16'h0005, 32'h7, 32'h2, "EPOCH after two core resets");
     set_delays(8);
     mem_write_latency = 30;
@@ -2174,8 +2501,12 @@ module mastic_hn_tb;
   endtask
 
   // memory BIST on every slice, then traffic
+  // March C- makes ten passes over the 256 words of a macro with the link down
+  localparam int BIST_MIN_CYCLES = 10 * 256;
+
   task automatic bist_run(bit from_register);
     int waited;
+    int down_cycle;
     drain(4000, "traffic before BIST");
     directory_lost();
     bist_phase = 1;
@@ -2194,6 +2525,7 @@ module mastic_hn_tb;
       if (waited > 2000)
         fail("mesh_link_up did not fall for BIST");
     end
+    down_cycle = cycle;
     reg_expect(16'h0002, 32'h5, 32'h4, "STATUS while BIST runs");
     waited = 0;
     while (!link) begin
@@ -2202,6 +2534,10 @@ module mastic_hn_tb;
       if (waited > 40000)
         fail("BIST and the directory sweep did not finish");
     end
+    $display("note: link down for %0d cycles of BIST", cycle - down_cycle);
+    if (cycle - down_cycle < BIST_MIN_CYCLES)
+      fail($sformatf("link down for only %0d cycles of BIST, fewer than the March C- passes take",
+                     cycle - down_cycle));
     if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
       fail($sformatf("BIST ended with mbist_done %b and mbist_fail %b", mbist_done, mbist_fail));
     bist_phase = 2;
@@ -2256,6 +2592,8 @@ module mastic_hn_tb;
   task automatic configure(string name);
     if (name == "ecc")
       irq_expected_low = 0;
+    if (name == "ecc_sweep")
+      watchdog_cycles = 100000;
     if (name == "credits") begin
       snp_credit_stall = 1;
       rsp_credit_stall = 1;
@@ -2271,6 +2609,7 @@ module mastic_hn_tb;
       "evict": test_evict();
       "races": test_races();
       "ecc": test_ecc();
+      "ecc_sweep": ecc_sweep(1);
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "mbist": test_mbist();
@@ -2281,6 +2620,7 @@ module mastic_hn_tb;
 
   initial begin
     ref_model = new();
+    noise = 64'h9E37_79B9_7F4A_7C15;
     failed = 0;
     in_reset = 0;
     cycle = 0;
