@@ -225,8 +225,10 @@ that covers its fix.
    * - RV-3
      - No record named the surviving mutants or the tests that answer them,
        and the slice's control mutants were caught exactly at the bar.
-     - Every survivor of three draws at both levels is answered by a directed
-       case or a stronger bench check, or explained as unobservable.
+     - Every survivor of three draws at both levels was read. Stronger bench
+       checks and a new run (test=ecc_sweep) catch 13 of them; the rest are
+       listed with the reason no present run sees them. The top's draws
+       ``--seed 1`` and ``--seed 2`` stay under the bar of 26 of 30.
      - ``runs/mutants_1.rst``
    * - RV-4
      - The top's IR item stood as a ``tool:`` row, but no whole run had been

@@ -37,3 +37,8 @@ No run after the last RTL change called for another. The one listed weakness
 of the bench stays: the sustained workload run holds about ten pending entries
 per slice, so it does not reach the depth of 32 at its sizing point
 (``runs/synthesis.rst``).
+
+That weakness is closed without an RTL change. The workload run now holds
+one-sharer upgrades alone over its window, reaches 29 open requests in a
+slice at depth 32 with 1000 requests per 1000 cycles, and a depth-24 copy
+falls to 838 (``runs/throughput_1.rst``).

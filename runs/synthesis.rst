@@ -117,7 +117,9 @@ latency run at 12 cycles. Two requests in three of that workload are reads
 that close in about 20 cycles, so it holds about ten entries open per slice
 and does not reach the depth's sizing point. That is a weakness of the
 workload run, which stays listed until a run with only one-sharer upgrades
-measures the rate at the sizing point.
+measures the rate at the sizing point. Such a run was added later
+(``runs/throughput_1.rst``): there the depth-24 copy reaches 838 requests per
+1000 cycles and depth 32 holds 1000.
 
 Constraints after the first top placement
 -----------------------------------------
