@@ -189,3 +189,73 @@ every file. Paths are relative to that folder.
        candidate's window, and the windows, cycles and lane use
      - power and IR analysis at the chip level
      - ``make activity``
+
+Constraints
+-----------
+
+The hand-off carries the constraints of each level in two forms. The files in
+``sdc/`` stand alone, one for each mode and corner (``func_SS.sdc`` and so
+on). The files in ``sdc/source/`` are the constraints as the flow reads them.
+They take the reference register of the port budgets from a procedure of the
+sign-off installation while they are read, and are shipped for reference only.
+
+Every port delay of a stand-alone file counts from the clock pin of a named
+register (``-reference_pin``), the one nearest the mean clock arrival of the
+level's own registers at that corner. Clocks are propagated, so the files
+apply to the routed netlist. Values are in ps and fF, and each file begins
+with ``set_units -time ps -capacitance fF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - clk reference
+     - reg_clk reference
+   * - hn_slice
+     - SS
+     - ``u_dir_pipe.s6_code[235]``
+     -
+   * - hn_slice
+     - TT
+     - ``u_dir_pipe.s8_set[3]``
+     -
+   * - hn_slice
+     - FF
+     - ``u_dir_pipe.s6_code[182]``
+     -
+   * - mastic_hn
+     - SS
+     - ``u_rsp_column2.in_credit``
+     - ``u_bridge.addr_q[3]``
+   * - mastic_hn
+     - TT
+     - ``u_snp_column1.buffer[0][2][28]``
+     - ``u_bridge.hold_wdata[20]``
+   * - mastic_hn
+     - FF
+     - ``u_snp_column1.buffer[1][3][8]``
+     - ``u_bridge.hold_addr[4]``
+
+Timed on the hand-off netlist with the sign-off extraction, each file gives
+exactly the sign-off slacks of its mode and corner (``make check-sdc``). The
+SPEF in the hand-off is the router's extraction, which gives the slice 2.4 ps
+less setup slack in func at SS.
+
+Timers differ in the clock arrival that they take at the reference register
+for the hold check of an output. The sign-off timer takes the early arrival
+and gives ``rspin0_credit`` +27.0 ps of hold at FF. A timer that takes the late
+arrival and credits the common clock path gives -2.7 ps, which is the margin
+a receiving register would see. That port is an open item of this release.
+
+Slice models at the top
+-----------------------
+
+The top is timed with the slice's Liberty models in its own flow and in its
+sign-off run. Against flat timing of the same layouts the models are
+optimistic at some slice pins, by 0.6 ps at the median and at worst 2.7 ps on
+output hold, 0.8 ps on input setup and 0.9 ps on input hold
+(``make flat-boundary``). The worst boundary slack of each kind with the
+models and flat agree within 2.9 ps, and every boundary path passes flat. A
+chip-level timing run that uses the models must keep 3 ps of hold and 1 ps of
+setup at the slice pins until the models are written with that margin.
