@@ -3,13 +3,15 @@
 
 Each draw is a sign-off output folder whose drc/ holds one GDS a window. The
 windows' GDS files keep some layers unclipped, so a window is known by the
-extent of every layer in it: two files with equal extents are one window.
+extent of every layer in it. Windows that hold only unclipped layers share
+their extents and count once, so the count is a lower bound where any do.
 """
 import argparse
 import glob
 import json
 import os
 import sys
+from multiprocessing import Pool
 
 import klayout.db as db
 
@@ -44,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("draws", nargs="+", help="NAME=FOLDER of one sign-off run with the deck")
     parser.add_argument("--total", type=int, required=True, help="windows of the die, as the run notes")
+    parser.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
 
     union = set()
@@ -53,18 +56,20 @@ def main():
             paths = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
             if not paths:
                 raise ValueError(f"{folder}: no window GDS in drc/")
-            boxes = {window_key(path) for path in paths}
-            if len(boxes) != len(paths):
-                raise ValueError(f"{folder}: {len(paths)} windows give {len(boxes)} different extents")
+            with Pool(args.jobs) as pool:
+                boxes = set(pool.map(window_key, paths))
+            shared = len(paths) - len(boxes)
             new = len(boxes - union)
             union |= boxes
             status, violations, stock = judged(folder)
             print(f"{name}: drc {status}, {violations} violations, {stock} markers of stock rules; "
-                  f"{len(boxes)} windows, {new} not in an earlier draw")
+                  f"{len(paths)} windows with {len(boxes)} different extents ({shared} share theirs), "
+                  f"{new} not in an earlier draw")
     except (OSError, ValueError, RuntimeError) as error:
         print(f"FAIL drc_windows: {error}")
         return 1
-    print(f"together: {len(union)} of {args.total} windows ({100 * len(union) / args.total:.1f}%)")
+    print(f"together: {len(union)} different extents of {args.total} windows ({100 * len(union) / args.total:.1f}%); "
+          "windows that share an extent count once, so this is a lower bound where any do")
     return 0
 
 
