@@ -113,12 +113,11 @@ Top
      - 269
      - 14,613
 
-At the top, about 110 windows of each draw hold only layers that the window
-files keep unclipped (the grid's straps and the die's boundary), and share
-their extents, so they are counted once. The three draws covered at least
-1,228 of the 3,652 windows (33.6%), and every window that holds clipped
-geometry is among those counted. The two extra draws ran at four threads
-each beside other runs, hence their wall time.
+At the top, 107 to 116 windows of each draw share their extents with
+another, as a window does whose layers are all kept unclipped in its file.
+Those are counted once, so the three draws covered at least 1,228 of the
+3,652 windows (33.6%). The two extra draws ran at four threads each beside
+other runs, hence their wall time.
 
 No draw of either level found a marker in a judged rule, so nothing needed a
 fix.

@@ -18,62 +18,73 @@ IR maps at 1.25 times the peak load in `doc/images/*_ir_*.png`.
 
 ## Status
 
-The slice is signed off (SIGNOFF PASS). The top is not: its whole run failed
-on IR alone, an item that the sign-off command cannot judge at a hierarchical
-top. `make signoff` ran from
-a clean checkout of commit 5a9ff25 (`runs/mastic_hn_signoff_3.rst`): it
-rebuilt both levels to GDS, `hn_slice` ended in SIGNOFF PASS, and `mastic_hn`
-passed 28 checks and failed IR alone. Every project check passed in the same
-run: scan shift, four-state reset, SLVT share, peak load, flat timing, the IR
-check at 1.25 times the peak load at each level and flat, and the outline.
+Release 1.0 is commit 70a76d2 (tag `v1.0`). `make signoff` ran from a clean
+checkout of it with an empty build folder (`runs/release_1_0.rst`), and every
+figure below comes from that run unless its row names another.
 
-The top's IR item stands in `signoff/pending` as a `tool:` row. The command's
-IR solution loads each slice copy's whole current (54 mA) at one node of one
-of its M6 pins, and its eight worst points (2.67% against 1.8%) are those
-nodes. Every other instance of the top is within 1.72% in the same solution.
-The project's IR check, which loads each of the slice's 1,073 crossings with
-the top's M7 straps with its own current, stands in for it and passes: top
-1.60% against 2.25% and flat 1.93% against 3%, at 1.25 times the peak.
+- `hn_slice` is signed off: SIGNOFF PASS, and the sign-off command's release
+  run (`--release`) of the same layout passes too.
+- `mastic_hn` is not signed off. Its run ends in SIGNOFF OPEN with one open
+  item, IR, which stands in `signoff/pending` as a `tool:` row. The command's
+  solution loads each slice copy's current at one node in the middle of each
+  of its 29 M6 pins of a net, so its eight worst points (2.67% against 1.8%)
+  are the drop along a few microns of one slice pin, which the specification
+  counts in the slice's own share. Every other instance of the top is within
+  1.72%. The project's IR check, which loads each of the slice's 1,073
+  crossings with the top's M7 straps with its own current, stands in and
+  passes: top 1.60% against 2.25% and flat 1.93% against 3%, at 1.25 times
+  the peak. A release run of the top cannot pass while that row stands.
+- Two of the project's own checks fail and stand in `signoff/pending`: flat
+  hold at the FF corner is -2.7 ps at the output `rspin0_credit` when the
+  port's reference clock is taken late (the sign-off timer, which takes it
+  early, gives +27.0 ps), and the slice's timing models are optimistic
+  against flat timing by up to 2.7 ps at some slice pins, though every
+  boundary path passes flat.
 
-The RTL is frozen at commit 9fa8ef4 (`runs/rtl_freeze.rst`); a later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 9fa8ef4 (`runs/rtl_freeze.rst`); no change since
+has touched it.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, review table | written (`doc/`) |
 | protocol models | both pass (`make model`, outside CI) |
-| RTL of both levels, testbench and reference model | frozen at 9fa8ef4; eleven runs pass on RTL and on both final netlists |
-| outline | set from the synthesized content at 52%: L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² (specification, Area and floorplan); `check-outline` holds both layouts to it in CI |
-| hn_slice | SIGNOFF PASS, reproduced from a clean checkout (`runs/hn_slice_signoff_2.rst`, `runs/mastic_hn_signoff_3.rst`) |
-| mastic_hn | 28 checks pass; IR open as a `tool:` row, the project's IR check standing in (`runs/mastic_hn_signoff_3.rst`) |
-| flat timing across the levels | passes in func, shift and mbist at SS and FF (`make signoff` run; `runs/flat_timing_1.rst`) |
-| IR at 1.25 times the peak load, each level and flat | passes: slice 0.44%, top 1.60%, flat 1.93% (`make check-ir`; maps in `doc/images`) |
-| project's own checks | scan shift through all 19 chains, four-state reset, SLVT share and peak load pass on the final netlists |
-| hand-off | `make handoff`: block GDS, netlist, SPEF and SDC, the slice's LEF, Liberty views (SS, TT, FF), GDS, netlist and SPEF, with checksums |
-
-Figures below come from the `make signoff` run at commit 5a9ff25, whose
-sign-off figures are in `runs/signoff.csv`, unless the source column names
-another run. The commits after it change no layout: they add documents,
-records, the pending row, the routed pictures and a helper shared by the
-self-tests, which were run again on that run's layouts.
+| RTL of both levels, testbench and reference model | frozen at 9fa8ef4; twelve runs pass on RTL, and BIST and latency on the final netlists of the whole block |
+| outline | L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² at 52% (specification, Area and floorplan); the locked die-area goal of 354,650 um² on its bounding box |
+| hn_slice | SIGNOFF PASS, and the release run passes (`runs/release_1_0.rst`) |
+| mastic_hn | SIGNOFF OPEN, IR the only open item, as a `tool:` row; the project's IR check stands in |
+| project's own checks | scan shift, four-state reset, SLVT share, peak load, BIST on the netlists, stand-alone constraints, IR at 1.25 times, outline pass; flat timing and the slice models against flat are open |
+| hand-off | `make handoff`: layouts, netlists, SPEF, stand-alone and source constraints, the slice's LEF and Liberty models, IR maps and tables, peak-load activity, with checksums (`doc/integration.rst`) |
 
 ## Targets and results
 
+Figures come from the release run at commit 70a76d2 (`runs/release_1_0.rst`)
+unless the source column names another run.
+
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | slack >= 0 | slice +51 ps, top +151 ps; flat +78.6 ps | `make signoff` run |
-| hold at SS and FF | slack >= 0 | slice +4.2 ps, top +7.1 ps; flat +0.3 ps at one output port, +5.2 ps inside the slices | `make signoff` run |
-| static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | sign-off: slice 0.27%; top 2.67% at the lumped slice nodes (`tool:` row), 1.72% elsewhere. Own check at 1.25 times: slice 0.44%, top 1.60%, flat 1.93% | `make signoff` run |
-| SLVT share of cells | at most 35% | slice 1.95%, whole block 2.15% | `make signoff` run |
-| outline | fixed at RTL freeze from 52% | L of 248,193 um² at 52.0% (bounding box 823.99 x 430.38 um, sign-off's die_area_um2 354,627) | `make outline`, `make signoff` run |
-| mesh port budgets | 500 ps in and out | held by the constraints; sdc and slack pass at the top | `make signoff` run |
-| register port budgets | 5 ns in and out | as above | `make signoff` run |
-| grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice | bench, test=latency |
-| sustained request rate | 1000 per 1000 cycles | 1000 | bench, test=workload |
-| peak load for IR | larger of the upgrade storm and BIST | BIST on all slices, 313.2 mW for the block (300.6 mW in the slices and memories) | `make signoff` run |
-| coverage | 90% of lines and branches | slice 98.9% and 98.2%, top 99.0% and 97.4% | `make signoff` run, and CI |
-| slice cells | ceiling 50,000 (estimate 25,000) | 27,837 synthesized, 35,298 placed after routing | `make signoff` run |
-| top cells of its own | ceiling 28,000 (estimate 14,000) | 24,002 synthesized, 42,435 placed after routing | `make signoff` run |
+| setup, every mode, SS with 5% OCV | slack >= 0 | slice +51.1 ps, top +150.9 ps; flat +78.6 ps | sign-off runs, `make flat-timing` |
+| hold at SS and FF | slack >= 0 | slice +4.2 ps, top +7.1 ps; flat -2.7 ps at the output `rspin0_credit` with its reference taken late (open), every other endpoint passes | sign-off runs, `make flat-timing` |
+| static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | sign-off: slice 0.27%; top 2.67% at the slice pin nodes (`tool:` row), 1.72% elsewhere. Own check at 1.25 times: slice 0.44%, top 1.60%, flat 1.93% | sign-off runs, `make check-ir` |
+| memory BIST | passes in simulation on the final netlist | passes on the top's routed netlist with eight copies of the slice's: two runs of 2,568 and 2,566 cycles, `mbist_done` 1 and `mbist_fail` 0, neither unknown after reset | `make check-bist-netlist` |
+| SLVT share of cells | at most 35% | slice 1.95%, whole block 2.15% | `make checks` |
+| outline | fixed at RTL freeze from 52% | L of 248,193 um² at 52.0%; bounding box 354,627 um² against the goal of 354,650 | `make check-outline`, sign-off goals |
+| mesh port budgets | 500 ps in and out | held by the constraints; sdc and slack pass at both levels, and the stand-alone constraints give the same slacks | sign-off runs, `make check-sdc` |
+| register port budgets | 5 ns in and out | as above | sign-off runs, `make check-sdc` |
+| grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice, on RTL and on the final netlists | bench test=latency, `make check-bist-netlist` |
+| sustained request rate at the sizing point | 1000 per 1000 cycles, one-sharer upgrades, 200-cycle snoop round trip | 1000, with at most 29 requests open in a slice; a depth-24 copy reaches 838 | bench test=workload, `runs/throughput_1.rst` |
+| peak load for IR | larger of the upgrade storm and BIST | BIST on all slices, 313.2 mW for the block, 258.6 mW of it in the memories against 4.6 mW in the storm | sign-off power, `make checks` (peak load) |
+| coverage | 90% of lines and branches | slice 98.9% and 98.2%, top 99.0% and 97.4% | sign-off runs, and CI |
+| size: slice | estimate 25,000 cells, ceiling 50,000 | 27,827 synthesized, 30,617 placed, 35,298 after routing (taps and fill aside) | `make cell-counts` |
+| size: top's own logic | estimate 14,000 cells, ceiling 28,000 | 24,002 synthesized, 33,007 placed, 42,435 after routing | `make cell-counts` |
+| size: whole block | about 214,000 cells as placed, 80 memories | 277,943 placed and 324,819 after routing (taps and fill aside), 80 memories | `make cell-counts` |
+
+The placed count adds the timing repair and the repeaters of placement to the
+synthesized cells, and routing adds the clock tree and the hold buffers. Of the
+whole block's 324,819 cells after routing, 245,203 are synthesized logic,
+33,116 timing repair buffers, 33,076 hold buffers, 7,740 slew, load and wire
+repeaters, 4,502 clock tree cells and 1,182 port buffers; 30,872 tap cells
+come on top. The top's own logic is over its estimate because 4,055 of its
+flops are the SNP and RSP-out egress buffers (`runs/synthesis.rst`).
 
 ## Building and testing
 
@@ -92,21 +103,32 @@ It runs these steps and ends with a line that counts passed and failed steps:
 | floorplan-hn_slice, floorplan-check-fails | the floorplan and scan check on the placed slice, and the same check refusing two damaged layouts |
 | place-mastic_hn, floorplan-mastic_hn | the top placed on the L outline with the slice's views, and its floorplan check |
 | outline, outline-check-fails | both layouts against the outline at 52%, and the check refusing ten bad inputs |
-| own-checks, own-checks-fail | the project's scan shift, four-state reset, SLVT and peak-load checks, and each of them refusing its bad inputs |
+| own-checks, own-checks-fail | the project's scan shift, four-state reset, SLVT, peak-load and netlist BIST checks, and each of them refusing its bad inputs |
+| bist-check-fails | the netlist BIST check refusing a slice copy with a broken memory pin |
 
 `make signoff` runs outside CI. It builds both levels from the RTL to GDS and
-the hand-off views, runs the sign-off command on the slice and then the top,
-and then the project's checks on the final netlists, flat timing
-(`make flat-timing`), the IR check at 1.25 times the peak load
-(`make check-ir`, which also writes the activity file of the BIST peak,
-`build/ir/activity/mbist.vcd`) and the outline check. Each step runs even when
-another has failed. `SIGNOFF_FLAGS=--record` writes the figures to
-`runs/signoff.csv`. The self-tests of the checks that need routed layouts are
-`make flat-timing-selftest` and `make check-ir-selftest`. Other targets:
-`make gds-LEVEL`, `make handoff`, `make picture-route-LEVEL`, `make outline`,
-`make slice-feeds` (the slice's IR feed points, committed in
-`signoff/hn_slice.feeds.toml`) and `make model` (protocol models; needs
-Debian's rumur).
+the slice's views, runs the sign-off command on the slice and then the top,
+and then the project's steps: the stand-alone constraints and their check
+against the sign-off figures (`make check-sdc`), the checks on the final
+netlists (`make checks`: scan shift, four-state reset, SLVT share, peak load,
+memory BIST and grant latency on the whole block), the activity of both
+peak-load candidates (`make activity`), flat timing (`make flat-timing`), the
+top timed with the slice's models against flat (`make flat-boundary`), the IR
+check at 1.25 times the peak load with maps of each level and flat
+(`make check-ir`), the outline check and the cell counts
+(`make cell-counts`). Each step runs even when another has failed, and the
+hand-off (`make handoff`, described in `doc/integration.rst`) is collected
+last. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. The
+self-tests of the checks that need routed layouts are
+`make flat-timing-selftest`, `make flat-boundary-selftest`,
+`make check-sdc-selftest`, `make activity-selftest` and
+`make check-ir-selftest`. Other targets: `make gds-LEVEL`,
+`make picture-route-LEVEL`, `make outline`, `make sim-bench TEST=NAME`
+(one bench run, with `PT_DEPTH=N` for a trial depth), `make slice-feeds`
+(the slice's IR feed points, committed in `signoff/hn_slice.feeds.toml`) and
+`make model` (protocol models; needs Debian's rumur). The layout stages run at
+eight threads, at which both levels rebuild to the byte
+(`runs/flow_fold_1.rst`).
 
 The project needs the `signoff` command installed on the machine, which is the
 project's sign-off, together with OpenROAD, Verilator, KLayout's Python module
@@ -133,16 +155,23 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 ## Open work
 
-- `mastic_hn:ir` (`tool:`): the sign-off command's IR check at the top lumps
-  each hardened slice's current at one node; the project's IR check stands in.
-  The top's whole run therefore ends in SIGNOFF FAIL on that item alone; a
-  run with the row in place, which would read OPEN, has not been made.
-- Flat hold at the FF corner is +0.3 ps at the output port `rspin0_credit`,
-  because flat the constraints take the port's reference from a register
-  inside a slice. Inside the slices flat hold is +5.2 ps.
-- The sustained workload run holds about ten pending entries per slice, so it
-  does not show the depth of 32 at its sizing point (`runs/synthesis.rst`).
-- The slice and top stage scripts repeat each other in places and are to be
-  folded into shared procedures.
-- The deck of the sign-off command runs on a sample of windows (731 of 3,652
-  at the top, 52 of 260 in the slice); other draws (`--seed`) are not run.
+- `mastic_hn:ir` (`tool:`): the sign-off command's IR solution at the top
+  loads each hardened slice's current at the middle of each of its M6 pins;
+  the project's IR check stands in. A release run of the top cannot pass
+  while the row stands.
+- `flat_timing`: hold at FF of -2.7 ps at the output `rspin0_credit` with the
+  port's reference clock taken late (`runs/flat_timing_2.rst`). The path is one
+  inverter in the top, so an ECO on the routed top that adds about 3 ps of
+  delay before the port closes it.
+- `flat_boundary`: the slice's Liberty models are optimistic against flat
+  timing by up to 2.7 ps on output hold and 0.8 ps on input setup at some
+  slice pins. The models are to be written with that margin, which changes
+  the top's layout; until then the integration notes ask for the margin.
+- Mutants: the default draw of each level passes, but the top's draws
+  `--seed 1` and `--seed 2` catch 24 and 21 of 30 against the bar of 26
+  (survivors rerun against the new bench). The survivors that remain at both
+  levels are listed in `runs/mutants_1.rst`, each with the reason that no
+  present run sees it.
+- The sign-off deck's draws covered 110 of the slice's 260 windows over five
+  draws, and the top's three draws the windows given in
+  `runs/drc_draws_1.rst`; the rest were not checked.
