@@ -252,7 +252,45 @@ Slice models at the top
 -----------------------
 
 The top is timed with the slice's Liberty models in its own flow and in its
-sign-off run. Against flat timing of the same layouts the models are
+sign-off run. The table gives the worst boundary slack of the top (paths into
+and out of the slice copies) with the models and flat, in ps, from
+``make flat-boundary`` in the release run (``runs/release_1_0.rst``), on the
+router's timer and extraction. The mbist mode equals func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - into the slices, setup (models / flat)
+     - into the slices, hold
+     - out of the slices, setup
+     - out of the slices, hold
+   * - func
+     - SS
+     - +162.0 / +162.8
+     - +83.1 / +84.1
+     - +162.0 / +162.8
+     - +74.0 / +74.1
+   * - func
+     - FF
+     - +615.9 / +615.3
+     - +38.5 / +39.3
+     - +623.1 / +623.4
+     - +28.5 / +28.4
+   * - shift
+     - SS
+     - +8529.7 / +8529.0
+     - +83.1 / +84.1
+     - +8345.3 / +8348.2
+     - +74.0 / +74.1
+   * - shift
+     - FF
+     - +8954.9 / +8954.3
+     - +38.5 / +39.3
+     - +8838.0 / +8840.7
+     - +28.5 / +28.4
+ Against flat timing of the same layouts the models are
 optimistic at some slice pins, by 0.6 ps at the median and at worst 2.7 ps on
 output hold, 0.8 ps on input setup and 0.9 ps on input hold
 (``make flat-boundary``). The worst boundary slack of each kind with the

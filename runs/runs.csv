@@ -28,3 +28,6 @@ mastic_hn_signoff_2,2026-12-20,baa5feb,mastic_hn,signoff,0.190,0.000,0.008,0,0,2
 ir_125_2,2026-12-20,1e878e5,mastic_hn,ir,,,,,,,,M8 and M9 straps at 10 um and pads over every strap of their net; built in a scratch folder; top 1.51% VDD and 1.60% VSS of 2.25%; flat 1.93% of 3%
 mastic_hn_signoff_3,2026-12-20,5a9ff25,mastic_hn,signoff,0.151,0.000,0.007,0,0,202915,42435,make signoff from a clean checkout; slice PASS again with the same figures; top 28 pass and FAIL on ir 2.67% at the eight lumped slice nodes (tool row; 1.72% elsewhere); own IR check top 1.60% of 2.25% and flat 1.93% of 3%; flat timing passes
 throughput_1,2026-12-20,7060fd6,mastic_hn,bench,,,,,,,,workload of one-sharer upgrades at a 200-cycle snoop round trip; 1000 requests per 1000 cycles at depth 32 with at most 29 open in a slice; a depth-24 copy gives 838; bench 12.8 s of 40 s
+drc_draws_1,2026-12-20,5a9ff25,both,drc,,,,,0,,,four more draws of the slice's deck and two of the top's on the layouts of run 3; all clean; 110 of 260 slice windows and at least 1228 of 3652 top windows over all draws
+release_1_0_slice,2026-12-20,70a76d2,hn_slice,signoff,0.051,0.000,0.004,0,0,16773,35298,make signoff from a clean checkout of the release; byte-identical layouts; SIGNOFF PASS; release run PASS with 17 recorded figures compared; IR 0.27%; power 39.6 mW at the BIST peak
+release_1_0_top,2026-12-20,70a76d2,mastic_hn,signoff,,,,,,,42435,first run killed for lack of memory; rerun had 24 checks passed and ir open (2.81% at the slice pin nodes; 1.799% elsewhere) with the deck running when recorded; own IR check top 1.66% and flat 1.95%; BIST on the netlists passes

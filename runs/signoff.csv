@@ -9,7 +9,7 @@ hn_slice,excepted_endpoints,0
 hn_slice,exceptions,6
 hn_slice,hold_slack_ns,0.004189
 hn_slice,period_ns,1.25
-hn_slice,power_mw,37.5705
+hn_slice,power_mw,39.561
 hn_slice,setup_slack_ns,0.05114
 hn_slice,synth_cells,27837
 hn_slice,timed_endpoints,42789

@@ -1,0 +1,225 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 70a76d2. ``make signoff SIGNOFF_FLAGS=--record`` ran
+in a clean clone of it with an empty build folder, at eight threads for the
+layout stages. Both levels were rebuilt from the RTL to GDS in about five
+minutes, and every DEF, final netlist and SPEF came out equal to the byte to
+those of the top's sign-off run 3 (commit 5a9ff25) and of the folded flow
+(``runs/flow_fold_1.rst``): slice DEF ``3320bb8b…``, top DEF ``095ce865…``.
+
+The top's sign-off run of that ``make signoff`` was killed by the kernel's
+out-of-memory killer six minutes in, while the slice's release run, the deck
+draws of ``runs/drc_draws_1.rst`` and the IR flow shared the machine, so
+``make signoff`` went on through the project's steps without it. It ended in
+error on the four steps that need the top's run (``check-sdc``,
+``flat-timing``, ``flat-boundary`` and ``handoff``), and passed every other
+step. The IR flow had been started by hand beside the top's first run
+(``make build/ir/mastic_hn/ir.log``), so the ``check-ir`` step found it done.
+
+The top's run was made again in the same build with the same command at
+eight cores (``make signoff-mastic_hn SIGNOFF_FLAGS="--record -j 8"``). That
+run had not ended when this release had to be recorded: its deck had checked
+93 of its 731 windows after 33 minutes, and every other check had reported.
+So the release has no verdict line for the top, the four steps above were not
+run on the release build, and the hand-off of the release build was not
+collected. Their figures below come from the earlier runs on the same layouts
+(the top's sign-off run 3, ``runs/sdc_1.rst`` and ``runs/flat_timing_2.rst``),
+which the release build reproduced to the byte.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS hn_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's rerun, as far as it had reported:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 444 s
+   PASS  bench        16 of 16 items passed, 561 s
+   PASS  coverage     3 of 3 items passed, 769 s
+   PASS  gatesim      24 of 24 items passed, 797 s
+   PASS  power        4 of 4 items passed, 1286 s
+   PASS  crossings    10 of 10 items passed, 1362 s
+   PASS  electrical   28 of 28 items passed, 1408 s
+   PASS  slack        63 of 63 items passed, 1414 s
+   PASS  lvs          7 of 7 items passed, 1428 s
+   PASS  macros       7 of 7 items passed, 1766 s
+   OPEN  ir           0 of 2 items passed, 2175 s
+           fail drop/VDD: 2.81 % (at most 1.8) at u_slice3 (725.226, 336.144) [open: tool: ...]
+   PASS  clocks       24 of 24 items passed, 2229 s
+   PASS  sdc          30 of 30 items passed, 2230 s
+   PASS  mutants      2 of 2 items passed, 2584 s
+
+with lock, size, structure, design, equiv, placement, grid, parasitics,
+corners, constrained and exceptions passed as well: 24 checks passed and IR
+open, with drc, routing, levels, goals and record still to report. The
+default draw of the deck passed on this layout in run 3, and the two extra
+draws of ``runs/drc_draws_1.rst`` passed on it with this version of the
+command.
+
+The slice's release run, ``signoff run signoff/hn_slice.toml --release --out
+build/signoff/hn_slice-release``, compared the recorded figures and passed
+(2,163 s):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hn_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top cannot pass a release run while its ``tool:`` row stands, and none was
+made. In its place the project's IR check gives the top 1.66% (VDD) and
+1.62% (VSS) against 2.25% at 1.25 times the peak, and 1.95% flat against 3%.
+
+Slice sign-off
+--------------
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 613 s
+   PASS  coverage     3 of 3 items passed, 1214 s
+   PASS  bench        15 of 15 items passed, 1546 s
+   PASS  sdc          29 of 29 items passed, 1741 s
+   PASS  drc          3 of 3 items passed, 1817 s
+           note: the deck ran on 52 of the die's 260 windows; --seed draws others
+   PASS  gatesim      24 of 24 items passed, 1878 s
+   PASS  mutants      2 of 2 items passed, 2003 s
+   PASS  power        3 of 3 items passed, 2390 s
+   PASS  ir           2 of 2 items passed, 2650 s
+
+Setup +51.1 ps at SS and hold +4.2 ps at FF in every mode, IR 0.27% against
+0.6%, 39.6 mW at the BIST peak, coverage 98.9% of lines and 98.2% of
+branches, mutants 29 of 30 and 16 of 20 control, grant latency 12 cycles,
+1000 requests per 1000 cycles with at most 29 open in a slice.
+
+Top sign-off and its IR item
+----------------------------
+
+The top's timing equals run 3's on the same layout: setup +150.9 ps at SS and
+hold +7.1 ps at FF, the same figures that ``make check-sdc`` gave with the
+stand-alone constraints (``runs/sdc_1.rst``). Mutants 27 of 30 and 15 of 20
+control in the default draw.
+
+The command's own IR solution (``build/signoff/mastic_hn/ir/``) lists each
+slice copy as one instance at one node:
+
+.. code-block:: text
+
+   VDD.voltage.csv
+   u_slice0,VDD,M1,98.6820,336.1440,0.681273
+   u_slice1,VDD,M1,307.5300,336.1440,0.681577
+   u_slice2,VDD,M1,516.3780,336.1440,0.681104
+   u_slice3,VDD,M1,725.2260,336.1440,0.680304
+   u_slice4,VDD,M1,98.6820,199.1340,0.681057
+   u_slice5,VDD,M1,307.5300,199.1340,0.681605
+   u_slice6,VDD,M1,98.6820,62.1240,0.681589
+   u_slice7,VDD,M1,307.5300,62.1240,0.682371
+   VSS.voltage.csv
+   u_slice6,VSS,M1,98.6820,61.7400,0.017180
+
+Its current file shows where that current enters. At each copy's centre
+column (x = 725.226 um for ``u_slice3``) the two M6 segments on either side
+of one node on each of the copy's 29 pins carry the current in, and nowhere
+else on the pins does current enter:
+
+.. code-block:: text
+
+   VDD.current.csv
+   M6,720.5840,336.1440,M6,725.2260,336.1440,1.171e-03
+   M6,725.2260,336.1440,M6,731.3840,336.1440,8.318e-04
+
+Summed over the 29 nodes of a copy, these segments carry 56.5 mA on each net,
+1.2 to 4.0 mA a node, which is the whole current of the copy at the BIST
+peak. The worst node of each copy is 4.6 um (VDD) to 10 um (VSS) along a
+0.288 um M6 pin from the nearest M7 crossing, and the drop along that stretch
+is what raises those nodes to 2.81% (VDD) and 2.45% (VSS). In the same
+solution the worst other instance is ``clkbuf_13_19_0_clk`` at 1.799% (VDD)
+and ``clkbuf_9_6_0_clk`` at 1.591% (VSS), against 1.8%.
+
+The project's IR check loads each of the slice's 522 VDD and 551 VSS
+crossings with the top's M7 straps with its own current, from the slice's own
+solution at the same peak, at 1.25 times the power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - limit at 1.25 times
+   * - slice, inside (worst copy)
+     - 0.389%
+     - 0.445%
+     - 0.75%
+   * - top, bumps to the crossings
+     - 1.658%
+     - 1.616%
+     - 2.25%
+   * - flat, the two added
+     - 1.893%
+     - 1.951%
+     - 3%
+
+The worst other instance of the command's VDD solution stands 1 um from the
+column of ``u_slice0``'s load nodes, so the lumping raises its neighbours as
+well; the project's check puts that cell at 1.505% in run 3's solution.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (``make checks``)
+     - pass: slice 2 chains of 6,419 flops, top 19 chains of 58,724
+   * - four-state reset
+     - pass
+   * - SLVT share
+     - pass: slice 1.95%, whole block 2.15%
+   * - peak load
+     - pass: BIST is the peak
+   * - memory BIST and latency on the final netlists (``check-bist-netlist``)
+     - pass
+   * - activity of both peak-load candidates (``make activity``)
+     - pass: BIST 1,000 cycles from 883.1 ns, all 64 ``fakeram_256x128`` enabled; storm 1,000 cycles from 686.9 ns, SNP 100%, each RSP-in lane 49.7%
+   * - IR at 1.25 times the peak (``make check-ir``)
+     - pass: slice 0.389% and 0.445%, top 1.658% and 1.616%, flat 1.893% and 1.951% (VDD and VSS)
+   * - outline
+     - pass: 52.0%
+   * - stand-alone constraints (``make check-sdc``)
+     - not run on the release build; on the same layouts all 18 files gave the sign-off slacks to 0.001 ps (``runs/sdc_1.rst``)
+   * - flat timing (``make flat-timing``)
+     - not run on the release build; on the same layouts hold at FF is -2.7 ps at ``rspin0_credit``, every other figure passes (``runs/flat_timing_2.rst``); open in ``signoff/pending``
+   * - slice models against flat (``make flat-boundary``)
+     - not run on the release build; on the same layouts the models are optimistic by up to 2.7 ps at some pins (``runs/flat_timing_2.rst``); open in ``signoff/pending``
+
+The IR figures of the top differ from run 3's (1.505% and 1.604%) because the
+bench changed since, and with it the activity of the BIST window that the
+check reads.
+
+Size
+----
+
+``make cell-counts`` on the release build:
+
+.. code-block:: text
+
+   stage                          hn_slice  mastic_hn  whole block
+   synthesized                       27827      24002       246618
+   placed (no taps or fill)          30617      33007       277943
+   final (no taps or fill)           35298      42435       324819
+
+   final, by kind                 hn_slice  mastic_hn  whole block
+   synthesized logic                 27666      23875       245203
+   clock tree                          499        510         4502
+   hold buffers                       3829       2444        33076
+   timing repair                      3120       8156        33116
+   slew, load and wire repeaters        37       7444         7740
+   port buffers                        147          6         1182
+   taps                               3453       3248        30872
+   memories                             10          0           80

@@ -19,27 +19,36 @@ IR maps at 1.25 times the peak load in `doc/images/*_ir_*.png`.
 ## Status
 
 Release 1.0 is commit 70a76d2 (tag `v1.0`). `make signoff` ran from a clean
-checkout of it with an empty build folder (`runs/release_1_0.rst`), and every
-figure below comes from that run unless its row names another.
+checkout of it with an empty build folder (`runs/release_1_0.rst`), and
+rebuilt both levels to the byte-identical layouts of the earlier runs.
 
 - `hn_slice` is signed off: SIGNOFF PASS, and the sign-off command's release
-  run (`--release`) of the same layout passes too.
-- `mastic_hn` is not signed off. Its run ends in SIGNOFF OPEN with one open
-  item, IR, which stands in `signoff/pending` as a `tool:` row. The command's
-  solution loads each slice copy's current at one node in the middle of each
-  of its 29 M6 pins of a net, so its eight worst points (2.67% against 1.8%)
-  are the drop along a few microns of one slice pin, which the specification
-  counts in the slice's own share. Every other instance of the top is within
-  1.72%. The project's IR check, which loads each of the slice's 1,073
-  crossings with the top's M7 straps with its own current, stands in and
-  passes: top 1.60% against 2.25% and flat 1.93% against 3%, at 1.25 times
-  the peak. A release run of the top cannot pass while that row stands.
-- Two of the project's own checks fail and stand in `signoff/pending`: flat
-  hold at the FF corner is -2.7 ps at the output `rspin0_credit` when the
-  port's reference clock is taken late (the sign-off timer, which takes it
-  early, gives +27.0 ps), and the slice's timing models are optimistic
-  against flat timing by up to 2.7 ps at some slice pins, though every
-  boundary path passes flat.
+  run (`--release`) of the same layout passes too, with every recorded figure
+  compared.
+- `mastic_hn` is not signed off. In the release build its sign-off run was
+  killed for lack of memory while other runs shared the machine, and its
+  rerun had not ended when the release was recorded: 24 checks had passed,
+  IR was OPEN as listed, and the deck was still running. The top's last whole
+  run on this layout (run 3, `runs/mastic_hn_signoff_3.rst`) passed every
+  check but IR, and the deck's two extra draws on it pass.
+- The top's IR item stands in `signoff/pending` as a `tool:` row. The
+  command's solution loads each slice copy's current at one node in the
+  middle of each of its 29 M6 pins of a net, so its eight worst points (2.81%
+  against 1.8%) are the drop along a few microns of one slice pin, which the
+  specification counts in the slice's own share. Every other instance of the
+  top is within 1.799%. The project's IR check, which loads each of the
+  slice's 1,073 crossings with the top's M7 straps with its own current,
+  stands in and passes: top 1.66% against 2.25% and flat 1.95% against 3%, at
+  1.25 times the peak. A release run of the top cannot pass while that row
+  stands.
+- Two of the project's own checks fail on these layouts and stand in
+  `signoff/pending`: flat hold at the FF corner is -2.7 ps at the output
+  `rspin0_credit` when the port's reference clock is taken late (the sign-off
+  timer, which takes it early, gives +27.0 ps), and the slice's timing models
+  are optimistic against flat timing by up to 2.7 ps at some slice pins,
+  though every boundary path passes flat. These two, and the stand-alone
+  constraints' check, need the top's run and were not repeated in the
+  release build (`runs/flat_timing_2.rst`, `runs/sdc_1.rst`).
 
 The RTL is frozen at commit 9fa8ef4 (`runs/rtl_freeze.rst`); no change since
 has touched it.
@@ -51,28 +60,30 @@ has touched it.
 | RTL of both levels, testbench and reference model | frozen at 9fa8ef4; twelve runs pass on RTL, and BIST and latency on the final netlists of the whole block |
 | outline | L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² at 52% (specification, Area and floorplan); the locked die-area goal of 354,650 um² on its bounding box |
 | hn_slice | SIGNOFF PASS, and the release run passes (`runs/release_1_0.rst`) |
-| mastic_hn | SIGNOFF OPEN, IR the only open item, as a `tool:` row; the project's IR check stands in |
-| project's own checks | scan shift, four-state reset, SLVT share, peak load, BIST on the netlists, stand-alone constraints, IR at 1.25 times, outline pass; flat timing and the slice models against flat are open |
-| hand-off | `make handoff`: layouts, netlists, SPEF, stand-alone and source constraints, the slice's LEF and Liberty models, IR maps and tables, peak-load activity, with checksums (`doc/integration.rst`) |
+| mastic_hn | not signed off: IR open as a `tool:` row with the project's IR check standing in; the release build's rerun had 24 checks passed and the deck running when recorded |
+| project's own checks | scan shift, four-state reset, SLVT share, peak load, BIST on the netlists, activity, IR at 1.25 times and outline pass in the release build; stand-alone constraints pass on the same layouts; flat timing and the slice models against flat are open |
+| hand-off | `make handoff`: layouts, netlists, SPEF, stand-alone and source constraints, the slice's LEF and Liberty models, IR maps and tables, peak-load activity, with checksums (`doc/integration.rst`); not collected in the release build, since it needs the top's run |
 
 ## Targets and results
 
-Figures come from the release run at commit 70a76d2 (`runs/release_1_0.rst`)
-unless the source column names another run.
+Figures come from the release build at commit 70a76d2
+(`runs/release_1_0.rst`) unless the source column names another run. The
+top's timing comes from its run 3 and the stand-alone constraints' check,
+both on the same layout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | slack >= 0 | slice +51.1 ps, top +150.9 ps; flat +78.6 ps | sign-off runs, `make flat-timing` |
-| hold at SS and FF | slack >= 0 | slice +4.2 ps, top +7.1 ps; flat -2.7 ps at the output `rspin0_credit` with its reference taken late (open), every other endpoint passes | sign-off runs, `make flat-timing` |
-| static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | sign-off: slice 0.27%; top 2.67% at the slice pin nodes (`tool:` row), 1.72% elsewhere. Own check at 1.25 times: slice 0.44%, top 1.60%, flat 1.93% | sign-off runs, `make check-ir` |
+| setup, every mode, SS with 5% OCV | slack >= 0 | slice +51.1 ps, top +150.9 ps; flat +78.6 ps | slice sign-off; top run 3 and `runs/sdc_1.rst`; `runs/flat_timing_2.rst` |
+| hold at SS and FF | slack >= 0 | slice +4.2 ps, top +7.1 ps; flat -2.7 ps at the output `rspin0_credit` with its reference taken late (open), every other endpoint passes | as above |
+| static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | sign-off: slice 0.27%; top 2.81% (VDD) at the slice pin nodes (`tool:` row), 1.80% elsewhere. Own check at 1.25 times: slice 0.45%, top 1.66%, flat 1.95% | sign-off runs, `make check-ir` |
 | memory BIST | passes in simulation on the final netlist | passes on the top's routed netlist with eight copies of the slice's: two runs of 2,568 and 2,566 cycles, `mbist_done` 1 and `mbist_fail` 0, neither unknown after reset | `make check-bist-netlist` |
 | SLVT share of cells | at most 35% | slice 1.95%, whole block 2.15% | `make checks` |
 | outline | fixed at RTL freeze from 52% | L of 248,193 um² at 52.0%; bounding box 354,627 um² against the goal of 354,650 | `make check-outline`, sign-off goals |
-| mesh port budgets | 500 ps in and out | held by the constraints; sdc and slack pass at both levels, and the stand-alone constraints give the same slacks | sign-off runs, `make check-sdc` |
-| register port budgets | 5 ns in and out | as above | sign-off runs, `make check-sdc` |
+| mesh port budgets | 500 ps in and out | held by the constraints; sdc and slack pass at both levels, and the stand-alone constraints give the same slacks | sign-off runs, `runs/sdc_1.rst` |
+| register port budgets | 5 ns in and out | as above | sign-off runs, `runs/sdc_1.rst` |
 | grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice, on RTL and on the final netlists | bench test=latency, `make check-bist-netlist` |
 | sustained request rate at the sizing point | 1000 per 1000 cycles, one-sharer upgrades, 200-cycle snoop round trip | 1000, with at most 29 requests open in a slice; a depth-24 copy reaches 838 | bench test=workload, `runs/throughput_1.rst` |
-| peak load for IR | larger of the upgrade storm and BIST | BIST on all slices, 313.2 mW for the block, 258.6 mW of it in the memories against 4.6 mW in the storm | sign-off power, `make checks` (peak load) |
+| peak load for IR | larger of the upgrade storm and BIST | BIST on all slices: 258.6 mW in the memories against 4.6 mW in the storm; each slice 39.6 mW at the BIST peak | `make checks` (peak load), slice sign-off power |
 | coverage | 90% of lines and branches | slice 98.9% and 98.2%, top 99.0% and 97.4% | sign-off runs, and CI |
 | size: slice | estimate 25,000 cells, ceiling 50,000 | 27,827 synthesized, 30,617 placed, 35,298 after routing (taps and fill aside) | `make cell-counts` |
 | size: top's own logic | estimate 14,000 cells, ceiling 28,000 | 24,002 synthesized, 33,007 placed, 42,435 after routing | `make cell-counts` |
@@ -172,6 +183,6 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   (survivors rerun against the new bench). The survivors that remain at both
   levels are listed in `runs/mutants_1.rst`, each with the reason that no
   present run sees it.
-- The sign-off deck's draws covered 110 of the slice's 260 windows over five
-  draws, and the top's three draws the windows given in
-  `runs/drc_draws_1.rst`; the rest were not checked.
+- The sign-off deck's draws, all clean, covered 110 of the slice's 260
+  windows over five draws and at least 1,228 of the top's 3,652 over three
+  (`runs/drc_draws_1.rst`); the rest were not checked.
