@@ -254,7 +254,7 @@ Slice models at the top
 The top is timed with the slice's Liberty models in its own flow and in its
 sign-off run. The table gives the worst boundary slack of the top (paths into
 and out of the slice copies) with the models and flat, in ps, from
-``make flat-boundary`` in the release run (``runs/release_1_0.rst``), on the
+``make flat-boundary`` on the layouts of the release (``runs/flat_timing_2.rst``), on the
 router's timer and extraction. The mbist mode equals func.
 
 .. list-table::

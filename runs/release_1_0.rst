@@ -223,3 +223,11 @@ Size
    port buffers                        147          6         1182
    taps                               3453       3248        30872
    memories                             10          0           80
+
+Pictures
+--------
+
+The IR maps in ``doc/images`` (``hn_slice_ir_*``, ``mastic_hn_ir_*`` and
+``flat_ir_*``, VDD and VSS) are the release build's ``make check-ir`` maps at
+1.25 times the peak. The routed pictures (``*_route.png``) were drawn from
+run 3's layouts, which the release build reproduced to the byte.
