@@ -84,7 +84,7 @@ both on the same layout.
 | grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice, on RTL and on the final netlists | bench test=latency, `make check-bist-netlist` |
 | sustained request rate at the sizing point | 1000 per 1000 cycles, one-sharer upgrades, 200-cycle snoop round trip | 1000, with at most 29 requests open in a slice; a depth-24 copy reaches 838 | bench test=workload, `runs/throughput_1.rst` |
 | peak load for IR | larger of the upgrade storm and BIST | BIST on all slices: 258.6 mW in the memories against 4.6 mW in the storm; each slice 39.6 mW at the BIST peak | `make checks` (peak load), slice sign-off power |
-| coverage | 90% of lines and branches | slice 98.9% and 98.2%, top 99.0% and 97.4% | sign-off runs, and CI |
+| coverage | 90% of lines and branches | slice 98.9% and 98.2% (release build); top 99.0% and 97.4% (run 3), and passing again in the release build's rerun | sign-off runs, and CI |
 | size: slice | estimate 25,000 cells, ceiling 50,000 | 27,827 synthesized, 30,617 placed, 35,298 after routing (taps and fill aside) | `make cell-counts` |
 | size: top's own logic | estimate 14,000 cells, ceiling 28,000 | 24,002 synthesized, 33,007 placed, 42,435 after routing | `make cell-counts` |
 | size: whole block | about 214,000 cells as placed, 80 memories | 277,943 placed and 324,819 after routing (taps and fill aside), 80 memories | `make cell-counts` |
