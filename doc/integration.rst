@@ -121,7 +121,8 @@ Hand-off set
 
 ``make handoff`` collects the set below into ``build/handoff`` after
 ``make signoff`` has run, and writes ``MANIFEST`` with the SHA-256 checksum of
-every file. Paths are relative to that folder.
+every file. Paths are relative to that folder. The manifest of the release build (66 files) is
+``runs/release_1_0_handoff.sha256``, copied from that run's ``MANIFEST``.
 
 .. list-table::
    :header-rows: 1

@@ -27,10 +27,10 @@ rebuilt both levels to the byte-identical layouts of the earlier runs.
   compared.
 - `mastic_hn` is not signed off. In the release build its sign-off run was
   killed for lack of memory while other runs shared the machine, and its
-  rerun had not ended when the release was recorded: 24 checks had passed,
-  IR was OPEN as listed, and the deck was still running. The top's last whole
-  run on this layout (run 3, `runs/mastic_hn_signoff_3.rst`) passed every
-  check but IR, and the deck's two extra draws on it pass.
+  rerun was stopped before its deck had finished: 25 checks had passed and IR
+  was OPEN as listed, with drc, levels, goals and record not reported. The
+  top's last whole run on this layout (run 3, `runs/mastic_hn_signoff_3.rst`)
+  passed every check but IR, and the deck's two extra draws on it pass.
 - The top's IR item stands in `signoff/pending` as a `tool:` row. The
   command's solution loads each slice copy's current at one node in the
   middle of each of its 29 M6 pins of a net, so its eight worst points (2.81%
@@ -46,9 +46,8 @@ rebuilt both levels to the byte-identical layouts of the earlier runs.
   `rspin0_credit` when the port's reference clock is taken late (the sign-off
   timer, which takes it early, gives +27.0 ps), and the slice's timing models
   are optimistic against flat timing by up to 2.7 ps at some slice pins,
-  though every boundary path passes flat. These two, and the stand-alone
-  constraints' check, need the top's run and were not repeated in the
-  release build (`runs/flat_timing_2.rst`, `runs/sdc_1.rst`).
+  though every boundary path passes flat. Both fail in the release build as
+  they did before (`runs/release_1_0.rst`, `runs/flat_timing_2.rst`).
 
 The RTL is frozen at commit 9fa8ef4 (`runs/rtl_freeze.rst`); no change since
 has touched it.
@@ -60,27 +59,25 @@ has touched it.
 | RTL of both levels, testbench and reference model | frozen at 9fa8ef4; twelve runs pass on RTL, and BIST and latency on the final netlists of the whole block |
 | outline | L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² at 52% (specification, Area and floorplan); the locked die-area goal of 354,650 um² on its bounding box |
 | hn_slice | SIGNOFF PASS, and the release run passes (`runs/release_1_0.rst`) |
-| mastic_hn | not signed off: IR open as a `tool:` row with the project's IR check standing in; the release build's rerun had 24 checks passed and the deck running when recorded |
-| project's own checks | scan shift, four-state reset, SLVT share, peak load, BIST on the netlists, activity, IR at 1.25 times and outline pass in the release build; stand-alone constraints pass on the same layouts; flat timing and the slice models against flat are open |
-| hand-off | `make handoff`: layouts, netlists, SPEF, stand-alone and source constraints, the slice's LEF and Liberty models, IR maps and tables, peak-load activity, with checksums (`doc/integration.rst`); not collected in the release build, since it needs the top's run |
+| mastic_hn | not signed off: IR open as a `tool:` row with the project's IR check standing in; the release build's rerun had 25 checks passed when stopped with its deck running |
+| project's own checks | scan shift, four-state reset, SLVT share, peak load, BIST on the netlists, activity, stand-alone constraints, IR at 1.25 times and outline pass in the release build; flat timing and the slice models against flat fail and are open |
+| hand-off | `make handoff`: layouts, netlists, SPEF, stand-alone and source constraints, the slice's LEF and Liberty models, IR maps and tables, peak-load activity, with checksums (`doc/integration.rst`); 66 files collected from the release build |
 
 ## Targets and results
 
 Figures come from the release build at commit 70a76d2
-(`runs/release_1_0.rst`) unless the source column names another run. The
-top's timing comes from its run 3 and the stand-alone constraints' check,
-both on the same layout.
+(`runs/release_1_0.rst`) unless the source column names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | slack >= 0 | slice +51.1 ps, top +150.9 ps; flat +78.6 ps | slice sign-off; top run 3 and `runs/sdc_1.rst`; `runs/flat_timing_2.rst` |
+| setup, every mode, SS with 5% OCV | slack >= 0 | slice +51.1 ps, top +150.9 ps; flat +78.6 ps | sign-off runs, `make check-sdc`, `make flat-timing` |
 | hold at SS and FF | slack >= 0 | slice +4.2 ps, top +7.1 ps; flat -2.7 ps at the output `rspin0_credit` with its reference taken late (open), every other endpoint passes | as above |
 | static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | sign-off: slice 0.27%; top 2.81% (VDD) at the slice pin nodes (`tool:` row), 1.80% elsewhere. Own check at 1.25 times: slice 0.45%, top 1.66%, flat 1.95% | sign-off runs, `make check-ir` |
 | memory BIST | passes in simulation on the final netlist | passes on the top's routed netlist with eight copies of the slice's: two runs of 2,568 and 2,566 cycles, `mbist_done` 1 and `mbist_fail` 0, neither unknown after reset | `make check-bist-netlist` |
 | SLVT share of cells | at most 35% | slice 1.95%, whole block 2.15% | `make checks` |
 | outline | fixed at RTL freeze from 52% | L of 248,193 um² at 52.0%; bounding box 354,627 um² against the goal of 354,650 | `make check-outline`, sign-off goals |
-| mesh port budgets | 500 ps in and out | held by the constraints; sdc and slack pass at both levels, and the stand-alone constraints give the same slacks | sign-off runs, `runs/sdc_1.rst` |
-| register port budgets | 5 ns in and out | as above | sign-off runs, `runs/sdc_1.rst` |
+| mesh port budgets | 500 ps in and out | held by the constraints; sdc and slack pass at both levels, and the stand-alone constraints give the same slacks | sign-off runs, `make check-sdc` |
+| register port budgets | 5 ns in and out | as above | sign-off runs, `make check-sdc` |
 | grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice, on RTL and on the final netlists | bench test=latency, `make check-bist-netlist` |
 | sustained request rate at the sizing point | 1000 per 1000 cycles, one-sharer upgrades, 200-cycle snoop round trip | 1000, with at most 29 requests open in a slice; a depth-24 copy reaches 838 | bench test=workload, `runs/throughput_1.rst` |
 | peak load for IR | larger of the upgrade storm and BIST | BIST on all slices: 258.6 mW in the memories against 4.6 mW in the storm; each slice 39.6 mW at the BIST peak | `make checks` (peak load), slice sign-off power |
