@@ -30,4 +30,4 @@ mastic_hn_signoff_3,2026-12-20,5a9ff25,mastic_hn,signoff,0.151,0.000,0.007,0,0,2
 throughput_1,2026-12-20,7060fd6,mastic_hn,bench,,,,,,,,workload of one-sharer upgrades at a 200-cycle snoop round trip; 1000 requests per 1000 cycles at depth 32 with at most 29 open in a slice; a depth-24 copy gives 838; bench 12.8 s of 40 s
 drc_draws_1,2026-12-20,5a9ff25,both,drc,,,,,0,,,four more draws of the slice's deck and two of the top's on the layouts of run 3; all clean; 110 of 260 slice windows and at least 1228 of 3652 top windows over all draws
 release_1_0_slice,2026-12-20,70a76d2,hn_slice,signoff,0.051,0.000,0.004,0,0,16773,35298,make signoff from a clean checkout of the release; byte-identical layouts; SIGNOFF PASS; release run PASS with 17 recorded figures compared; IR 0.27%; power 39.6 mW at the BIST peak
-release_1_0_top,2026-12-20,70a76d2,mastic_hn,signoff,,,,,,,42435,first run killed for lack of memory; rerun had 24 checks passed and ir open (2.81% at the slice pin nodes; 1.799% elsewhere) with the deck running when recorded; own IR check top 1.66% and flat 1.95%; BIST on the netlists passes
+release_1_0_top,2026-12-20,70a76d2,mastic_hn,signoff,,,,,,,42435,first run killed for lack of memory; rerun stopped with 25 checks passed and ir open (2.81% at the slice pin nodes; 1.799% elsewhere) before its deck finished; check-sdc passes; flat timing -2.7 ps and models against flat fail as listed; handoff 66 files; own IR check top 1.66% and flat 1.95%; BIST on the netlists passes
