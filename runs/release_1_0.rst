@@ -9,7 +9,7 @@ those of the top's sign-off run 3 (commit 5a9ff25) and of the folded flow
 (``runs/flow_fold_1.rst``): slice DEF ``3320bb8b…``, top DEF ``095ce865…``.
 
 The top's sign-off run of that ``make signoff`` was killed by the kernel's
-out-of-memory killer six minutes in, while the slice's release run, the deck
+out-of-memory killer about ten minutes in, while the slice's release run, the deck
 draws of ``runs/drc_draws_1.rst`` and the IR flow shared the machine, so
 ``make signoff`` went on through the project's steps without it. It ended in
 error on the four steps that need the top's run (``check-sdc``,
@@ -20,8 +20,8 @@ step. The IR flow had been started by hand beside the top's first run
 The top's run was made again in the same build with the same command at
 eight cores (``make signoff-mastic_hn SIGNOFF_FLAGS="--record -j 8"``). Its
 deck went slowly beside the other runs (101 of 731 windows after 34 minutes),
-and it was stopped before the release had to be recorded, once every other
-check but levels, goals and record had reported. So the release has no
+and it was stopped before the release had to be recorded, with drc, levels,
+goals and record not yet reported. So the release has no
 verdict line for the top.
 
 The four steps that need the top's run were then run on the release build
@@ -56,7 +56,8 @@ The top's rerun, as far as it had reported:
    PASS  lvs          7 of 7 items passed, 1428 s
    PASS  macros       7 of 7 items passed, 1766 s
    OPEN  ir           0 of 2 items passed, 2175 s
-           fail drop/VDD: 2.81 % (at most 1.8) at u_slice3 (725.226, 336.144) [open: tool: ...]
+           fail drop/VDD: 2.8137 % (at most 1.8), 19.7 mV at u_slice3 (725.226, 336.144) [open: tool: ...]
+           fail drop/VSS: 2.4543 % (at most 1.8), 17.2 mV at u_slice6 (98.682, 61.74) [open: tool: ...]
    PASS  clocks       24 of 24 items passed, 2229 s
    PASS  sdc          30 of 30 items passed, 2230 s
    PASS  mutants      2 of 2 items passed, 2584 s
