@@ -163,6 +163,9 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 ## Open work
 
+- A whole run of the top on the release build that reaches its verdict. It
+  must run alone: beside other runs it was killed for lack of memory once,
+  and its deck slowed to a few windows a minute.
 - `mastic_hn:ir` (`tool:`): the sign-off command's IR solution at the top
   loads each hardened slice's current at the middle of each of its M6 pins;
   the project's IR check stands in. A release run of the top cannot pass
