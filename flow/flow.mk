@@ -139,9 +139,15 @@ gds-hn_slice: $(FINAL_hn_slice)/final.gds
 
 # Slice views for the top from the routed slice, one session a corner. The
 # driving cell of the inputs would be counted into every arc, so the views see
-# constraints without it.
+# constraints without it. The arcs as written lump the top's net at each
+# output pin, which made them up to 2.7 ps optimistic against flat timing
+# (runs/flat_timing_2.rst), so every delay arc is widened by the margin both
+# ways and every setup and hold constraint raised by it.
+VIEW_MARGIN_PS := 5
 $(SLICE_VIEWS)/views.digest: $(FINAL_hn_slice)/final.done FORCE
-	$(call digest,$(FINAL_hn_slice)/final.odb $(FINAL_hn_slice)/final.spef $(wildcard $(dir $(SDC_hn_slice))*.sdc) flow/load.tcl flow/views.tcl)
+	@mkdir -p $(@D) && echo "margin $(VIEW_MARGIN_PS)" > $(@D)/margin.txt
+	$(call digest,$(FINAL_hn_slice)/final.odb $(FINAL_hn_slice)/final.spef $(wildcard $(dir $(SDC_hn_slice))*.sdc) flow/load.tcl flow/views.tcl \
+	  scripts/view_margin.py $(@D)/margin.txt)
 
 $(SLICE_VIEWS)/hn_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/hn_slice_$(corner).lib) &: $(SLICE_VIEWS)/views.digest
 	for sdc in $(dir $(SDC_hn_slice))*.sdc; do grep -v set_driving_cell $$sdc > $(SLICE_VIEWS)/$$(basename $$sdc); done
@@ -149,6 +155,8 @@ $(SLICE_VIEWS)/hn_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/hn_s
 	  $(call stage_env,hn_slice) FLOW_CORNER=$$corner FLOW_VIEWS=$(SLICE_VIEWS) FLOW_SDC=$(SLICE_VIEWS)/$(notdir $(SDC_hn_slice)) \
 	    FLOW_VIEW_DB=$(FINAL_hn_slice)/final.odb FLOW_VIEW_SPEF=$(FINAL_hn_slice)/final.spef \
 	    $(PNR) -exit flow/views.tcl 2>&1 | tee $(SLICE_VIEWS)/views_$$corner.log; \
+	  python3 scripts/view_margin.py $(SLICE_VIEWS)/hn_slice_$${corner}_arcs.lib $(SLICE_VIEWS)/hn_slice_$$corner.lib \
+	    --margin $(VIEW_MARGIN_PS) || exit 1; \
 	done
 
 .PHONY: views-hn_slice check-floorplan-selftest FORCE

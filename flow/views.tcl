@@ -18,7 +18,7 @@ if {[info exists ::env(FLOW_VIEW_SPEF)] && $::env(FLOW_VIEW_SPEF) ne ""} {
 }
 
 # one corner a session, so the view holds that corner's delays alone
-write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $views/${level}_${corner}_arcs.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
