@@ -37,6 +37,7 @@ estimate_parasitics -placement
 read_constraints_after_tree
 if {$top_level} {
   check_register_clock
+  hold_ports_with_margin
 }
 report_clock_skew {*}$clock_report_options -digits 1 > $reports/3_cts_skew_before_repair.rpt
 set before [corner_slacks]

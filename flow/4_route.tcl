@@ -9,6 +9,9 @@ read_db $out/3_cts.odb
 set_wire_values
 estimate_parasitics -placement
 read_constraints_after_tree
+if {$top_level} {
+  hold_ports_with_margin
+}
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-$max_signal_layer -clock $clock_layers
 set_dont_use $dont_use_cells

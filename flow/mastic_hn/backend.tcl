@@ -89,3 +89,13 @@ proc buffer_bare_inputs {buffer_cell} {
   }
   puts "ports: [llength $buffered] inputs buffered: $buffered"
 }
+
+# Port hold against the port reference with margins of their own, for repair
+# only. The constraints leave their port lists and reference in these globals.
+proc hold_ports_with_margin {} {
+  set inputs [concat $::mesh_inputs $::west_inputs]
+  set outputs [concat $::mesh_outputs $::west_outputs]
+  set_input_delay {*}$::outside -min [expr {-$::input_hold_margin}] $inputs
+  set_output_delay {*}$::outside -min [expr {-$::output_hold_margin}] $outputs
+  puts "port hold margins: $::input_hold_margin ps on [llength $inputs] inputs, $::output_hold_margin ps on [llength $outputs] outputs, against $::outside"
+}

@@ -96,6 +96,14 @@ set cts_setup_margin 40
 set cts_setup_moves size,swap,vt_swap,buffer
 set cts_setup_floor_ns -0.030
 set hold_margin 5
+# Sign-off takes each port's reference register one corner at a time, and such a
+# register can share less of the tree with the launching register than the
+# one register the flow takes for both corners (7 against 34 ps of common path
+# at FF on rspin0_credit). Output hold is repaired as if none were shared.
+set output_hold_margin 30
+# An input's hold counts from the early arrival at that register, which stood
+# 6.7 ps later in sign-off than in the flow at FF on mbist_start.
+set input_hold_margin 15
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
