@@ -68,7 +68,8 @@ endef
 $(foreach session,$(STANDALONE_SESSIONS),$(eval $(call standalone_rule,$(session))))
 
 .PHONY: standalone-sdc check-sdc check-sdc-selftest $(STANDALONE_SESSIONS:%=check-sdc-session-%)
-standalone-sdc: $(STANDALONE_SDC)
+standalone-sdc:
+	@$(MAKE) --no-print-directory -j$(STANDALONE_JOBS) $(STANDALONE_SDC)
 	@echo "standalone-sdc: $(words $(STANDALONE_SDC)) files in $(STANDALONE)"
 
 # Each stand-alone file is timed on the final netlist and the sign-off run's
