@@ -246,8 +246,10 @@ that covers its fix.
        reference computed on the flat netlist lands on a register inside a
        slice, where the top's run gives +7.1 ps.
      - Flat timing takes each top port's reference from the registers of the
-       top's run.
-     - ``runs/flat_timing_2.rst``
+       top's run, which gave -2.7 ps at FF. The top's flow now repairs port
+       hold with margins that cover the register that sign-off takes at each
+       corner, and the rebuilt top has +5.2 ps of hold flat.
+     - ``runs/flat_timing_2.rst``, ``runs/flat_timing_3.rst``
    * - RV-7
      - The shipped constraints sourced a helper of the sign-off installation
        and computed the port references while read, so integration could not
@@ -263,8 +265,9 @@ that covers its fix.
      - ``make handoff`` ships both candidates' activity on the final
        netlists, the maps of each level and flat with their tables, and the
        integration notes compare boundary slack on the models with flat
-       timing.
-     - ``doc/integration.rst``, the release run
+       timing. The models were optimistic at some pins by up to 2.7 ps, and
+       are now written with 5 ps each way, after which no pin is.
+     - ``doc/integration.rst``, ``runs/flat_timing_3.rst``, the release run
    * - RV-9
      - The slice's and the top's stage scripts for the clock tree, routing
        and finishing repeated each other.

@@ -244,19 +244,29 @@ SPEF in the hand-off is the router's extraction, which gives the slice 2.4 ps
 less setup slack in func at SS.
 
 Timers differ in the clock arrival that they take at the reference register
-for the hold check of an output. The sign-off timer takes the early arrival
-and gives ``rspin0_credit`` +27.0 ps of hold at FF. A timer that takes the late
-arrival and credits the common clock path gives -2.7 ps, which is the margin
-a receiving register would see. That port is an open item of this release.
+for the hold check of an output. The sign-off timer takes the early arrival.
+A timer that takes the late arrival and credits the common clock path with
+the launching register reads less, and by how much depends on which register
+the reference is. The top's flow repairs port hold with 30 ps on outputs and
+15 ps on inputs beyond the constraints, so that every reading passes: flat,
+with the registers of the table, the worst hold at FF is +5.2 ps
+(``runs/flat_timing_3.rst``).
 
 Slice models at the top
 -----------------------
 
 The top is timed with the slice's Liberty models in its own flow and in its
-sign-off run. The table gives the worst boundary slack of the top (paths into
-and out of the slice copies) with the models and flat, in ps, from
-``make flat-boundary`` on the layouts of the release (``runs/flat_timing_2.rst``), on the
-router's timer and extraction. The mbist mode equals func.
+sign-off run. Each model is written from the routed slice in a session with
+one corner loaded, from the slice's constraints without ``set_driving_cell``.
+The arcs as written lump the top's net at each output pin, which left them
+up to 2.7 ps optimistic against flat timing. Every clock-to-output arc is
+therefore given twice, with its delays 5 ps above and 5 ps below the written
+ones, so that a timer takes the upper arc for setup and the lower for hold,
+and every setup and hold constraint is 5 ps above the written one. The table
+gives the worst boundary slack of the top (paths into and out of the slice
+copies) with the models and flat, in ps, from ``make flat-boundary`` on the
+release layouts, on the router's timer and extraction. The mbist mode equals
+func.
 
 .. list-table::
    :header-rows: 1
@@ -269,32 +279,28 @@ router's timer and extraction. The mbist mode equals func.
      - out of the slices, hold
    * - func
      - SS
-     - +162.0 / +162.8
-     - +83.1 / +84.1
-     - +162.0 / +162.8
-     - +74.0 / +74.1
+     - +164.8 / +175.8
+     - +88.5 / +94.5
+     - +164.8 / +175.8
+     - +66.3 / +70.7
    * - func
      - FF
-     - +615.9 / +615.3
-     - +38.5 / +39.3
-     - +623.1 / +623.4
-     - +28.5 / +28.4
+     - +594.6 / +598.8
+     - +39.0 / +44.9
+     - +630.6 / +641.3
+     - +29.6 / +33.9
    * - shift
      - SS
-     - +8529.7 / +8529.0
-     - +83.1 / +84.1
-     - +8345.3 / +8348.2
-     - +74.0 / +74.1
+     - +8557.4 / +8561.6
+     - +88.5 / +94.5
+     - +8293.2 / +8301.5
+     - +66.3 / +70.7
    * - shift
      - FF
-     - +8954.9 / +8954.3
-     - +38.5 / +39.3
-     - +8838.0 / +8840.7
-     - +28.5 / +28.4
- Against flat timing of the same layouts the models are
-optimistic at some slice pins, by 0.6 ps at the median and at worst 2.7 ps on
-output hold, 0.8 ps on input setup and 0.9 ps on input hold
-(``make flat-boundary``). The worst boundary slack of each kind with the
-models and flat agree within 2.9 ps, and every boundary path passes flat. A
-chip-level timing run that uses the models must keep 3 ps of hold and 1 ps of
-setup at the slice pins until the models are written with that margin.
+     - +8963.6 / +8967.8
+     - +39.0 / +44.9
+     - +8818.2 / +8826.4
+     - +29.6 / +33.9
+
+Pin by pin, no model slack is above the flat slack through the same pin, in
+any mode or corner (2,459 pins of eight copies a session).

@@ -31,3 +31,4 @@ throughput_1,2026-12-20,7060fd6,mastic_hn,bench,,,,,,,,workload of one-sharer up
 drc_draws_1,2026-12-20,5a9ff25,both,drc,,,,,0,,,four more draws of the slice's deck and two of the top's on the layouts of run 3; all clean; 110 of 260 slice windows and at least 1228 of 3652 top windows over all draws
 release_1_0_slice,2026-12-20,70a76d2,hn_slice,signoff,0.051,0.000,0.004,0,0,16773,35298,make signoff from a clean checkout of the release; byte-identical layouts; SIGNOFF PASS; release run PASS with 17 recorded figures compared; IR 0.27%; power 39.6 mW at the BIST peak
 release_1_0_top,2026-12-20,70a76d2,mastic_hn,signoff,,,,,,,42435,first run killed for lack of memory; rerun stopped with 25 checks passed and ir open (2.81% at the slice pin nodes; 1.799% elsewhere) before its deck finished; check-sdc passes; flat timing -2.7 ps and models against flat fail as listed; handoff 66 files; own IR check top 1.66% and flat 1.95%; BIST on the netlists passes
+flat_timing_3,2026-12-20,216f939,mastic_hn,signoff,0.165,0.000,0.003,6,0,202988,,top rebuilt on slice views widened 5 ps each way and with port hold repaired at 30 ps (outputs) and 15 ps (inputs) beyond the constraints; sign-off slack and electrical pass; flat hold +5.2 ps at FF; no view optimistic at any pin
