@@ -153,6 +153,8 @@ module mastic_hn_tb;
   int writes_in_flight;
   int answers_in_flight;
   int hazard_live[8];
+  int write_done_owed[bit [45:0]];
+  int write_due[bit [45:0]];
 
   // mesh stop settings
   int snoop_delay[CORES];
@@ -164,6 +166,8 @@ module mastic_hn_tb;
   bit pair_responses;
   bit snp_credit_stall;
   bit rsp_credit_stall;
+  bit extra_snp_credit;
+  bit extra_rsp_credit;
 
   // credit accounting
   int req_credits;
@@ -596,6 +600,9 @@ module mastic_hn_tb;
     end
     if (flit[20:18] != slice_of(line))
       fail($sformatf("grant for line %h names slice %0d", line, flit[20:18]));
+    if (opcode != OUT_WB_GO && opcode != OUT_WB_CANCEL && write_done_owed.exists(line))
+      fail($sformatf("grant %0d to core %0d for line %h before the WriteDone of its WriteBack was sent", opcode,
+                     target, line));
     grant_cycle[key] = cycle;
     rec = get_line(target, line);
     if (rec.open && rec.txn == txn &&
@@ -632,6 +639,12 @@ module mastic_hn_tb;
           if (hazard_live[flit[20:18]] >= 8)
             fail($sformatf("slice %0d has a ninth hazard entry live", flit[20:18]));
           hazard_live[flit[20:18]]++;
+          write_done_owed[line] = write_done_owed.exists(line) ? write_done_owed[line] + 1 : 1;
+          due = 0;
+          if (write_due.exists(line)) begin
+            due = write_due[line] - cycle - mem_write_latency;
+            write_due.delete(line);
+          end
           ev = '0;
           ev.core = target;
           ev.slice = flit[20:18];
@@ -639,7 +652,7 @@ module mastic_hn_tb;
           ev.epoch = flit[26:24];
           ev.generation = generation[15:0];
           memory_write(ev, line, rec.wb_data, WR_WRITE_BACK, RSP_WRITE_DONE,
-                       hazard_stagger * int'(3'(flit[23:21] - flit[20:18])));
+                       hazard_stagger * int'(3'(flit[23:21] - flit[20:18])) + (due > 0 ? due : 0));
         end else if (!rec.wb_taken) begin
           fail($sformatf("WbCancel to core %0d drops the only copy of line %h", target, line));
         end
@@ -797,6 +810,8 @@ module mastic_hn_tb;
       open_per_core[i] = 0;
     foreach (hazard_live[i])
       hazard_live[i] = 0;
+    write_done_owed.delete();
+    write_due.delete();
   endfunction
 
   // clock engine
@@ -911,6 +926,12 @@ module mastic_hn_tb;
               rspin_flits++;
               if (entry.invalid_answer)
                 invalid_unanswered[entry.line]--;
+              if (entry.flit[1:0] == RSP_WRITE_DONE && entry.flit[18:16] == epoch &&
+                  write_done_owed.exists(entry.line)) begin
+                write_done_owed[entry.line]--;
+                if (write_done_owed[entry.line] == 0)
+                  write_done_owed.delete(entry.line);
+              end
             end
           end
           if (next_rspin0_valid || next_rspin1_valid)
@@ -936,6 +957,16 @@ module mastic_hn_tb;
         if (rsp_to_return > 0 && !rsp_credit_stall && cycle > link_up_cycle) begin
           rsp_to_return--;
           rsp_at_design++;
+          next_rspout_credit = 1;
+        end
+
+        // a credit beyond those the design can hold, left out of the count
+        if (extra_snp_credit && !next_snp_credit) begin
+          extra_snp_credit = 0;
+          next_snp_credit = 1;
+        end
+        if (extra_rsp_credit && !next_rspout_credit) begin
+          extra_rsp_credit = 0;
           next_rspout_credit = 1;
         end
       end
@@ -1401,7 +1432,42 @@ module mastic_hn_tb;
     rate = three_lines.size() * 1000 / (cycle - first_cycle);
     $display("note: three-snoop upgrade rate %0d per 1000 cycles", rate);
     pair_responses = 0;
+    picker_wraps();
     audit_ecc_clean();
+  endtask
+
+  function automatic logic [45:0] wrap_line(int s, int j, int batch);
+    return make_line(s, 300 + 40 * batch + j, 34'h3_FFFF_FFFF ^ longint'(64 * s + 32 * batch + j));
+  endfunction
+
+  // 31 upgrades a slice fill entries 0 to 30 in order, and the one sharer of entry j
+  // answers 40 j cycles sooner than that of entry 0, so the entries close from 30 down.
+  // A second 31 upgrades a slice, whose sharers answer late, wait at the intake and take
+  // each entry as it closes; the picker's pointer is then above every request, and it
+  // wraps onto entries 30 down to 0 in turn. The tags are all ones but for their low
+  // bits, so every entry holds an address with its high bits set.
+  task automatic picker_wraps();
+    for (int j = 0; j < 31; j++) begin
+      snoop_delay[j] = 1400 - 40 * j;
+      snoop_delay[32 + j] = 1800;
+    end
+    for (int j = 0; j < 31; j++)
+      for (int s = 0; s < 8; s++)
+        for (int batch = 0; batch < 2; batch++) begin
+          must_issue(32 * batch + j, OP_READ_SHARED, wrap_line(s, j, batch));
+          must_issue(cluster_mate(32 * batch + j), OP_READ_SHARED, wrap_line(s, j, batch));
+        end
+    drain(4000, "sharers for the picker wraps");
+    for (int batch = 0; batch < 2; batch++)
+      for (int j = 0; j < 31; j++)
+        for (int s = 0; s < 8; s++)
+          must_issue(cluster_mate(32 * batch + j), OP_CLEAN_UNIQUE, wrap_line(s, j, batch));
+    drain(6000, "upgrades for the picker wraps");
+    for (int batch = 0; batch < 2; batch++)
+      for (int j = 0; j < 31; j++)
+        for (int s = 0; s < 8; s++)
+          expect_invalidated(wrap_line(s, j, batch), 64'd1 << (32 * batch + j), "upgrade in the picker wraps");
+    set_delays(4);
   endtask
 
   // logged snoops against a directed expectation
@@ -1677,8 +1743,90 @@ module mastic_hn_tb;
     drain(4000, "second full hazard table");
     mem_write_latency = 30;
     mem_read_latency = 20;
+    hazard_rounds();
+    queued_behind_writeback();
     pending_bursts();
     audit_ecc_clean();
+  endtask
+
+  function automatic logic [45:0] hazard_line(int round, int s, int e);
+    return make_line(s, 260 + 8 * e + round, 3000 + 100 * round + 10 * s + e);
+  endfunction
+
+  task automatic wait_hazards(int count, string what);
+    int waited;
+    waited = 0;
+    for (int s = 0; s < 8; s++)
+      while (hazard_live[s] != count) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 1000)
+          fail($sformatf("%s: slice %0d has %0d WriteBacks granted, expected %0d", what, s, hazard_live[s], count));
+      end
+  endtask
+
+  // eight WriteBacks per slice wait for memory while a read of each line queues at the
+  // intake; the writes end in the order of the reads, so each read reaches the head with
+  // its own entry live. Round r reads entry (p + r) mod 8 at queue position p, so over
+  // the rounds every queue slot carries a read against every hazard entry.
+  task automatic hazard_rounds();
+    int release_base;
+    for (int round = 0; round < 8; round++) begin
+      for (int e = 0; e < 8; e++)
+        for (int s = 0; s < 8; s++)
+          must_issue(8 * s + e, OP_READ_UNIQUE, hazard_line(round, s, e));
+      drain(3000, "hazard round setup");
+      release_base = cycle + 320;
+      for (int e = 0; e < 8; e++)
+        for (int s = 0; s < 8; s++) begin
+          write_due[hazard_line(round, s, e)] = release_base + 40 * ((e - round) & 7);
+          must_issue(8 * s + e, OP_WRITE_BACK, hazard_line(round, s, e));
+        end
+      wait_hazards(8, "hazard round");
+      for (int p = 0; p < 8; p++)
+        for (int s = 0; s < 8; s++)
+          must_issue(8 * ((s + 1) % 8) + p, OP_READ_SHARED, hazard_line(round, s, (p + round) % 8));
+      drain(3000, "reads behind live hazard entries");
+    end
+  endtask
+
+  // a read held on a live entry keeps the intake queued; behind it a WriteBack, another
+  // read and a read of the WriteBack's line (in a slot when the entry is reserved), then
+  // a second WriteBack with a read of its line right behind it. Each pass moves the
+  // queue pointers on by five slots, so over seven passes the read two places behind its
+  // WriteBack sits in every slot.
+  task automatic queued_behind_writeback();
+    logic [45:0] owned[8][4];
+    logic [45:0] other[8];
+    for (int pass = 0; pass < 7; pass++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          owned[s][k] = make_line(s, 330 + k, 3900 + 100 * pass + 10 * s + k);
+          must_issue(8 * s + k, OP_READ_UNIQUE, owned[s][k]);
+        end
+        other[s] = make_line(s, 335, 3990 + 100 * pass + s);
+      end
+      drain(2000, "queued WriteBack setup");
+      for (int k = 0; k < 2; k++)
+        for (int s = 0; s < 8; s++) begin
+          write_due[owned[s][k]] = cycle + (k == 0 ? 700 : 250);
+          must_issue(8 * s + k, OP_WRITE_BACK, owned[s][k]);
+        end
+      wait_hazards(2, "queued WriteBack setup");
+      for (int s = 0; s < 8; s++) begin
+        int reader;
+        reader = 8 * ((s + 1) % 8) + 4;
+        write_due[owned[s][2]] = cycle + 450;
+        write_due[owned[s][3]] = cycle + 600;
+        must_issue(reader, OP_READ_SHARED, owned[s][1]);
+        must_issue(8 * s + 2, OP_WRITE_BACK, owned[s][2]);
+        must_issue(reader + 1, OP_READ_SHARED, other[s]);
+        must_issue(reader + 2, OP_READ_SHARED, owned[s][2]);
+        must_issue(8 * s + 3, OP_WRITE_BACK, owned[s][3]);
+        must_issue(reader + 3, OP_READ_SHARED, owned[s][3]);
+      end
+      drain(3000, "reads queued behind WriteBacks");
+    end
   endtask
 
   // bursts of requests to one slice after another, so the pending table fills with
@@ -1795,6 +1943,13 @@ module mastic_hn_tb;
     return total;
   endfunction
 
+  function automatic int holder_of(logic [63:0] cores);
+    for (int c = 0; c < CORES; c++)
+      if (cores[c])
+        return c;
+    return 0;
+  endfunction
+
   task automatic test_evict();
     logic [45:0] list[$];
     int owner_before;
@@ -1903,6 +2058,69 @@ module mastic_hn_tb;
                          90 + s, s, victims, way, ring_last[s]));
         ring_line[s][way] = make_line(s, 90 + s, 1600 + 8 * round + s);
         ring_holders[s][way] = 64'd1 << (48 + round);
+        ring_last[s] = way;
+      end
+    end
+
+    // six more misses with a random subset of the ways held, each by an upgrade whose
+    // sharer answers late or by a read forwarded from a dirty owner, which answers once
+    // its slow write is acknowledged; the victim is the first way after the previous
+    // victim that no open entry holds
+    for (int round = 0; round < 6; round++) begin
+      logic [7:0] held_ways[8];
+      for (int s = 0; s < 8; s++) begin
+        do
+          held_ways[s] = 8'($urandom_range(254));
+        while ($countones(held_ways[s]) < 2);
+        for (int w = 0; w < 8; w++) begin
+          int h;
+          h = holder_of(ring_holders[s][w]);
+          if (held_ways[s][w] && $countones(ring_holders[s][w]) == 1 && state_of(h, ring_line[s][w]) == ST_S)
+            must_issue(cluster_mate(h), OP_READ_SHARED, ring_line[s][w]);
+        end
+      end
+      drain(3000, "sharers of held ways");
+      set_delays(300);
+      mem_write_latency = 300;
+      for (int s = 0; s < 8; s++)
+        for (int w = 0; w < 8; w++)
+          if (held_ways[s][w]) begin
+            int h;
+            h = holder_of(ring_holders[s][w]);
+            if (state_of(h, ring_line[s][w]) == ST_S) begin
+              must_issue(h, OP_CLEAN_UNIQUE, ring_line[s][w]);
+              ring_holders[s][w] = 64'd1 << h;
+            end else begin
+              must_issue(cluster_mate(h), OP_READ_SHARED, ring_line[s][w]);
+              ring_holders[s][w] = (64'd1 << h) | (64'd1 << cluster_mate(h));
+            end
+          end
+      wait_cycles(100);
+      for (int s = 0; s < 8; s++)
+        must_issue(40 + round, OP_READ_SHARED, make_line(s, 90 + s, 1700 + 8 * round + s));
+      drain(3000, "misses beside held ways");
+      set_delays(8);
+      mem_write_latency = 30;
+      for (int s = 0; s < 8; s++) begin
+        int victims;
+        int way;
+        int expected;
+        victims = 0;
+        way = -1;
+        expected = (ring_last[s] + 1) % 8;
+        while (held_ways[s][expected])
+          expected = (expected + 1) % 8;
+        for (int w = 0; w < 8; w++)
+          if (evict_log.exists(ring_line[s][w])) begin
+            victims++;
+            way = w;
+            expect_evicted(ring_line[s][w], ring_holders[s][w], "victim beside held ways");
+          end
+        if (victims != 1 || way != expected)
+          fail($sformatf("miss %0d in set %0d of slice %0d with ways %b held evicted %0d lines, from way %0d, expected %0d",
+                         round, 90 + s, s, held_ways[s], victims, way, expected));
+        ring_line[s][way] = make_line(s, 90 + s, 1700 + 8 * round + s);
+        ring_holders[s][way] = 64'd1 << (40 + round);
         ring_last[s] = way;
       end
     end
@@ -2225,6 +2443,53 @@ module mastic_hn_tb;
       reg_expect(slice_reg(s, 0), 32'h3, 32'h2, $sformatf("ECC_STATUS of slice %0d", s));
     end
     ecc_sweep(0);
+    two_uncorrectable();
+  endtask
+
+  // two-bit errors in neighbouring ways of two words of the full set, each written by a
+  // new sharer's read; a third sharer's Evict then meets both, and the log names the lower way
+  function automatic int damaged_way(int s, int k);
+    return (2 * s + 1 + k) % 8;
+  endfunction
+
+  function automatic int damaged_bit(int s, int k);
+    return (7 * s + 2 + 29 * k) % 62;
+  endfunction
+
+  task automatic two_uncorrectable();
+    logic [31:0] value;
+    int counted[8];
+    int first;
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < 8; s++) begin
+        reg_write_word(slice_reg(s, 4), 32'h2 | (32'(damaged_bit(s, k)) << 2));
+        must_issue(sweep_core(s, damaged_way(s, k), 1), OP_READ_SHARED, sweep_line(s, damaged_way(s, k)));
+      end
+      drain(2000, "two-bit error in a full set");
+    end
+    for (int s = 0; s < 8; s++) begin
+      reg_write_word(slice_reg(s, 0), 32'h1);
+      reg_read(slice_reg(s, 3), value);
+      counted[s] = value[15:0];
+    end
+    for (int s = 0; s < 8; s++)
+      must_issue(sweep_core(s, (2 * s + 4) % 8, 0), OP_EVICT, sweep_line(s, (2 * s + 4) % 8));
+    drain(2000, "lookup of two uncorrectable ways");
+    for (int s = 0; s < 8; s++) begin
+      first = damaged_way(s, 0) < damaged_way(s, 1) ? 0 : 1;
+      reg_expect(slice_reg(s, 1), 32'hF_FFFF,
+                 {12'd0, secded_column(damaged_bit(s, first)) ^ secded_column(damaged_bit(s, first) + 1),
+                  3'(damaged_way(s, first)), 9'(36 + s % 2)},
+                 $sformatf("ECC_LOG of slice %0d after two uncorrectable ways", s));
+      reg_expect(slice_reg(s, 3), 32'hFFFF, counted[s] + 2,
+                 $sformatf("ECC_UNCORR_COUNT of slice %0d after two uncorrectable ways", s));
+    end
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 2; k++) begin
+        must_issue(sweep_core(s, damaged_way(s, k), 0), OP_EVICT, sweep_line(s, damaged_way(s, k)));
+        must_issue(sweep_core(s, damaged_way(s, k), 1), OP_EVICT, sweep_line(s, damaged_way(s, k)));
+      end
+    drain(2000, "sharers of the lost lines");
   endtask
 
   // tags whose bits differ between the ways of a set in groups of eleven or more, so a
@@ -2615,6 +2880,42 @@ module mastic_hn_tb;
     wait_cycles(300);
     traffic_on = 0;
     audit_ecc_clean();
+    credit_overflow(0);
+    credit_overflow(1);
+  endtask
+
+  // one credit more than the 15 that the mesh stop may return, once every credit is back
+  task automatic credit_overflow(bit rsp_side);
+    string what;
+    int waited;
+    what = rsp_side ? "RSP-out" : "SNP";
+    drain(4000, "traffic before a credit overflow");
+    waited = 0;
+    while (snp_at_design != 15 || rsp_at_design != 15) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("credits at the design are %0d SNP and %0d RSP-out, expected 15 each", snp_at_design,
+                       rsp_at_design));
+    end
+    irq_expected_low = 0;
+    reg_expect(16'h0003, 32'h3, 32'h0, $sformatf("ERR_STATUS before an extra %s credit", what));
+    check_irq(0, $sformatf("the credits before an extra %s credit", what));
+    if (rsp_side)
+      extra_rsp_credit = 1;
+    else
+      extra_snp_credit = 1;
+    check_irq(1, $sformatf("an extra %s credit", what));
+    reg_expect(16'h0003, 32'h3, 32'h2, $sformatf("ERR_STATUS after an extra %s credit", what));
+    wait_cycles(300);
+    reg_expect(16'h0003, 32'h3, 32'h2, $sformatf("ERR_STATUS 300 cycles after an extra %s credit", what));
+    reg_write_word(16'h0003, 32'h1);
+    reg_expect(16'h0003, 32'h3, 32'h2, $sformatf("ERR_STATUS.credit after a write of the flit bit (%s)", what));
+    check_irq(1, $sformatf("a write of the flit bit after an extra %s credit", what));
+    reg_write_word(16'h0003, 32'h2);
+    reg_expect(16'h0003, 32'h3, 32'h0, $sformatf("ERR_STATUS after clearing the credit bit (%s)", what));
+    check_irq(0, $sformatf("clearing the credit bit (%s)", what));
+    irq_expected_low = 1;
   endtask
 
   task automatic configure(string name);
@@ -2667,6 +2968,8 @@ module mastic_hn_tb;
     pair_responses = 0;
     snp_credit_stall = 0;
     rsp_credit_stall = 0;
+    extra_snp_credit = 0;
+    extra_rsp_credit = 0;
     traffic_on = 0;
     traffic_percent = 50;
     traffic_limit = 48;
