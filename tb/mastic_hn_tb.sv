@@ -125,6 +125,7 @@ module mastic_hn_tb;
     logic [31:0] cycle;
     logic [45:0] line;
     logic invalid_answer;
+    logic evict_answer;
     logic [47:0] flit;
   } rsp_entry_t;
   rsp_entry_t rsp_queue[$];
@@ -136,6 +137,7 @@ module mastic_hn_tb;
   logic [63:0] evict_log[bit [45:0]];
   int evict_cycle[bit [45:0]];
   int invalid_unanswered[bit [45:0]];
+  int evict_unanswered[bit [45:0]];
   int snoop_entry[bit [45:0]];
   int req_per_slice[8];
 
@@ -350,6 +352,8 @@ module mastic_hn_tb;
                                        logic [1:0] answer_opcode, int extra = 0);
     event_t ev;
     ev = origin;
+    if (kind == WR_SNOOP)
+      ev.snoop_op = origin.opcode;
     ev.kind = EV_MEM_WRITE;
     ev.line = line;
     ev.data = version;
@@ -537,8 +541,12 @@ module mastic_hn_tb;
       check_invalid(ev.core, line);
     snoop_entry[line] = ev.entry;
     if (flit[2:0] == SNP_EVICT || flit[2:0] == SNP_EVICT_OWNER) begin
+      if (invalid_unanswered.exists(line) && invalid_unanswered[line] > 0)
+        fail($sformatf("eviction of line %h, whose upgrade still waits for %0d SnpInvalid answers", line,
+                       invalid_unanswered[line]));
       evict_log[line] = (evict_log.exists(line) ? evict_log[line] : 64'd0) | (64'd1 << ev.core);
       evict_cycle[line] = cycle;
+      evict_unanswered[line] = (evict_unanswered.exists(line) ? evict_unanswered[line] : 0) + 1;
     end
     snoops_by_opcode[flit[2:0]]++;
     if (snoops_by_line.exists(line))
@@ -600,6 +608,10 @@ module mastic_hn_tb;
     end
     if (flit[20:18] != slice_of(line))
       fail($sformatf("grant for line %h names slice %0d", line, flit[20:18]));
+    if (evict_unanswered.exists(line) && evict_unanswered[line] > 0 && sent_cycle.exists(key) &&
+        sent_cycle[key] > evict_cycle[line])
+      fail($sformatf("grant %0d to core %0d for line %h, sent after its eviction began, with %0d answers to the eviction still outside the block",
+                     opcode, target, line, evict_unanswered[line]));
     if (opcode != OUT_WB_GO && opcode != OUT_WB_CANCEL && write_done_owed.exists(line))
       fail($sformatf("grant %0d to core %0d for line %h before the WriteDone of its WriteBack was sent", opcode,
                      target, line));
@@ -731,7 +743,8 @@ module mastic_hn_tb;
         end
         flit = make_rsp_flit(ev.opcode[1:0], ev.core, ev.slice, ev.entry, ev.epoch);
         rsp_queue.push_back({cycle[31:0], ev.line, ev.snoop_op == SNP_INVALID && ev.generation == generation[15:0],
-                             flit});
+                             (ev.snoop_op == SNP_EVICT || ev.snoop_op == SNP_EVICT_OWNER) &&
+                             ev.generation == generation[15:0], flit});
         if (trace)
           $display("%0d RSPIN op %0d from %0d entry %0d.%0d epoch %0d", cycle, ev.opcode, ev.core, ev.slice, ev.entry,
                    ev.epoch);
@@ -747,7 +760,9 @@ module mastic_hn_tb;
           flit = make_rsp_flit(RSP_WRITE_DONE, 6'd0, ev.slice, ev.entry, ev.epoch);
         else
           flit = make_rsp_flit(ev.opcode[1:0], ev.core, ev.slice, ev.entry, ev.epoch);
-        rsp_queue.push_back({cycle[31:0], ev.line, 1'b0, flit});
+        rsp_queue.push_back({cycle[31:0], ev.line, 1'b0,
+                             ev.write_kind == WR_SNOOP && (ev.snoop_op == SNP_EVICT || ev.snoop_op == SNP_EVICT_OWNER) &&
+                             ev.generation == generation[15:0], flit});
       end
       EV_MEM_DATA: begin
         if (ev.generation == generation[15:0])
@@ -799,6 +814,7 @@ module mastic_hn_tb;
     writes_in_flight = 0;
     invalid_round.delete();
     invalid_unanswered.delete();
+    evict_unanswered.delete();
     invalid_log.delete();
     evict_log.delete();
     lines.delete();
@@ -926,6 +942,8 @@ module mastic_hn_tb;
               rspin_flits++;
               if (entry.invalid_answer)
                 invalid_unanswered[entry.line]--;
+              if (entry.evict_answer)
+                evict_unanswered[entry.line]--;
               if (entry.flit[1:0] == RSP_WRITE_DONE && entry.flit[18:16] == epoch &&
                   write_done_owed.exists(entry.line)) begin
                 write_done_owed[entry.line]--;
@@ -2098,6 +2116,29 @@ module mastic_hn_tb;
       wait_cycles(100);
       for (int s = 0; s < 8; s++)
         must_issue(40 + round, OP_READ_SHARED, make_line(s, 90 + s, 1700 + 8 * round + s));
+
+      // in the last round a new core reads each victim as soon as its eviction is seen,
+      // and must wait for the eviction to end
+      if (round == 5) begin
+        int waited;
+        int victim[8];
+        foreach (victim[s])
+          victim[s] = -1;
+        waited = 0;
+        while (victim[0] < 0 || victim[1] < 0 || victim[2] < 0 || victim[3] < 0 || victim[4] < 0 || victim[5] < 0 ||
+               victim[6] < 0 || victim[7] < 0) begin
+          @(negedge clk);
+          for (int s = 0; s < 8; s++)
+            for (int w = 0; w < 8; w++)
+              if (victim[s] < 0 && evict_log.exists(ring_line[s][w])) begin
+                victim[s] = w;
+                must_issue(16 + s, OP_READ_SHARED, ring_line[s][w]);
+              end
+          waited++;
+          if (waited > 400)
+            fail("a miss beside held ways sent no eviction");
+        end
+      end
       drain(3000, "misses beside held ways");
       set_delays(8);
       mem_write_latency = 30;
@@ -2111,11 +2152,13 @@ module mastic_hn_tb;
         while (held_ways[s][expected])
           expected = (expected + 1) % 8;
         for (int w = 0; w < 8; w++)
-          if (evict_log.exists(ring_line[s][w])) begin
-            victims++;
+          if (evict_log.exists(ring_line[s][w]) && (round < 5 || way < 0 || evict_cycle[ring_line[s][w]] <
+                                                   evict_cycle[ring_line[s][way]])) begin
+            victims = round < 5 ? victims + 1 : 1;
             way = w;
-            expect_evicted(ring_line[s][w], ring_holders[s][w], "victim beside held ways");
           end
+        if (way >= 0)
+          expect_evicted(ring_line[s][way], ring_holders[s][way], "victim beside held ways");
         if (victims != 1 || way != expected)
           fail($sformatf("miss %0d in set %0d of slice %0d with ways %b held evicted %0d lines, from way %0d, expected %0d",
                          round, 90 + s, s, held_ways[s], victims, way, expected));
@@ -2159,12 +2202,6 @@ module mastic_hn_tb;
         fail("parked read could not be issued");
     end
     drain(4000, "parked misses");
-    foreach (list[i]) begin
-      int core;
-      core = 8 * (i % 8) + i / 8;
-      if (evict_cycle.exists(list[i]) && evict_cycle[list[i]] < grant_cycle[{core[5:0], holder_txn[i][7:0]}])
-        fail($sformatf("line %h of a held set was evicted while its upgrade was open", list[i]));
-    end
     for (int s = 0; s < 8; s++)
       if (grant_cycle[{6'd61, park_txn[s][7:0]}] < sent_cycle[{6'd61, park_txn[s][7:0]}] + 250)
         fail($sformatf("a miss in slice %0d whose set was entirely held was granted before any way was free", s));
@@ -2426,7 +2463,7 @@ module mastic_hn_tb;
     reg_expect(16'h0004, 32'hFFFF, 32'h1, "FLIT_ERR_COUNT after a bad check byte");
     reg_expect(16'h0003, 32'h1, 32'h1, "ERR_STATUS.flit");
     check_irq(1, "a flit error");
-    rsp_queue.push_back({cycle[31:0], 46'd0, 1'b0, make_rsp_flit(2'd3, 6'd1, 3'd0, 5'd0, epoch)});
+    rsp_queue.push_back({cycle[31:0], 46'd0, 1'b0, 1'b0, make_rsp_flit(2'd3, 6'd1, 3'd0, 5'd0, epoch)});
     drain(200, "reserved response opcode");
     wait_cycles(20);
     if (lane_credits[0] + lane_credits[1] != 8)
