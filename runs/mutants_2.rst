@@ -119,8 +119,7 @@ and is listed because b5b44ef lost it.
      - ``storm``: ``SnpInvalid ... for line 3ffffbf76935, which no core is upgrading``
 
 Mutants 8 and 25 of ``--seed 1`` and 100 of its control draw, which run 1
-answered with its own bench changes, are caught by ``workload``, ``evict`` and
-``conflicts`` here as well.
+answered with its own bench changes, are caught in mut-top-s1 as well.
 
 Runs
 ----
@@ -160,22 +159,22 @@ step that uses it was compiling. Every design, bench and coverage step passed.
      - 15 of 20
      - 25 of 30
      - 17 of 20
-     - running
-     - running
+     - 26 of 30
+     - 17 of 20
    * - top, ``--seed 2``
      - 21 of 30
      - 18 of 20
      - 26 of 30
      - 18 of 20
-     - running
-     - running
+     - 26 of 30
+     - 18 of 20
    * - top, default
      - 27 of 30
      - 15 of 20
      - 27 of 30
      - 16 of 20 (1 proved equivalent and redrawn)
-     - running
-     - running
+     - 27 of 30
+     - 16 of 20 (1 proved equivalent and redrawn)
    * - slice, default
      - 29 of 30
      - 16 of 20
@@ -193,15 +192,25 @@ The mutant steps as the runs printed them:
    mut-top-s2    PASS  mutants  2 of 2 items passed, 1966 s
    mut-top-s0    PASS  mutants  2 of 2 items passed, 2382 s
    mut-slice-s0  PASS  mutants  2 of 2 items passed, 1167 s
+   mut-top-s1-b  PASS  mutants  2 of 2 items passed, 2262 s
+                 all: 86.667 % (at least 85), 26 of 30 caught; control: 85 % (at least 70), 17 of 20 caught
+   mut-top-s2-b  PASS  mutants  2 of 2 items passed, 2084 s
+                 all: 86.667 % (at least 85), 26 of 30 caught; control: 90 % (at least 70), 18 of 20 caught
+   mut-top-s0-b  PASS  mutants  2 of 2 items passed, 2410 s
+                 all: 90 % (at least 85), 27 of 30 caught; control: 80 % (at least 70), 16 of 20 caught
 
-The three runs of 850f3ca were still running when this record was written.
+Both draws that were below the bar now meet it on 850f3ca. Their survivors
+there are 6, 18, 23 and 27, and 92, 95 and 103 of the control draw, for
+``--seed 1``, and 0, 10, 23 and 25, and 104 and 105 of the control draw, for
+``--seed 2``, all listed under "Still open". Coverage of the top on 850f3ca is
+99.003 % of lines and 97.835 % of branches, as on b5b44ef.
 
 The top's default draw now also catches control mutant 94 of run 1 (a queued
 request of slice 3 that rewrites its hazard bit of the free entry in every
-cycle), in ``conflicts``. Its survivors on b5b44ef are 23, 24 and 26, and 91,
-96, 105 and 106 of the control draw, all open in run 1 for the reasons given
-there. The slice's default draw keeps the survivors of run 1 (23, and 90, 101,
-106 and 107 of the control draw).
+cycle), in ``conflicts``. Its survivors on both commits are 23, 24 and 26, and
+91, 96, 105 and 106 of the control draw, all open in run 1 for the reasons
+given there. The slice's default draw, run on b5b44ef only, keeps the survivors
+of run 1 (23, and 90, 101, 106 and 107 of the control draw).
 
 Before the reruns, 850f3ca was checked against the netlists of the two draws
 of mut-top-s1 and mut-top-s2, built with the sign-off command's compile line
@@ -215,8 +224,12 @@ run passes. Of ``--seed 1``, mutants 0, 3, 7, 12, 17, 20, 25, 26, 28, 102 and
 Still open
 ----------
 
-The survivors of the two draws that stay open fall into the groups of run 1.
-No output can show them in a functional run.
+The survivors of the two draws that stay open fall into the groups of run 1:
+faulty memories, test mode, timing only, and lost resets that any reset of
+more than one cycle hides, with one bridge reset for which no difference was
+found at the ports. The victim-select mutant of the slice's ``--seed 1`` draw,
+listed last but one, is the one that a port can show and this run did not
+reach.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +252,7 @@ No output can show them in a functional run.
    * - ``--seed 1``, 92 (control)
      - slice 2 never takes one entry as the next free entry after an allocation
      - at most a one-cycle hold at the intake, when that entry is the only one left and a second request follows at once
-   * - ``--seed 1``, 95 (control); ``--seed 2``, 25, 104 and 105 (control)
+   * - ``--seed 1``, 95 (control); ``--seed 2``, 25, and 104 and 105 (control)
      - a decision that misses a close of its set, or an eviction close seen in every cycle
      - timing only: a parked request wakes at the next close, or replays and parks again
    * - ``--seed 1``, 103 (control)

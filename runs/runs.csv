@@ -31,3 +31,4 @@ throughput_1,2026-12-20,7060fd6,mastic_hn,bench,,,,,,,,workload of one-sharer up
 drc_draws_1,2026-12-20,5a9ff25,both,drc,,,,,0,,,four more draws of the slice's deck and two of the top's on the layouts of run 3; all clean; 110 of 260 slice windows and at least 1228 of 3652 top windows over all draws
 release_1_0_slice,2026-12-20,70a76d2,hn_slice,signoff,0.051,0.000,0.004,0,0,16773,35298,make signoff from a clean checkout of the release; byte-identical layouts; SIGNOFF PASS; release run PASS with 17 recorded figures compared; IR 0.27%; power 39.6 mW at the BIST peak
 release_1_0_top,2026-12-20,70a76d2,mastic_hn,signoff,,,,,,,42435,first run killed for lack of memory; rerun stopped with 25 checks passed and ir open (2.81% at the slice pin nodes; 1.799% elsewhere) before its deck finished; check-sdc passes; flat timing -2.7 ps and models against flat fail as listed; handoff 66 files; own IR check top 1.66% and flat 1.95%; BIST on the netlists passes
+mutants_2,2026-12-20,850f3ca,mastic_hn,mutants,,,,,,,,top draws --seed 1 and --seed 2 each 26 of 30 and 17 and 18 of 20 control (25 of 30 for --seed 1 on b5b44ef); default draw 27 of 30 and 16 of 20; slice default 29 of 30 and 16 of 20 on b5b44ef only; coverage passes; bench 26.5 to 31.8 s of 40
