@@ -227,16 +227,16 @@ with ``set_units -time ps -capacitance fF``.
      -
    * - mastic_hn
      - SS
-     - ``u_rsp_column2.in_credit``
-     - ``u_bridge.addr_q[3]``
+     - ``u_rsp_column1.buffer[2][1][2]``
+     - ``u_bridge.addr_q[11]``
    * - mastic_hn
      - TT
-     - ``u_snp_column1.buffer[0][2][28]``
-     - ``u_bridge.hold_wdata[20]``
+     - ``u_snp_column3.buffer[0][3][13]``
+     - ``u_bridge.wdata_q[24]``
    * - mastic_hn
      - FF
-     - ``u_snp_column1.buffer[1][3][8]``
-     - ``u_bridge.hold_addr[4]``
+     - ``u_snp_column0.buffer[1][2][44]``
+     - ``u_bridge.wdata_q[11]``
 
 Timed on the hand-off netlist with the sign-off extraction, each file gives
 exactly the sign-off slacks of its mode and corner (``make check-sdc``). The

@@ -1,7 +1,243 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 70a76d2. ``make signoff SIGNOFF_FLAGS=--record`` ran
+Release 1.0 is commit 961f2c7 (tag ``v1.0``). ``make signoff
+SIGNOFF_FLAGS=--record`` ran in a clean clone of it with an empty build
+folder. Beside it ran the bench runs of ``runs/mutants_2.rst`` (until the
+top's sign-off run had started), a CI run during the top's sign-off run, and
+two deck draws during the project's steps (below). It took 161 minutes, and
+every step passed. The layout stages ran at eight
+threads and gave the same layouts as the work build of the same scripts
+(``runs/flat_timing_3.rst``): slice DEF ``3320bb8b…`` (unchanged since run
+3), top DEF ``1e4caa89…``, top netlist ``eb042890…``.
+
+The release differs from the first candidate (70a76d2, below) in how the
+slice's timing views are written (5 ps each way) and in the port hold margins
+of the top's flow, both from ``runs/flat_timing_3.rst``. The top's layout is
+therefore new, and the slice's is the same.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS hn_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN mastic_hn (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run, in the order its checks ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 72 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  design       14 of 14 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 143 s
+   PASS  bench        16 of 16 items passed, 259 s
+   PASS  rtl          6 of 6 items passed, 289 s
+   PASS  coverage     3 of 3 items passed, 355 s
+   PASS  gatesim      24 of 24 items passed, 563 s
+   PASS  crossings    10 of 10 items passed, 973 s
+   PASS  placement    4 of 4 items passed, 1481 s
+   PASS  mutants      2 of 2 items passed, 1515 s
+   PASS  lvs          7 of 7 items passed, 1701 s
+   PASS  grid         7 of 7 items passed, 1897 s
+   PASS  macros       7 of 7 items passed, 1942 s
+   PASS  power        4 of 4 items passed, 2061 s
+   PASS  parasitics   3 of 3 items passed, 2085 s
+   PASS  electrical   28 of 28 items passed, 2085 s
+   PASS  corners      14 of 14 items passed, 2091 s
+   PASS  slack        63 of 63 items passed, 2092 s
+   OPEN  ir           0 of 2 items passed, 3532 s
+           fail drop/VDD: 2.8133 % (at most 1.8), 19.7 mV at u_slice3 (725.226, 336.144) [open: tool: ...]
+           fail drop/VSS: 2.4546 % (at most 1.8), 17.2 mV at u_slice6 (98.682, 61.74) [open: tool: ...]
+   PASS  exceptions   3 of 3 items passed, 3589 s
+   PASS  constrained  26 of 26 items passed, 3589 s
+   PASS  clocks       24 of 24 items passed, 3590 s
+   PASS  sdc          30 of 30 items passed, 3593 s
+   PASS  routing      6 of 6 items passed, 4101 s
+   PASS  drc          3 of 3 items passed, 5346 s
+           note: the deck ran on 731 of the die's 3652 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+
+The goals read 1000 requests per 1000 cycles, a grant latency of 12 cycles
+and a die area of 3.5463e+05 um² against 354,650 (the bounding box is
+823.99 x 430.38 um). IR is the only open item, as
+``signoff/pending`` lists it, and the command's own IR check was thus tried
+again on this layout.
+
+The slice's run gave the figures of the first candidate again: setup
++51.1 ps at SS and hold +4.2 ps at FF in every mode, IR 0.27% against 0.6%,
+39.6 mW at the BIST peak, coverage 98.9% of lines and 98.2% of branches,
+mutants 29 of 30 and 16 of 20 control. The slice's release run
+(``--release``) was made on the first candidate, whose slice layout,
+constraints, bench and configuration are those of this release (only the
+shared stage scripts changed, in lines that the slice skips), and passed
+with all 17 recorded figures compared (below). It was not repeated.
+
+The top cannot pass a release run while its ``tool:`` row stands, and none was
+made. In its place the project's IR check gives the top 1.71% (VDD) and
+1.78% (VSS) against 2.25% at 1.25 times the peak, and 1.89% and 1.95% flat
+against 3%.
+
+Top figures
+-----------
+
+Setup +164.7 ps at SS and hold +3.4 ps at FF in every mode (the worst hold
+is ``scan_in[17]`` into ``u_drop0.out_data[9]``), 332.9 mW at the BIST peak,
+coverage 99.0% of lines and 97.4% of branches, mutants 27 of 30 and 15 of 20
+control in the default draw, 48,327 timed endpoints.
+
+The IR item
+-----------
+
+The command's own solution (``build/signoff/mastic_hn/ir/``) still lists
+each slice copy as one instance at one node, and still feeds each copy's
+current in at the middle of its M6 pins:
+
+.. code-block:: text
+
+   VDD.voltage.csv
+   u_slice3,VDD,M1,725.2260,336.1440,0.680307
+   u_slice4,VDD,M1,98.6820,199.1340,0.681057
+   u_slice2,VDD,M1,516.3780,336.1440,0.681102
+   VSS.voltage.csv
+   u_slice6,VSS,M1,98.6820,61.7400,0.017182
+
+The M6 segments beside the 29 nodes of ``u_slice3``'s centre column
+(x = 725.226 um) carry 56.5 mA in all, 1.7 to 2.5 mA a node. The lumping
+also raises the top's cells beside those columns. The worst other instance
+on VDD is now over 1.8%:
+
+.. code-block:: text
+
+   clkbuf_9_2_0_clk,VDD,M1,88.3980,263.5200,0.687304      (1.814%)
+   clkbuf_13_12_0_clk,VSS,M1,297.4320,126.0900,0.011400   (1.629%)
+
+``clkbuf_9_2_0_clk`` stands in the 12 um channel between ``u_slice4`` and
+``u_slice0``, 10.3 um west of their load column at x = 98.682 um. The
+project's check, which loads each of the slice's 522 VDD and 551 VSS
+crossings with the top's M7 straps with its own current, puts it at 1.673%
+at 1.25 times the power, and the top's worst point anywhere at 1.713%.
+
+.. list-table:: The project's IR check at 1.25 times the peak (``make check-ir``)
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - limit at 1.25 times
+   * - slice, inside (worst copy)
+     - 0.389%
+     - 0.445%
+     - 0.75%
+   * - top, bumps to the crossings
+     - 1.713%
+     - 1.778%
+     - 2.25%
+   * - flat, the two added
+     - 1.892%
+     - 1.951%
+     - 3%
+
+The top reads 413.0 mW in this check, the top's cells at 1.25 times and
+each slice copy at its own solution's current. The top's figures are higher
+than the first candidate's (1.658% and 1.616%) because its power at the peak
+rose from 313.2 to 332.9 mW in sign-off with the new layout; the cause of
+that rise was not traced.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - stand-alone constraints (``make check-sdc``)
+     - pass: all 18 files give the sign-off slacks to 0.001 ps
+   * - scan shift (``make checks``)
+     - pass: slice 2 chains of 6,419 flops, top 19 chains of 58,724
+   * - four-state reset
+     - pass: 1,524 cycles, no unknown control output
+   * - SLVT share
+     - pass: slice 1.95%, whole block 2.16%
+   * - peak load
+     - pass: BIST 258.6 mW into the memories against 4.6 mW for the storm
+   * - memory BIST and latency on the final netlists (``check-bist-netlist``)
+     - pass: BIST runs of 2,568 and 2,566 cycles, ``mbist_done`` 1 and ``mbist_fail`` 0, nothing unknown; latency 12 cycles in every slice
+   * - activity of both peak-load candidates (``make activity``)
+     - pass: BIST 1,000 cycles from 883.1 ns, all 64 ``fakeram_256x128`` enabled; storm 1,000 cycles from 686.9 ns, SNP 100%, each RSP-in lane 49.7%
+   * - flat timing (``make flat-timing``)
+     - pass: setup +78.6 ps at SS, hold +5.2 ps at FF and +20.5 ps at SS
+   * - slice models against flat (``make flat-boundary``)
+     - pass: no model slack above the flat one at any of 2,459 pins in any mode and corner
+   * - IR at 1.25 times the peak (``make check-ir``)
+     - pass: as above
+   * - outline
+     - pass: 52.0%
+   * - hand-off (``make handoff``)
+     - 66 files with their manifest (``runs/release_1_0_handoff.sha256``)
+
+.. code-block:: text
+
+       level  mode corner setup sign-off stand-alone hold sign-off stand-alone ports port diff  verdict
+    hn_slice  func     SS        +51.140     +51.140       +18.483     +18.483   314     0.000  pass
+    hn_slice  func     FF       +266.404    +266.404        +4.189      +4.189   314     0.000  pass
+   mastic_hn  func     SS       +164.653    +164.653       +24.427     +24.427   447     0.000  pass
+   mastic_hn  func     FF       +490.717    +490.717        +3.364      +3.364   447     0.000  pass
+   (shift, mbist and TT alike: 18 of 18 pass)
+
+    mode  corner  setup WNS  setup TNS  hold WNS  hold TNS  boundary setup  boundary hold  clk skew  verdict
+    func      SS      +78.6        0.0     +20.5       0.0          +175.8          +70.7      66.8     pass
+    func      FF     +457.6        0.0      +5.2       0.0          +598.8          +33.9      59.7     pass
+   (shift and mbist alike)
+
+Size
+----
+
+``make cell-counts`` on the release build:
+
+.. code-block:: text
+
+   stage                          hn_slice  mastic_hn  whole block
+   synthesized                       27827      24002       246618
+   placed (no taps or fill)          30617      32516       277452
+   final (no taps or fill)           35298      41953       324337
+
+   final, by kind                 hn_slice  mastic_hn  whole block
+   synthesized logic                 27666      23875       245203
+   clock tree                          499        524         4516
+   hold buffers                       3829       2447        33079
+   timing repair                      3120       8165        33125
+   slew, load and wire repeaters        37       6936         7232
+   port buffers                        147          6         1182
+   taps                               3453       3248        30872
+   memories                             10          0           80
+
+Deck draws on the new top
+-------------------------
+
+The extra draws of ``runs/drc_draws_1.rst`` covered the first candidate's top
+layout. On this one ``--only drc --seed 1`` and ``--seed 2`` were started
+beside the project's steps at three threads each. They had finished 30 and 32
+of their 731 windows when they were stopped to land this release, with no
+verdict, so this top layout has been checked on the default draw of 731
+windows only. The slice's layout is unchanged, and its five draws stand.
+
+Pictures
+--------
+
+The routed picture of the top (``doc/images/mastic_hn_route.png``) was drawn
+from the work build's DEF, which equals the release build's, and the IR maps
+(``doc/images/*_ir_*.png``) are the release build's ``make check-ir`` maps at
+1.25 times the peak.
+
+Release candidate 1
+-------------------
+
+The first release candidate was commit 70a76d2 (tag ``v1.0-rc1``). ``make signoff SIGNOFF_FLAGS=--record`` ran
 in a clean clone of it with an empty build folder, at eight threads for the
 layout stages. Both levels were rebuilt from the RTL to GDS in about five
 minutes, and every DEF, final netlist and SPEF came out equal to the byte to
@@ -35,7 +271,7 @@ in ``signoff/pending``, and ``make handoff`` collected 66 files (1.2 GB) with
 their manifest.
 
 Verdicts
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -85,7 +321,7 @@ made. In its place the project's IR check gives the top 1.66% (VDD) and
 1.62% (VSS) against 2.25% at 1.25 times the peak, and 1.95% flat against 3%.
 
 Slice sign-off
---------------
+~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -106,7 +342,7 @@ branches, mutants 29 of 30 and 16 of 20 control, grant latency 12 cycles,
 1000 requests per 1000 cycles with at most 29 open in a slice.
 
 Top sign-off and its IR item
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's slack check passed in the rerun. Its figures equal run 3's on the
 same layout: setup +150.9 ps at SS and hold +7.1 ps at FF, the same that
@@ -178,7 +414,7 @@ column of ``u_slice0``'s load nodes, so the lumping raises its neighbours as
 well; the project's check puts that cell at 1.505% in run 3's solution.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +468,7 @@ bench changed since, and with it the activity of the BIST window that the
 check reads.
 
 Size
-----
+~~~~
 
 ``make cell-counts`` on the release build:
 
@@ -254,7 +490,7 @@ Size
    memories                             10          0           80
 
 Pictures
---------
+~~~~~~~~
 
 The IR maps in ``doc/images`` (``hn_slice_ir_*``, ``mastic_hn_ir_*`` and
 ``flat_ir_*``, VDD and VSS) are the release build's ``make check-ir`` maps at

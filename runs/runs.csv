@@ -33,3 +33,5 @@ release_1_0_slice,2026-12-20,70a76d2,hn_slice,signoff,0.051,0.000,0.004,0,0,1677
 release_1_0_top,2026-12-20,70a76d2,mastic_hn,signoff,,,,,,,42435,first run killed for lack of memory; rerun stopped with 25 checks passed and ir open (2.81% at the slice pin nodes; 1.799% elsewhere) before its deck finished; check-sdc passes; flat timing -2.7 ps and models against flat fail as listed; handoff 66 files; own IR check top 1.66% and flat 1.95%; BIST on the netlists passes
 flat_timing_3,2026-12-20,216f939,mastic_hn,signoff,0.165,0.000,0.003,6,0,202988,,top rebuilt on slice views widened 5 ps each way and with port hold repaired at 30 ps (outputs) and 15 ps (inputs) beyond the constraints; sign-off slack and electrical pass; flat hold +5.2 ps at FF; no view optimistic at any pin
 mutants_2,2026-12-20,850f3ca,mastic_hn,mutants,,,,,,,,top draws --seed 1 and --seed 2 each 26 of 30 and 17 and 18 of 20 control (25 of 30 for --seed 1 on b5b44ef); default draw 27 of 30 and 16 of 20; slice default 29 of 30 and 16 of 20 on b5b44ef only; coverage passes; bench 26.5 to 31.8 s of 40
+release_1_0_top_2,2026-12-20,961f2c7,mastic_hn,signoff,0.165,0.000,0.003,6,0,202988,41953,make signoff from a clean checkout of release 1.0; SIGNOFF OPEN with 28 passed and only ir open (tool row: 2.81% VDD and 2.45% VSS at the slice pin nodes; 1.814% at one clock buffer beside them); every project check passes; flat hold +5.2 ps; no model optimistic; own IR check top 1.71% and 1.78% and flat 1.89% and 1.95%; handoff 66 files
+release_1_0_slice_2,2026-12-20,961f2c7,hn_slice,signoff,0.051,0.000,0.004,0,0,16773,35298,make signoff from a clean checkout of release 1.0; SIGNOFF PASS with the figures of the first candidate; layout unchanged

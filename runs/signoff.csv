@@ -17,17 +17,17 @@ hn_slice,wire_length_um,411264
 mastic_hn,bench_grant_latency_cycles,12
 mastic_hn,bench_pending_peak_entries,29
 mastic_hn,bench_req_per_kcycle,1000
-mastic_hn,cell_area_um2,6015.26
+mastic_hn,cell_area_um2,5994.3
 mastic_hn,core_area_um2,249932
 mastic_hn,die_area_um2,354627
 mastic_hn,excepted_endpoints,856
 mastic_hn,exceptions,20
-mastic_hn,hold_slack_ns,0.007142
+mastic_hn,hold_slack_ns,0.003364
 mastic_hn,max_delays_ns,1.25
 mastic_hn,multicycles,15
 mastic_hn,period_ns,1.25
-mastic_hn,power_mw,313.218
-mastic_hn,setup_slack_ns,0.15091
+mastic_hn,power_mw,332.907
+mastic_hn,setup_slack_ns,0.164653
 mastic_hn,synth_cells,24002
 mastic_hn,timed_endpoints,48327
-mastic_hn,wire_length_um,617050
+mastic_hn,wire_length_um,617415

@@ -18,39 +18,31 @@ IR maps at 1.25 times the peak load in `doc/images/*_ir_*.png`.
 
 ## Status
 
-Release 1.0 is commit 70a76d2 (tag `v1.0`). `make signoff` ran from a clean
-checkout of it with an empty build folder (`runs/release_1_0.rst`), and
-rebuilt both levels to the byte-identical layouts of the earlier runs.
+Release 1.0 is commit 961f2c7 (tag `v1.0`). `make signoff` ran from a clean
+checkout of it with an empty build folder, and every step passed
+(`runs/release_1_0.rst`). The first release candidate, 70a76d2 (tag
+`v1.0-rc1`), is recorded in the same file.
 
 - `hn_slice` is signed off: SIGNOFF PASS, and the sign-off command's release
-  run (`--release`) of the same layout passes too, with every recorded figure
-  compared.
-- `mastic_hn` is not signed off. In the release build its sign-off run was
-  killed for lack of memory while other runs shared the machine, and its
-  rerun was stopped before its deck had finished: 25 checks had passed and IR
-  was OPEN as listed, with drc, levels, goals and record not reported. The
-  top's last whole run on this layout (run 3, `runs/mastic_hn_signoff_3.rst`)
-  passed every check but IR, and the deck's two extra draws on it pass.
-- The top's IR item stands in `signoff/pending` as a `tool:` row. The
-  command's solution loads each slice copy's current at one node in the
+  run (`--release`) of the same slice layout passes too, with every recorded
+  figure compared.
+- `mastic_hn` is not signed off: SIGNOFF OPEN, with 28 checks passed and IR
+  open as the only item, on the `tool:` row of `signoff/pending`. The
+  command's IR solution loads each slice copy's current at one node in the
   middle of each of its 29 M6 pins of a net, so its eight worst points (2.81%
   against 1.8%) are the drop along a few microns of one slice pin, which the
-  specification counts in the slice's own share. Every other instance of the
-  top is within 1.799%. The project's IR check, which loads each of the
-  slice's 1,073 crossings with the top's M7 straps with its own current,
-  stands in and passes: top 1.66% against 2.25% and flat 1.95% against 3%, at
-  1.25 times the peak. A release run of the top cannot pass while that row
-  stands.
-- Two of the project's own checks fail on these layouts and stand in
-  `signoff/pending`: flat hold at the FF corner is -2.7 ps at the output
-  `rspin0_credit` when the port's reference clock is taken late (the sign-off
-  timer, which takes it early, gives +27.0 ps), and the slice's timing models
-  are optimistic against flat timing by up to 2.7 ps at some slice pins,
-  though every boundary path passes flat. Both fail in the release build as
-  they did before (`runs/release_1_0.rst`, `runs/flat_timing_2.rst`).
+  specification counts in the slice's own share, and the lumping lifts one
+  top clock buffer beside two of those columns to 1.814%. The project's IR
+  check, which loads each of the slice's 1,073 crossings with the top's M7
+  straps with its own current, stands in and passes: top 1.71% and 1.78%
+  against 2.25%, flat 1.89% and 1.95% against 3%, at 1.25 times the peak. A
+  release run of the top cannot pass while that row stands.
+- Every project check passes on the release build, flat timing and the slice
+  models against flat timing among them (`runs/flat_timing_3.rst`).
 
 The RTL is frozen at commit 9fa8ef4 (`runs/rtl_freeze.rst`); no change since
-has touched it.
+has touched it. The bench gained checks after the release
+(`runs/mutants_2.rst`); the release build ran the bench of 961f2c7.
 
 | item | state |
 |---|---|
@@ -59,38 +51,38 @@ has touched it.
 | RTL of both levels, testbench and reference model | frozen at 9fa8ef4; twelve runs pass on RTL, and BIST and latency on the final netlists of the whole block |
 | outline | L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² at 52% (specification, Area and floorplan); the locked die-area goal of 354,650 um² on its bounding box |
 | hn_slice | SIGNOFF PASS, and the release run passes (`runs/release_1_0.rst`) |
-| mastic_hn | not signed off: IR open as a `tool:` row with the project's IR check standing in; the release build's rerun had 25 checks passed when stopped with its deck running |
-| project's own checks | scan shift, four-state reset, SLVT share, peak load, BIST on the netlists, activity, stand-alone constraints, IR at 1.25 times and outline pass in the release build; flat timing and the slice models against flat fail and are open |
+| mastic_hn | SIGNOFF OPEN: 28 checks pass, IR open as a `tool:` row with the project's IR check standing in |
+| project's own checks | scan shift, four-state reset, SLVT share, peak load, BIST on the netlists, activity, stand-alone constraints, flat timing, the slice models against flat, IR at 1.25 times and outline pass in the release build |
 | hand-off | `make handoff`: layouts, netlists, SPEF, stand-alone and source constraints, the slice's LEF and Liberty models, IR maps and tables, peak-load activity, with checksums (`doc/integration.rst`); 66 files collected from the release build |
 
 ## Targets and results
 
-Figures come from the release build at commit 70a76d2
+Figures come from the release build at commit 961f2c7
 (`runs/release_1_0.rst`) unless the source column names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | slack >= 0 | slice +51.1 ps, top +150.9 ps; flat +78.6 ps | sign-off runs, `make check-sdc`, `make flat-timing` |
-| hold at SS and FF | slack >= 0 | slice +4.2 ps, top +7.1 ps; flat -2.7 ps at the output `rspin0_credit` with its reference taken late (open), every other endpoint passes | as above |
-| static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | sign-off: slice 0.27%; top 2.81% (VDD) at the slice pin nodes (`tool:` row), 1.80% elsewhere. Own check at 1.25 times: slice 0.45%, top 1.66%, flat 1.95% | sign-off runs, `make check-ir` |
+| setup, every mode, SS with 5% OCV | slack >= 0 | slice +51.1 ps, top +164.7 ps; flat +78.6 ps | sign-off runs, `make check-sdc`, `make flat-timing` |
+| hold at SS and FF | slack >= 0 | slice +4.2 ps, top +3.4 ps; flat +5.2 ps at FF, with each port's reference register taken late | as above |
+| static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | sign-off: slice 0.27%; top 2.81% (VDD) at the slice pin nodes and 1.814% at one clock buffer beside them (`tool:` row). Own check at 1.25 times: slice 0.45%, top 1.78%, flat 1.95% | sign-off runs, `make check-ir` |
 | memory BIST | passes in simulation on the final netlist | passes on the top's routed netlist with eight copies of the slice's: two runs of 2,568 and 2,566 cycles, `mbist_done` 1 and `mbist_fail` 0, neither unknown after reset | `make check-bist-netlist` |
-| SLVT share of cells | at most 35% | slice 1.95%, whole block 2.15% | `make checks` |
+| SLVT share of cells | at most 35% | slice 1.95%, whole block 2.16% | `make checks` |
 | outline | fixed at RTL freeze from 52% | L of 248,193 um² at 52.0%; bounding box 354,627 um² against the goal of 354,650 | `make check-outline`, sign-off goals |
 | mesh port budgets | 500 ps in and out | held by the constraints; sdc and slack pass at both levels, and the stand-alone constraints give the same slacks | sign-off runs, `make check-sdc` |
 | register port budgets | 5 ns in and out | as above | sign-off runs, `make check-sdc` |
 | grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice, on RTL and on the final netlists | bench test=latency, `make check-bist-netlist` |
 | sustained request rate at the sizing point | 1000 per 1000 cycles, one-sharer upgrades, 200-cycle snoop round trip | 1000, with at most 29 requests open in a slice; a depth-24 copy reaches 838 | bench test=workload, `runs/throughput_1.rst` |
 | peak load for IR | larger of the upgrade storm and BIST | BIST on all slices: 258.6 mW in the memories against 4.6 mW in the storm; each slice 39.6 mW at the BIST peak | `make checks` (peak load), slice sign-off power |
-| coverage | 90% of lines and branches | slice 98.9% and 98.2% (release build); top 99.0% and 97.4% (run 3), and passing again in the release build's rerun | sign-off runs, and CI |
+| coverage | 90% of lines and branches | slice 98.9% and 98.2%, top 99.0% and 97.4% | sign-off runs, and CI |
 | size: slice | estimate 25,000 cells, ceiling 50,000 | 27,827 synthesized, 30,617 placed, 35,298 after routing (taps and fill aside) | `make cell-counts` |
-| size: top's own logic | estimate 14,000 cells, ceiling 28,000 | 24,002 synthesized, 33,007 placed, 42,435 after routing | `make cell-counts` |
-| size: whole block | about 214,000 cells as placed, 80 memories | 277,943 placed and 324,819 after routing (taps and fill aside), 80 memories | `make cell-counts` |
+| size: top's own logic | estimate 14,000 cells, ceiling 28,000 | 24,002 synthesized, 32,516 placed, 41,953 after routing | `make cell-counts` |
+| size: whole block | about 214,000 cells as placed, 80 memories | 277,452 placed and 324,337 after routing (taps and fill aside), 80 memories | `make cell-counts` |
 
 The placed count adds the timing repair and the repeaters of placement to the
 synthesized cells, and routing adds the clock tree and the hold buffers. Of the
-whole block's 324,819 cells after routing, 245,203 are synthesized logic,
-33,116 timing repair buffers, 33,076 hold buffers, 7,740 slew, load and wire
-repeaters, 4,502 clock tree cells and 1,182 port buffers; 30,872 tap cells
+whole block's 324,337 cells after routing, 245,203 are synthesized logic,
+33,125 timing repair buffers, 33,079 hold buffers, 7,232 slew, load and wire
+repeaters, 4,516 clock tree cells and 1,182 port buffers; 30,872 tap cells
 come on top. The top's own logic is over its estimate because 4,055 of its
 flops are the SNP and RSP-out egress buffers (`runs/synthesis.rst`).
 
@@ -163,26 +155,20 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 ## Open work
 
-- A whole run of the top on the release build that reaches its verdict. It
-  must run alone: beside other runs it was killed for lack of memory once,
-  and its deck slowed to a few windows a minute.
 - `mastic_hn:ir` (`tool:`): the sign-off command's IR solution at the top
   loads each hardened slice's current at the middle of each of its M6 pins;
   the project's IR check stands in. A release run of the top cannot pass
-  while the row stands.
-- `flat_timing`: hold at FF of -2.7 ps at the output `rspin0_credit` with the
-  port's reference clock taken late (`runs/flat_timing_2.rst`). The path is one
-  inverter in the top, so an ECO on the routed top that adds about 3 ps of
-  delay before the port closes it.
-- `flat_boundary`: the slice's Liberty models are optimistic against flat
-  timing by up to 2.7 ps on output hold and 0.8 ps on input setup at some
-  slice pins. The models are to be written with that margin, which changes
-  the top's layout; until then the integration notes ask for the margin.
-- Mutants: the default draw of each level passes, but the top's draws
-  `--seed 1` and `--seed 2` catch 24 and 21 of 30 against the bar of 26
-  (survivors rerun against the new bench). The survivors that remain at both
-  levels are listed in `runs/mutants_1.rst`, each with the reason that no
-  present run sees it.
-- The sign-off deck's draws, all clean, covered 110 of the slice's 260
-  windows over five draws and at least 1,228 of the top's 3,652 over three
-  (`runs/drc_draws_1.rst`); the rest were not checked.
+  while the row stands. The check was tried again on the release layout and
+  reads as before (`runs/release_1_0.rst`).
+- The deck's extra draws on the release top layout were stopped after 30 and
+  32 of 731 windows, without a verdict; that layout has been checked on
+  the default draw only. The slice's five draws and the first candidate's
+  three top draws, all clean, are in `runs/drc_draws_1.rst`.
+- Mutants: the top's three draws meet the bars on the bench after the
+  release (27, 26 and 26 of 30; `runs/mutants_2.rst`). The slice's three
+  draws met them on the bench of `runs/mutants_1.rst`; on the new bench only
+  its default draw was run (29 of 30, on b5b44ef). The survivors left are
+  timing-only changes, BIST compares that only a faulty memory shows,
+  test-mode clock gates, lost resets that any reset clears, one
+  register-bridge reset and the victim choice with some ways held (slice
+  `--seed 1`, mutant 1), which a port can show but no present run reaches.
