@@ -338,3 +338,33 @@ picker phase and ``ecc`` from 26 to 31 µs with the two uncorrectable ways. The 
      - 22.3
      - 26.5
      - 29.9
+
+The slice's extra draws on the new bench
+----------------------------------------
+
+The slice's draws at ``--seed 1`` and ``--seed 2`` had last run on the bench
+of run 1. They were run again on the bench of 850f3ca, from commit 3672926,
+with ``signoff run signoff/hn_slice.toml -j 3 --only
+lock,design,bench,coverage,mutants --seed N --out
+build/signoff/mut-slice-b-sN``, side by side. Both pass, with coverage of
+98.9% of lines and 98.2% of branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - mutant step
+   * - slice, ``--seed 1``
+     - 26 of 30
+     - 17 of 20
+     - 1,119 s
+   * - slice, ``--seed 2``
+     - 27 of 30
+     - 18 of 20
+     - 1,064 s
+
+Mutant 1 of ``--seed 1`` (victim choice with some ways held) survives again,
+as "Still open" says. The slice's default draw was not run on 850f3ca; it
+caught 29 of 30 on b5b44ef.

@@ -35,3 +35,4 @@ flat_timing_3,2026-12-20,216f939,mastic_hn,signoff,0.165,0.000,0.003,6,0,202988,
 mutants_2,2026-12-20,850f3ca,mastic_hn,mutants,,,,,,,,top draws --seed 1 and --seed 2 each 26 of 30 and 17 and 18 of 20 control (25 of 30 for --seed 1 on b5b44ef); default draw 27 of 30 and 16 of 20; slice default 29 of 30 and 16 of 20 on b5b44ef only; coverage passes; bench 26.5 to 31.8 s of 40
 release_1_0_top_2,2026-12-20,961f2c7,mastic_hn,signoff,0.165,0.000,0.003,6,0,202988,41953,make signoff from a clean checkout of release 1.0; SIGNOFF OPEN with 28 passed and only ir open (tool row: 2.81% VDD and 2.45% VSS at the slice pin nodes; 1.814% at one clock buffer beside them); every project check passes; flat hold +5.2 ps; no model optimistic; own IR check top 1.71% and 1.78% and flat 1.89% and 1.95%; handoff 66 files
 release_1_0_slice_2,2026-12-20,961f2c7,hn_slice,signoff,0.051,0.000,0.004,0,0,16773,35298,make signoff from a clean checkout of release 1.0; SIGNOFF PASS with the figures of the first candidate; layout unchanged
+mutants_2_slice,2026-12-20,3672926,hn_slice,mutants,,,,,,,,slice draws --seed 1 and --seed 2 on the bench of 850f3ca: 26 and 27 of 30, 17 and 18 of 20 control; both pass

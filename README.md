@@ -164,10 +164,9 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   32 of 731 windows, without a verdict; that layout has been checked on
   the default draw only. The slice's five draws and the first candidate's
   three top draws, all clean, are in `runs/drc_draws_1.rst`.
-- Mutants: the top's three draws meet the bars on the bench after the
-  release (27, 26 and 26 of 30; `runs/mutants_2.rst`). The slice's three
-  draws met them on the bench of `runs/mutants_1.rst`; on the new bench only
-  its default draw was run (29 of 30, on b5b44ef). The survivors left are
+- Mutants: every draw of both levels meets the bars on the bench after the
+  release (`runs/mutants_2.rst`): the top's three catch 27, 26 and 26 of 30,
+  the slice's 29 (on b5b44ef), 26 and 27. The survivors left are
   timing-only changes, BIST compares that only a faulty memory shows,
   test-mode clock gates, lost resets that any reset clears, one
   register-bridge reset and the victim choice with some ways held (slice
