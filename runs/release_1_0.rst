@@ -222,9 +222,12 @@ Deck draws on the new top
 The extra draws of ``runs/drc_draws_1.rst`` covered the first candidate's top
 layout. On this one ``--only drc --seed 1`` and ``--seed 2`` were started
 beside the project's steps at three threads each. They had finished 30 and 32
-of their 731 windows when they were stopped to land this release, with no
-verdict, so this top layout has been checked on the default draw of 731
-windows only. The slice's layout is unchanged, and its five draws stand.
+of their 731 windows when they were stopped, with no verdict. A second start of ``--seed 1`` at eight threads, beside the
+slice's two mutant runs of ``runs/mutants_2.rst`` for its first 20 minutes, spent about 28 minutes before its first window and then
+finished about six windows a minute. It was stopped after 69 of 731 windows,
+again without a verdict, since it needed about two more hours. This top
+layout has therefore been checked on the default draw of 731 windows only.
+The slice's layout is unchanged, and its five draws stand.
 
 Pictures
 --------

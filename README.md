@@ -160,10 +160,11 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   the project's IR check stands in. A release run of the top cannot pass
   while the row stands. The check was tried again on the release layout and
   reads as before (`runs/release_1_0.rst`).
-- The deck's extra draws on the release top layout were stopped after 30 and
-  32 of 731 windows, without a verdict; that layout has been checked on
-  the default draw only. The slice's five draws and the first candidate's
-  three top draws, all clean, are in `runs/drc_draws_1.rst`.
+- The deck's extra draws on the release top layout were stopped without a
+  verdict (a draw takes about two and a half hours at eight threads), so
+  that layout has been checked on the default draw only. The slice's five
+  draws and the first candidate's three top draws, all clean, are in
+  `runs/drc_draws_1.rst`.
 - Mutants: every draw of both levels meets the bars on the bench after the
   release (`runs/mutants_2.rst`): the top's three catch 27, 26 and 26 of 30,
   the slice's 29 (on b5b44ef), 26 and 27. The survivors left are
