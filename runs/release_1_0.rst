@@ -144,8 +144,9 @@ at 1.25 times the power, and the top's worst point anywhere at 1.713%.
 The top reads 413.0 mW in this check, the top's cells at 1.25 times and
 each slice copy at its own solution's current. The top's figures are higher
 than the first candidate's (1.658% and 1.616%) because its power at the peak
-rose from 313.2 to 332.9 mW in sign-off with the new layout; the cause of
-that rise was not traced.
+rose from 313.2 to 332.9 mW in sign-off. ``runs/power_trace_1.rst`` traces
+that rise to the bench merged before the release, whose idle flit buses carry
+noise (19.6 of the 19.7 mW); the new layout accounts for 0.05 mW.
 
 Project checks
 --------------
