@@ -121,6 +121,12 @@ project's check, which loads each of the slice's 522 VDD and 551 VSS
 crossings with the top's M7 straps with its own current, puts it at 1.673%
 at 1.25 times the power, and the top's worst point anywhere at 1.713%.
 
+The check was tried once more on the release build, beside the deck draws
+below, with the same version of the command (1.6d): ``signoff run
+signoff/mastic_hn.toml -j 1 --only ir`` (1,985 s) read 2.8133% on VDD and 2.4546%
+on VSS again, and wrote ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
+equal to the byte to the release run's.
+
 .. list-table:: The project's IR check at 1.25 times the peak (``make check-ir``)
    :header-rows: 1
 

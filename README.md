@@ -159,7 +159,8 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   loads each hardened slice's current at the middle of each of its M6 pins;
   the project's IR check stands in. A release run of the top cannot pass
   while the row stands. The check was tried again on the release layout and
-  reads as before (`runs/release_1_0.rst`).
+  reads as before; a further try with the same version of the command wrote
+  the same solution to the byte (`runs/release_1_0.rst`).
 - The deck's extra draws on the release top layout were stopped without a
   verdict (a draw takes about two and a half hours at eight threads), so
   that layout has been checked on the default draw only. The slice's five
