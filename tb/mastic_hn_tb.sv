@@ -1977,6 +1977,9 @@ module mastic_hn_tb;
     logic [45:0] ring_line[8][8];
     logic [63:0] ring_holders[8][8];
     int ring_last[8];
+    bit swept[8][8];
+    int random_round;
+    int sweep_rounds;
 
     // two full sets a slice, one in each bank, each line read by two cores of a cluster
     // the upgrades then show whether every way of every macro kept its entry
@@ -2080,16 +2083,74 @@ module mastic_hn_tb;
       end
     end
 
-    // six more misses with a random subset of the ways held, each by an upgrade whose
-    // sharer answers late or by a read forwarded from a dirty owner, which answers once
-    // its slow write is acknowledged; the victim is the first way after the previous
-    // victim that no open entry holds
-    for (int round = 0; round < 6; round++) begin
+    // more misses with some ways held, each by an upgrade whose sharer answers late or
+    // by a read forwarded from a dirty owner, which answers once its slow write is
+    // acknowledged; the victim is the first way after the previous victim that no open
+    // entry holds. The first rounds sweep the held ways: a slice holds the k ways from
+    // its round-robin pointer on, until every pointer has met every k from 1 to 7 in
+    // some slice; six rounds with a random subset held follow
+    foreach (swept[p, k])
+      swept[p][k] = 1'b0;
+    random_round = 0;
+    sweep_rounds = 0;
+    for (int round = 0; random_round < 6; round++) begin
       logic [7:0] held_ways[8];
+      bit sweep;
+      int reader[8];
+      bit last;
+      sweep = 0;
+      foreach (swept[p, k])
+        if (k > 0 && !swept[p][k])
+          sweep = 1;
+      if (sweep && round >= 16)
+        fail("the held-way sweep left a pointer and count untried after 16 rounds");
+      last = !sweep && random_round == 5;
       for (int s = 0; s < 8; s++) begin
-        do
-          held_ways[s] = 8'($urandom_range(254));
-        while ($countones(held_ways[s]) < 2);
+        if (sweep) begin
+          int pointer;
+          int k;
+          int best;
+          pointer = (ring_last[s] + 1) % 8;
+          k = 0;
+          for (int c = 7; c >= 1; c--)
+            if (!swept[pointer][c])
+              k = c;
+          if (k == 0) begin
+            // every count was tried at this pointer: move to the pointer with most untried
+            best = -1;
+            for (int c = 1; c <= 7; c++) begin
+              int untried;
+              untried = 0;
+              for (int j = 1; j <= 7; j++)
+                untried += !swept[(pointer + c + 1) % 8][j];
+              if (untried > best) begin
+                best = untried;
+                k = c;
+              end
+            end
+          end
+          swept[pointer][k] = 1;
+          held_ways[s] = '0;
+          for (int j = 0; j < k; j++)
+            held_ways[s][(pointer + j) % 8] = 1'b1;
+          // a new core for the new line, which holds no other line of the set
+          reader[s] = -1;
+          for (int c = 0; c < 60; c++) begin
+            logic [63:0] set_holders;
+            set_holders = '0;
+            for (int w = 0; w < 8; w++)
+              set_holders |= ring_holders[s][w];
+            if (reader[s] < 0 && !set_holders[c] && !set_holders[cluster_mate(c)])
+              reader[s] = c;
+          end
+          if (reader[s] < 0)
+            fail($sformatf("no core is free of the held set of slice %0d", s));
+        end else begin
+          do
+            held_ways[s] = 8'($urandom_range(254));
+          while ($countones(held_ways[s]) < 2);
+          reader[s] = 40 + random_round;
+        end
         for (int w = 0; w < 8; w++) begin
           int h;
           h = holder_of(ring_holders[s][w]);
@@ -2115,11 +2176,11 @@ module mastic_hn_tb;
           end
       wait_cycles(100);
       for (int s = 0; s < 8; s++)
-        must_issue(40 + round, OP_READ_SHARED, make_line(s, 90 + s, 1700 + 8 * round + s));
+        must_issue(reader[s], OP_READ_SHARED, make_line(s, 90 + s, 1700 + 8 * round + s));
 
       // in the last round a new core reads each victim as soon as its eviction is seen,
       // and must wait for the eviction to end
-      if (round == 5) begin
+      if (last) begin
         int waited;
         int victim[8];
         foreach (victim[s])
@@ -2152,9 +2213,9 @@ module mastic_hn_tb;
         while (held_ways[s][expected])
           expected = (expected + 1) % 8;
         for (int w = 0; w < 8; w++)
-          if (evict_log.exists(ring_line[s][w]) && (round < 5 || way < 0 || evict_cycle[ring_line[s][w]] <
+          if (evict_log.exists(ring_line[s][w]) && (!last || way < 0 || evict_cycle[ring_line[s][w]] <
                                                    evict_cycle[ring_line[s][way]])) begin
-            victims = round < 5 ? victims + 1 : 1;
+            victims = !last ? victims + 1 : 1;
             way = w;
           end
         if (way >= 0)
@@ -2163,10 +2224,15 @@ module mastic_hn_tb;
           fail($sformatf("miss %0d in set %0d of slice %0d with ways %b held evicted %0d lines, from way %0d, expected %0d",
                          round, 90 + s, s, held_ways[s], victims, way, expected));
         ring_line[s][way] = make_line(s, 90 + s, 1700 + 8 * round + s);
-        ring_holders[s][way] = 64'd1 << (40 + round);
+        ring_holders[s][way] = 64'd1 << reader[s];
         ring_last[s] = way;
       end
+      if (sweep)
+        sweep_rounds++;
+      else
+        random_round++;
     end
+    $display("note: the held-way sweep took %0d rounds", sweep_rounds);
 
     // every way of a set held by an open upgrade, so the miss parks until one closes;
     // upgrades of other sets open first take the lowest entries, a different number in
