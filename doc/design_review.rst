@@ -239,8 +239,9 @@ that covers its fix.
    * - RV-5
      - The deck ran on one draw of windows at each level (731 of 3,652 at the
        top, 52 of 260 in the slice).
-     - Four more draws of the slice and two of the top on the same layouts.
-     - ``runs/drc_draws_1.rst``
+     - Four more draws of the slice and two of the top on the same layouts,
+       and two more of the release top's new layout; all clean.
+     - ``runs/drc_draws_1.rst``, ``runs/drc_draws_2.rst``
    * - RV-6
      - Flat, the hold margin of ``rspin0_credit`` was +0.3 ps, because the port
        reference computed on the flat netlist lands on a register inside a

@@ -232,8 +232,10 @@ beside the project's steps at three threads each. They had finished 30 and 32
 of their 731 windows when they were stopped, with no verdict. A second start of ``--seed 1`` at eight threads, beside the
 slice's two mutant runs of ``runs/mutants_2.rst`` for its first 20 minutes, spent about 28 minutes before its first window and then
 finished about six windows a minute. It was stopped after 69 of 731 windows,
-again without a verdict, since it needed about two more hours. This top
-layout has therefore been checked on the default draw of 731 windows only.
+again without a verdict, since it needed about two more hours. A third
+start of both draws, side by side at eight and six threads, passed with no
+judged marker (6,155 s and 7,466 s), and with the release run's own draw they
+covered at least 1,231 of the top's 3,652 windows (``runs/drc_draws_2.rst``).
 The slice's layout is unchanged, and its five draws stand.
 
 Pictures
