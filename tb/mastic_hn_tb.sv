@@ -1977,9 +1977,6 @@ module mastic_hn_tb;
     logic [45:0] ring_line[8][8];
     logic [63:0] ring_holders[8][8];
     int ring_last[8];
-    bit swept[8][8];
-    int random_round;
-    int sweep_rounds;
 
     // two full sets a slice, one in each bank, each line read by two cores of a cluster
     // the upgrades then show whether every way of every macro kept its entry
@@ -2083,74 +2080,16 @@ module mastic_hn_tb;
       end
     end
 
-    // more misses with some ways held, each by an upgrade whose sharer answers late or
-    // by a read forwarded from a dirty owner, which answers once its slow write is
-    // acknowledged; the victim is the first way after the previous victim that no open
-    // entry holds. The first rounds sweep the held ways: a slice holds the k ways from
-    // its round-robin pointer on, until every pointer has met every k from 1 to 7 in
-    // some slice; six rounds with a random subset held follow
-    foreach (swept[p, k])
-      swept[p][k] = 1'b0;
-    random_round = 0;
-    sweep_rounds = 0;
-    for (int round = 0; random_round < 6; round++) begin
+    // six more misses with a random subset of the ways held, each by an upgrade whose
+    // sharer answers late or by a read forwarded from a dirty owner, which answers once
+    // its slow write is acknowledged; the victim is the first way after the previous
+    // victim that no open entry holds
+    for (int round = 0; round < 6; round++) begin
       logic [7:0] held_ways[8];
-      bit sweep;
-      int reader[8];
-      bit last;
-      sweep = 0;
-      foreach (swept[p, k])
-        if (k > 0 && !swept[p][k])
-          sweep = 1;
-      if (sweep && round >= 16)
-        fail("the held-way sweep left a pointer and count untried after 16 rounds");
-      last = !sweep && random_round == 5;
       for (int s = 0; s < 8; s++) begin
-        if (sweep) begin
-          int pointer;
-          int k;
-          int best;
-          pointer = (ring_last[s] + 1) % 8;
-          k = 0;
-          for (int c = 7; c >= 1; c--)
-            if (!swept[pointer][c])
-              k = c;
-          if (k == 0) begin
-            // every count was tried at this pointer: move to the pointer with most untried
-            best = -1;
-            for (int c = 1; c <= 7; c++) begin
-              int untried;
-              untried = 0;
-              for (int j = 1; j <= 7; j++)
-                untried += !swept[(pointer + c + 1) % 8][j];
-              if (untried > best) begin
-                best = untried;
-                k = c;
-              end
-            end
-          end
-          swept[pointer][k] = 1;
-          held_ways[s] = '0;
-          for (int j = 0; j < k; j++)
-            held_ways[s][(pointer + j) % 8] = 1'b1;
-          // a new core for the new line, which holds no other line of the set
-          reader[s] = -1;
-          for (int c = 0; c < 60; c++) begin
-            logic [63:0] set_holders;
-            set_holders = '0;
-            for (int w = 0; w < 8; w++)
-              set_holders |= ring_holders[s][w];
-            if (reader[s] < 0 && !set_holders[c] && !set_holders[cluster_mate(c)])
-              reader[s] = c;
-          end
-          if (reader[s] < 0)
-            fail($sformatf("no core is free of the held set of slice %0d", s));
-        end else begin
-          do
-            held_ways[s] = 8'($urandom_range(254));
-          while ($countones(held_ways[s]) < 2);
-          reader[s] = 40 + random_round;
-        end
+        do
+          held_ways[s] = 8'($urandom_range(254));
+        while ($countones(held_ways[s]) < 2);
         for (int w = 0; w < 8; w++) begin
           int h;
           h = holder_of(ring_holders[s][w]);
@@ -2176,11 +2115,11 @@ module mastic_hn_tb;
           end
       wait_cycles(100);
       for (int s = 0; s < 8; s++)
-        must_issue(reader[s], OP_READ_SHARED, make_line(s, 90 + s, 1700 + 8 * round + s));
+        must_issue(40 + round, OP_READ_SHARED, make_line(s, 90 + s, 1700 + 8 * round + s));
 
       // in the last round a new core reads each victim as soon as its eviction is seen,
       // and must wait for the eviction to end
-      if (last) begin
+      if (round == 5) begin
         int waited;
         int victim[8];
         foreach (victim[s])
@@ -2213,9 +2152,9 @@ module mastic_hn_tb;
         while (held_ways[s][expected])
           expected = (expected + 1) % 8;
         for (int w = 0; w < 8; w++)
-          if (evict_log.exists(ring_line[s][w]) && (!last || way < 0 || evict_cycle[ring_line[s][w]] <
+          if (evict_log.exists(ring_line[s][w]) && (round < 5 || way < 0 || evict_cycle[ring_line[s][w]] <
                                                    evict_cycle[ring_line[s][way]])) begin
-            victims = !last ? victims + 1 : 1;
+            victims = round < 5 ? victims + 1 : 1;
             way = w;
           end
         if (way >= 0)
@@ -2224,15 +2163,10 @@ module mastic_hn_tb;
           fail($sformatf("miss %0d in set %0d of slice %0d with ways %b held evicted %0d lines, from way %0d, expected %0d",
                          round, 90 + s, s, held_ways[s], victims, way, expected));
         ring_line[s][way] = make_line(s, 90 + s, 1700 + 8 * round + s);
-        ring_holders[s][way] = 64'd1 << reader[s];
+        ring_holders[s][way] = 64'd1 << (40 + round);
         ring_last[s] = way;
       end
-      if (sweep)
-        sweep_rounds++;
-      else
-        random_round++;
     end
-    $display("note: the held-way sweep took %0d rounds", sweep_rounds);
 
     // every way of a set held by an open upgrade, so the miss parks until one closes;
     // upgrades of other sets open first take the lowest entries, a different number in
@@ -2414,6 +2348,181 @@ module mastic_hn_tb;
     if (count == 0)
       fail("the case index lists no case");
     $display("note: %0d case files run", count);
+  endtask
+
+  // upgrades opened ahead of the holders of ways 0 to 6 in victims, by slice: the holders
+  // then take entries 0-6, 6-12, 12-18, 18-24, 23-29, 3-9, 9-15 and 15-21
+  int entry_fillers[8] = '{0, 6, 12, 18, 23, 3, 9, 15};
+
+  // victims beside held ways, swept: a full set in every slice, then
+  // rounds of one miss a slice with some ways held, each by an upgrade whose sharer
+  // answers late or by a read forwarded from a dirty owner. The victim is the first way
+  // after the previous victim that no open entry holds. The first rounds hold the k ways
+  // from the slice's round-robin pointer on, until every pointer has met every k from 1
+  // to 7 in some slice. In the last round every slice holds ways 0 to 6, so that way 7
+  // is the victim, with holders in seven entries in a row: upgrades of other sets opened
+  // first take the entries below them (the table takes the lowest free entry), so that
+  // the holders sit in entries 0 to 29 over the slices
+  task automatic test_victims();
+    logic [45:0] list[$];
+    logic [45:0] ring_line[8][8];
+    logic [63:0] ring_holders[8][8];
+    int ring_last[8];
+    bit swept[8][8];
+    int sweep_rounds;
+    bit entry_round_done;
+
+    // one holder a line, as a holder's upgrade or a forwarded read then holds its way
+    for (int i = 0; i < 64; i++) begin
+      list.push_back(make_line(i / 8, 90 + i / 8, 800 + i));
+      must_issue(8 * (i % 8) + (i / 8), OP_READ_SHARED, list[i]);
+    end
+    drain(3000, "set fill");
+    for (int s = 0; s < 8; s++)
+      must_issue(62, OP_READ_SHARED, make_line(s, 90 + s, 880 + s));
+    drain(3000, "misses in full sets");
+    for (int s = 0; s < 8; s++) begin
+      int victims;
+      victims = 0;
+      for (int w = 0; w < 8; w++) begin
+        ring_line[s][w] = list[8 * s + w];
+        ring_holders[s][w] = 64'd1 << (8 * w + s);
+        if (evict_log.exists(ring_line[s][w])) begin
+          victims++;
+          expect_evicted(ring_line[s][w], ring_holders[s][w], "victim in a full set");
+          ring_last[s] = w;
+        end
+      end
+      if (victims != 1)
+        fail($sformatf("a miss in the full set of slice %0d evicted %0d lines", s, victims));
+      ring_line[s][ring_last[s]] = make_line(s, 90 + s, 880 + s);
+      ring_holders[s][ring_last[s]] = 64'd1 << 62;
+    end
+
+    foreach (swept[p, k])
+      swept[p][k] = 1'b0;
+    sweep_rounds = 0;
+    entry_round_done = 0;
+    for (int round = 0; !entry_round_done; round++) begin
+      logic [7:0] held_ways[8];
+      int reader[8];
+      bit sweep;
+      sweep = 0;
+      foreach (swept[p, k])
+        if (k > 0 && !swept[p][k])
+          sweep = 1;
+      if (sweep && round >= 16)
+        fail("the held-way sweep left a pointer and count untried after 16 rounds");
+      for (int s = 0; s < 8; s++) begin
+        logic [63:0] set_holders;
+        if (sweep) begin
+          int pointer;
+          int k;
+          pointer = (ring_last[s] + 1) % 8;
+          k = 0;
+          for (int c = 7; c >= 1; c--)
+            if (!swept[pointer][c])
+              k = c;
+          if (k == 0) begin
+            // every count was tried at this pointer: move to the pointer with most untried
+            int best;
+            best = -1;
+            for (int c = 1; c <= 7; c++) begin
+              int untried;
+              untried = 0;
+              for (int j = 1; j <= 7; j++)
+                untried += !swept[(pointer + c + 1) % 8][j];
+              if (untried > best) begin
+                best = untried;
+                k = c;
+              end
+            end
+          end
+          swept[pointer][k] = 1;
+          held_ways[s] = '0;
+          for (int j = 0; j < k; j++)
+            held_ways[s][(pointer + j) % 8] = 1'b1;
+        end else begin
+          held_ways[s] = 8'h7F;
+          for (int f = 0; f < entry_fillers[s]; f++) begin
+            must_issue(filler_core(s, f), OP_READ_SHARED, make_line(s, 240 + f, 3400 + 32 * s + f));
+            must_issue(cluster_mate(filler_core(s, f)), OP_READ_SHARED, make_line(s, 240 + f, 3400 + 32 * s + f));
+          end
+        end
+        // a new core for the new line, which holds no other line of the set
+        set_holders = '0;
+        for (int w = 0; w < 8; w++)
+          set_holders |= ring_holders[s][w];
+        reader[s] = -1;
+        for (int c = 0; c < 60; c++)
+          if (reader[s] < 0 && !set_holders[c] && !set_holders[cluster_mate(c)])
+            reader[s] = c;
+        if (reader[s] < 0)
+          fail($sformatf("no core is free of the held set of slice %0d", s));
+        for (int w = 0; w < 8; w++) begin
+          int h;
+          h = holder_of(ring_holders[s][w]);
+          if (held_ways[s][w] && $countones(ring_holders[s][w]) == 1 && state_of(h, ring_line[s][w]) == ST_S)
+            must_issue(cluster_mate(h), OP_READ_SHARED, ring_line[s][w]);
+        end
+      end
+      drain(3000, "sharers of held ways");
+      set_delays(300);
+      mem_write_latency = 300;
+      if (!sweep) begin
+        for (int s = 0; s < 8; s++)
+          for (int f = 0; f < entry_fillers[s]; f++)
+            must_issue(filler_core(s, f), OP_CLEAN_UNIQUE, make_line(s, 240 + f, 3400 + 32 * s + f));
+        wait_cycles(40);
+      end
+      for (int s = 0; s < 8; s++)
+        for (int w = 0; w < 8; w++)
+          if (held_ways[s][w]) begin
+            int h;
+            h = holder_of(ring_holders[s][w]);
+            if (state_of(h, ring_line[s][w]) == ST_S) begin
+              must_issue(h, OP_CLEAN_UNIQUE, ring_line[s][w]);
+              ring_holders[s][w] = 64'd1 << h;
+            end else begin
+              must_issue(cluster_mate(h), OP_READ_SHARED, ring_line[s][w]);
+              ring_holders[s][w] = (64'd1 << h) | (64'd1 << cluster_mate(h));
+            end
+          end
+      wait_cycles(100);
+      for (int s = 0; s < 8; s++)
+        must_issue(reader[s], OP_READ_SHARED, make_line(s, 90 + s, 1700 + 8 * round + s));
+      drain(3000, "misses beside held ways");
+      set_delays(8);
+      mem_write_latency = 30;
+      for (int s = 0; s < 8; s++) begin
+        int victims;
+        int way;
+        int expected;
+        victims = 0;
+        way = -1;
+        expected = (ring_last[s] + 1) % 8;
+        while (held_ways[s][expected])
+          expected = (expected + 1) % 8;
+        for (int w = 0; w < 8; w++)
+          if (evict_log.exists(ring_line[s][w])) begin
+            victims++;
+            way = w;
+          end
+        if (way >= 0)
+          expect_evicted(ring_line[s][way], ring_holders[s][way], "victim beside held ways");
+        if (victims != 1 || way != expected)
+          fail($sformatf("miss %0d in set %0d of slice %0d with ways %b held evicted %0d lines, from way %0d, expected %0d",
+                         round, 90 + s, s, held_ways[s], victims, way, expected));
+        ring_line[s][way] = make_line(s, 90 + s, 1700 + 8 * round + s);
+        ring_holders[s][way] = 64'd1 << reader[s];
+        ring_last[s] = way;
+      end
+      if (sweep)
+        sweep_rounds++;
+      else
+        entry_round_done = 1;
+    end
+    $display("note: the held-way sweep took %0d rounds", sweep_rounds);
   endtask
 
   // races: directed cases, then random traffic on a few lines
@@ -3039,6 +3148,7 @@ module mastic_hn_tb;
       "storm": test_storm();
       "conflicts": test_conflicts();
       "evict": test_evict();
+      "victims": test_victims();
       "races": test_races();
       "ecc": test_ecc();
       "ecc_sweep": ecc_sweep(1);
