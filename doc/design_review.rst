@@ -227,9 +227,11 @@ that covers its fix.
        and the slice's control mutants were caught exactly at the bar.
      - Every survivor of three draws at both levels was read. Stronger bench
        checks and a new run (test=ecc_sweep) catch 13 of them; the rest are
-       listed with the reason no present run sees them. The top's draws
-       ``--seed 1`` and ``--seed 2`` stay under the bar of 26 of 30.
-     - ``runs/mutants_1.rst``
+       listed with the reason no present run sees them. Further checks then
+       brought the top's ``--seed 1`` and ``--seed 2`` draws to 26 of 30, and
+       a run of its own (test=victims) sweeps the ways held beside a miss and
+       catches the two victim-choice survivors of the slice.
+     - ``runs/mutants_1.rst``, ``runs/mutants_2.rst``, ``runs/mutants_3.rst``
    * - RV-4
      - The top's IR item stood as a ``tool:`` row, but no whole run had been
        made with it in place.

@@ -229,7 +229,7 @@ faulty memories, test mode, timing only, and lost resets that any reset of
 more than one cycle hides, with one bridge reset for which no difference was
 found at the ports. The victim-select mutant of the slice's ``--seed 1`` draw,
 listed last but one, is the one that a port can show and this run did not
-reach.
+reach; the bench's ``victims`` run now catches it (``runs/mutants_3.rst``).
 
 .. list-table::
    :header-rows: 1

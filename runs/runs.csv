@@ -20,7 +20,7 @@ hn_slice_route_2,2026-12-20,9fa8ef4,hn_slice,final,0.023,0.000,0.004,0,0,16810,3
 hn_slice_route_3,2026-12-20,9fa8ef4,hn_slice,final,0.055,0.000,0.006,0,0,16789,37586,as run 2 with every input buffered before the tree; extracted; WNS at the slow corner and hold at the fast; back-end flow not yet committed
 mastic_hn_route_3,2026-12-20,787e2c9,mastic_hn,final,0.112,0.000,0.005,0,0,209217,44121,slice views of the slice's latest route; five bare input ports buffered; sign-off placement electrical slack routing and clocks pass (setup 0.129 hold 0.005); clock tree and routing flow not yet committed
 hn_slice_ir_1,2026-12-20,05e3818,hn_slice,ir,,,,,,,,fed at 1110 M7-to-M6 crossings at the BIST peak; IR 1.34% against 0.6%; Liberty macro power added to the specification's
-mastic_hn_signoff_1,2026-12-20,01a4b74,mastic_hn,signoff,0.129,0.000,0.005,0,51934,209217,44121,whole sign-off run; FAIL on ir 2.27%, drc V6 spacing, levels, record; structure and crossings listed since
+mastic_hn_signoff_1,2026-12-20,01a4b74,mastic_hn,signoff,0.129,0.000,0.005,0,51934,209217,44121,"whole sign-off run; FAIL on ir 2.27%, drc V6 spacing, levels, record; structure and crossings listed since"
 hn_slice_signoff_2,2026-12-20,baa5feb,hn_slice,signoff,0.051,0.000,0.004,0,0,16773,35298,whole sign-off run at the outline of 52% with the memories at the specification's power; SIGNOFF PASS; IR 0.27% against 0.6%
 flat_timing_1,2026-12-20,baa5feb,mastic_hn,flat,0.079,0.000,0.005,,,,,flat timing of the routed top with every slice copy in place; every mode at SS and FF passes; clk skew 48 ps over 58589 flops
 ir_125_1,2026-12-20,baa5feb,mastic_hn,ir,,,,,,,,IR check at 1.25 times the BIST peak; slice 0.44% of 0.75%; top 6.31% of 2.25%; flat 6.70% of 3%
@@ -35,4 +35,8 @@ flat_timing_3,2026-12-20,216f939,mastic_hn,signoff,0.165,0.000,0.003,6,0,202988,
 mutants_2,2026-12-20,850f3ca,mastic_hn,mutants,,,,,,,,top draws --seed 1 and --seed 2 each 26 of 30 and 17 and 18 of 20 control (25 of 30 for --seed 1 on b5b44ef); default draw 27 of 30 and 16 of 20; slice default 29 of 30 and 16 of 20 on b5b44ef only; coverage passes; bench 26.5 to 31.8 s of 40
 release_1_0_top_2,2026-12-20,961f2c7,mastic_hn,signoff,0.165,0.000,0.003,6,0,202988,41953,make signoff from a clean checkout of release 1.0; SIGNOFF OPEN with 28 passed and only ir open (tool row: 2.81% VDD and 2.45% VSS at the slice pin nodes; 1.814% at one clock buffer beside them); every project check passes; flat hold +5.2 ps; no model optimistic; own IR check top 1.71% and 1.78% and flat 1.89% and 1.95%; handoff 66 files
 release_1_0_slice_2,2026-12-20,961f2c7,hn_slice,signoff,0.051,0.000,0.004,0,0,16773,35298,make signoff from a clean checkout of release 1.0; SIGNOFF PASS with the figures of the first candidate; layout unchanged
-mutants_2_slice,2026-12-20,3672926,hn_slice,mutants,,,,,,,,slice draws --seed 1 and --seed 2 on the bench of 850f3ca: 26 and 27 of 30, 17 and 18 of 20 control; both pass
+mutants_2_slice,2026-12-20,3672926,hn_slice,mutants,,,,,,,,"slice draws --seed 1 and --seed 2 on the bench of 850f3ca: 26 and 27 of 30, 17 and 18 of 20 control; both pass"
+power_trace_1,2026-12-21,961f2c7,mastic_hn,power,,,,,,,,release layout with the bench of 39b45d2: 329.2 mW against 332.9 with the release bench and 313.2 on the earlier layout; the top's own cells 12.65 to 12.70 mW from the layout and 16.42 with the bench's idle-bus noise; slices 37.57 to 39.56 mW each from the bench
+ir_retry_1,2026-12-21,961f2c7,mastic_hn,ir,,,,,,,,--only ir on the release build with the same command version: 2.8133% VDD and 2.4546% VSS again; voltage files equal to the byte
+drc_draws_2,2026-12-21,961f2c7,mastic_hn,drc,,,,,0,,,release top layout: --seed 1 and --seed 2 pass with no judged marker (6155 s and 7466 s); with the default draw at least 1231 of 3652 windows
+mutants_3,2026-12-21,1d21c76,both,mutants,,,,,,,,new bench run victims; top 27 26 26 of 30 and 16 17 18 of 20; slice 29 27 28 of 30 and 16 17 18 of 20; slice --seed 1 mutant 1 and --seed 2 mutant 19 caught; bench 28.4 to 31.2 s of 40

@@ -45,14 +45,15 @@ checkout of it with an empty build folder, and every step passed
   The windows that no draw held were not checked.
 
 The RTL is frozen at commit 9fa8ef4 (`runs/rtl_freeze.rst`); no change since
-has touched it. The bench gained checks after the release
-(`runs/mutants_2.rst`); the release build ran the bench of 961f2c7.
+has touched it. The bench gained checks and the run `victims` after the
+release (`runs/mutants_2.rst`, `runs/mutants_3.rst`); the release build ran
+the bench of 961f2c7.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, review table | written (`doc/`) |
 | protocol models | both pass (`make model`, outside CI) |
-| RTL of both levels, testbench and reference model | frozen at 9fa8ef4; twelve runs pass on RTL, and BIST and latency on the final netlists of the whole block |
+| RTL of both levels, testbench and reference model | frozen at 9fa8ef4; thirteen runs pass on RTL, and BIST and latency on the final netlists of the whole block |
 | outline | L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² at 52% (specification, Area and floorplan); the locked die-area goal of 354,650 um² on its bounding box |
 | hn_slice | SIGNOFF PASS, and the release run passes (`runs/release_1_0.rst`) |
 | mastic_hn | SIGNOFF OPEN: 28 checks pass, IR open as a `tool:` row with the project's IR check standing in |
@@ -166,9 +167,11 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   reads as before; a further try with the same version of the command wrote
   the same solution to the byte (`runs/release_1_0.rst`).
 - Mutants: every draw of both levels meets the bars on the bench after the
-  release (`runs/mutants_2.rst`): the top's three catch 27, 26 and 26 of 30,
-  the slice's 29 (on b5b44ef), 26 and 27. The survivors left are
-  timing-only changes, BIST compares that only a faulty memory shows,
-  test-mode clock gates, lost resets that any reset clears, one
-  register-bridge reset and the victim choice with some ways held (slice
-  `--seed 1`, mutant 1), which a port can show but no present run reaches.
+  release (`runs/mutants_3.rst`, commits 8451e62 and 1d21c76): the top's
+  three catch 27, 26 and 26 of 30, the slice's 29, 27 and 28. The survivors
+  left are timing-only changes, BIST compares that only a faulty memory
+  shows, test-mode clock gates, lost resets that any reset clears, one
+  register-bridge reset, the order of grants among ready entries, the
+  corrected-way count at steps that no write can reach, and one
+  slice mutant (`--seed 2`, 14) that only a way held from pending entry 30
+  could show, which no run reaches.
