@@ -148,3 +148,12 @@ corrected-way count at steps that no write can reach. Slice mutant 14 of
 stays open as
 ``runs/mutants_1.rst`` says: its entry is 30 or the eviction entry, and
 ``victims`` holds no way from entry 30 either.
+
+Open
+----
+
+``victims`` repeats about sixty lines of ``evict``'s round of held ways (the
+holding, the late answers and the victim check), so that ``evict`` stays as on
+850f3ca and keeps the mutants that its random rounds catch. Folding both into
+one task would change no run's traffic but needs every draw run again; it was
+not done.

@@ -166,6 +166,8 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   while the row stands. The check was tried again on the release layout and
   reads as before; a further try with the same version of the command wrote
   the same solution to the byte (`runs/release_1_0.rst`).
+- The bench's `victims` run repeats about sixty lines of `evict`'s round of
+  held ways, which keeps `evict` as it was on 850f3ca (`runs/mutants_3.rst`).
 - Mutants: every draw of both levels meets the bars on the bench after the
   release (`runs/mutants_3.rst`, commits 8451e62 and 1d21c76): the top's
   three catch 27, 26 and 26 of 30, the slice's 29, 27 and 28. The survivors
