@@ -2359,10 +2359,12 @@ module mastic_hn_tb;
   // answers late or by a read forwarded from a dirty owner. The victim is the first way
   // after the previous victim that no open entry holds. The first rounds hold the k ways
   // from the slice's round-robin pointer on, until every pointer has met every k from 1
-  // to 7 in some slice. In the last round every slice holds ways 0 to 6, so that way 7
+  // to 7 in some slice. In the next round every slice holds ways 0 to 6, so that way 7
   // is the victim, with holders in seven entries in a row: upgrades of other sets opened
   // first take the entries below them (the table takes the lowest free entry), so that
-  // the holders sit in entries 0 to 29 over the slices
+  // the holders sit in entries 0 to 29 over the slices. In a last round each slice holds
+  // the ways from its pointer to the first way whose index has bit 1 set, and the holder
+  // of that way takes entry 30 behind the upgrades opened first
   task automatic test_victims();
     logic [45:0] list[$];
     logic [45:0] ring_line[8][8];
@@ -2370,7 +2372,7 @@ module mastic_hn_tb;
     int ring_last[8];
     bit swept[8][8];
     int sweep_rounds;
-    bit entry_round_done;
+    int extra_rounds;
 
     // one holder a line, as a holder's upgrade or a forwarded read then holds its way
     for (int i = 0; i < 64; i++) begin
@@ -2402,10 +2404,13 @@ module mastic_hn_tb;
     foreach (swept[p, k])
       swept[p][k] = 1'b0;
     sweep_rounds = 0;
-    entry_round_done = 0;
-    for (int round = 0; !entry_round_done; round++) begin
+    extra_rounds = 0;
+    for (int round = 0; extra_rounds < 2; round++) begin
       logic [7:0] held_ways[8];
       int reader[8];
+      int fillers[8];
+      int filler_set;
+      int filler_tag;
       bit sweep;
       sweep = 0;
       foreach (swept[p, k])
@@ -2442,12 +2447,30 @@ module mastic_hn_tb;
           held_ways[s] = '0;
           for (int j = 0; j < k; j++)
             held_ways[s][(pointer + j) % 8] = 1'b1;
-        end else begin
+          fillers[s] = 0;
+        end else if (extra_rounds == 0) begin
           held_ways[s] = 8'h7F;
-          for (int f = 0; f < entry_fillers[s]; f++) begin
-            must_issue(filler_core(s, f), OP_READ_SHARED, make_line(s, 240 + f, 3400 + 32 * s + f));
-            must_issue(cluster_mate(filler_core(s, f)), OP_READ_SHARED, make_line(s, 240 + f, 3400 + 32 * s + f));
-          end
+          fillers[s] = entry_fillers[s];
+        end else begin
+          // entry 30: the ways from the pointer to the first way whose index has bit 1
+          // set, the last of them (issued last) in entry 30 behind 31 - k upgrades; the
+          // miss takes the first entry that one of those frees
+          int pointer;
+          int w;
+          pointer = (ring_last[s] + 1) % 8;
+          w = pointer;
+          while (w % 4 < 2)
+            w++;
+          held_ways[s] = '0;
+          for (int j = pointer; j <= w; j++)
+            held_ways[s][j] = 1'b1;
+          fillers[s] = 31 - (w - pointer + 1);
+        end
+        filler_set = extra_rounds == 0 ? 240 : 280;
+        filler_tag = extra_rounds == 0 ? 3400 : 3700;
+        for (int f = 0; f < fillers[s]; f++) begin
+          must_issue(filler_core(s, f), OP_READ_SHARED, make_line(s, filler_set + f, filler_tag + 32 * s + f));
+          must_issue(cluster_mate(filler_core(s, f)), OP_READ_SHARED, make_line(s, filler_set + f, filler_tag + 32 * s + f));
         end
         // a new core for the new line, which holds no other line of the set
         set_holders = '0;
@@ -2471,8 +2494,8 @@ module mastic_hn_tb;
       mem_write_latency = 300;
       if (!sweep) begin
         for (int s = 0; s < 8; s++)
-          for (int f = 0; f < entry_fillers[s]; f++)
-            must_issue(filler_core(s, f), OP_CLEAN_UNIQUE, make_line(s, 240 + f, 3400 + 32 * s + f));
+          for (int f = 0; f < fillers[s]; f++)
+            must_issue(filler_core(s, f), OP_CLEAN_UNIQUE, make_line(s, filler_set + f, filler_tag + 32 * s + f));
         wait_cycles(40);
       end
       for (int s = 0; s < 8; s++)
@@ -2520,7 +2543,7 @@ module mastic_hn_tb;
       if (sweep)
         sweep_rounds++;
       else
-        entry_round_done = 1;
+        extra_rounds++;
     end
     $display("note: the held-way sweep took %0d rounds", sweep_rounds);
   endtask
