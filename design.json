@@ -72,7 +72,7 @@
    "+test=workload",
    "+test=storm",
    "+test=conflicts",
-   "+test=evict", "+test=victims",
+   "+test=evict",
    "+test=races",
    "+test=ecc",
    "+test=ecc_sweep",

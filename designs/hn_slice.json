@@ -62,7 +62,7 @@
    "+test=storm",
    "+test=conflicts",
    "+test=evict",
-   "+test=victims",
+  
    "+test=races",
    "+test=ecc",
    "+test=ecc_sweep",

@@ -2243,6 +2243,9 @@ module mastic_hn_tb;
     wait_cycles(2000);
     traffic_on = 0;
     drain(6000, "one-set traffic");
+
+    // last, so that the traffic of the phases above stays as it was
+    victims_sweep();
     $display("note: %0d SnpEvict and %0d SnpEvictOwner sent", snoops_by_opcode[SNP_EVICT],
              snoops_by_opcode[SNP_EVICT_OWNER]);
     audit_ecc_clean();
@@ -2350,11 +2353,11 @@ module mastic_hn_tb;
     $display("note: %0d case files run", count);
   endtask
 
-  // upgrades opened ahead of the holders of ways 0 to 6 in victims, by slice: the holders
+  // upgrades opened ahead of the holders of ways 0 to 6 in victims_sweep, by slice: the holders
   // then take entries 0-6, 6-12, 12-18, 18-24, 23-29, 3-9, 9-15 and 15-21
   int entry_fillers[8] = '{0, 6, 12, 18, 23, 3, 9, 15};
 
-  // victims beside held ways, swept: a full set in every slice, then
+  // victims beside held ways, swept (the last phase of evict): a full set in every slice, then
   // rounds of one miss a slice with some ways held, each by an upgrade whose sharer
   // answers late or by a read forwarded from a dirty owner. The victim is the first way
   // after the previous victim that no open entry holds. The first rounds hold the k ways
@@ -2365,7 +2368,7 @@ module mastic_hn_tb;
   // the holders sit in entries 0 to 29 over the slices. In a last round each slice holds
   // the ways from its pointer to the first way whose index has bit 1 set, and the holder
   // of that way takes entry 30 behind the upgrades opened first
-  task automatic test_victims();
+  task automatic victims_sweep();
     logic [45:0] list[$];
     logic [45:0] ring_line[8][8];
     logic [63:0] ring_holders[8][8];
@@ -2376,12 +2379,12 @@ module mastic_hn_tb;
 
     // one holder a line, as a holder's upgrade or a forwarded read then holds its way
     for (int i = 0; i < 64; i++) begin
-      list.push_back(make_line(i / 8, 90 + i / 8, 800 + i));
+      list.push_back(make_line(i / 8, 100 + i / 8, 800 + i));
       must_issue(8 * (i % 8) + (i / 8), OP_READ_SHARED, list[i]);
     end
     drain(3000, "set fill");
     for (int s = 0; s < 8; s++)
-      must_issue(62, OP_READ_SHARED, make_line(s, 90 + s, 880 + s));
+      must_issue(62, OP_READ_SHARED, make_line(s, 100 + s, 880 + s));
     drain(3000, "misses in full sets");
     for (int s = 0; s < 8; s++) begin
       int victims;
@@ -2397,7 +2400,7 @@ module mastic_hn_tb;
       end
       if (victims != 1)
         fail($sformatf("a miss in the full set of slice %0d evicted %0d lines", s, victims));
-      ring_line[s][ring_last[s]] = make_line(s, 90 + s, 880 + s);
+      ring_line[s][ring_last[s]] = make_line(s, 100 + s, 880 + s);
       ring_holders[s][ring_last[s]] = 64'd1 << 62;
     end
 
@@ -2513,7 +2516,7 @@ module mastic_hn_tb;
           end
       wait_cycles(100);
       for (int s = 0; s < 8; s++)
-        must_issue(reader[s], OP_READ_SHARED, make_line(s, 90 + s, 1700 + 8 * round + s));
+        must_issue(reader[s], OP_READ_SHARED, make_line(s, 100 + s, 1700 + 8 * round + s));
       drain(3000, "misses beside held ways");
       set_delays(8);
       mem_write_latency = 30;
@@ -2535,8 +2538,8 @@ module mastic_hn_tb;
           expect_evicted(ring_line[s][way], ring_holders[s][way], "victim beside held ways");
         if (victims != 1 || way != expected)
           fail($sformatf("miss %0d in set %0d of slice %0d with ways %b held evicted %0d lines, from way %0d, expected %0d",
-                         round, 90 + s, s, held_ways[s], victims, way, expected));
-        ring_line[s][way] = make_line(s, 90 + s, 1700 + 8 * round + s);
+                         round, 100 + s, s, held_ways[s], victims, way, expected));
+        ring_line[s][way] = make_line(s, 100 + s, 1700 + 8 * round + s);
         ring_holders[s][way] = 64'd1 << reader[s];
         ring_last[s] = way;
       end
@@ -3171,7 +3174,6 @@ module mastic_hn_tb;
       "storm": test_storm();
       "conflicts": test_conflicts();
       "evict": test_evict();
-      "victims": test_victims();
       "races": test_races();
       "ecc": test_ecc();
       "ecc_sweep": ecc_sweep(1);

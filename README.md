@@ -53,7 +53,7 @@ the bench of 961f2c7.
 |---|---|
 | specification, interface, integration notes, review table | written (`doc/`) |
 | protocol models | both pass (`make model`, outside CI) |
-| RTL of both levels, testbench and reference model | frozen at 9fa8ef4; thirteen runs pass on RTL, and BIST and latency on the final netlists of the whole block |
+| RTL of both levels, testbench and reference model | frozen at 9fa8ef4; twelve runs pass on RTL, and BIST and latency on the final netlists of the whole block |
 | outline | L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² at 52% (specification, Area and floorplan); the locked die-area goal of 354,650 um² on its bounding box |
 | hn_slice | SIGNOFF PASS, and the release run passes (`runs/release_1_0.rst`) |
 | mastic_hn | SIGNOFF OPEN: 28 checks pass, IR open as a `tool:` row with the project's IR check standing in |
