@@ -229,8 +229,8 @@ that covers its fix.
        checks and a new run (test=ecc_sweep) catch 13 of them; the rest are
        listed with the reason no present run sees them. Further checks then
        brought the top's ``--seed 1`` and ``--seed 2`` draws to 26 of 30, and
-       a run of its own (test=victims) sweeps the ways held beside a miss and
-       catches the two victim-choice survivors of the slice.
+       a last phase of test=evict sweeps the ways held beside a miss and
+       catches the slice's victim-choice and held-way survivors.
      - ``runs/mutants_1.rst``, ``runs/mutants_2.rst``, ``runs/mutants_3.rst``
    * - RV-4
      - The top's IR item stood as a ``tool:`` row, but no whole run had been

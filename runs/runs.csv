@@ -39,4 +39,4 @@ mutants_2_slice,2026-12-20,3672926,hn_slice,mutants,,,,,,,,"slice draws --seed 1
 power_trace_1,2026-12-21,961f2c7,mastic_hn,power,,,,,,,,release layout with the bench of 39b45d2: 329.2 mW against 332.9 with the release bench and 313.2 on the earlier layout; the top's own cells 12.65 to 12.70 mW from the layout and 16.42 with the bench's idle-bus noise; slices 37.57 to 39.56 mW each from the bench
 ir_retry_1,2026-12-21,961f2c7,mastic_hn,ir,,,,,,,,--only ir on the release build with the same command version: 2.8133% VDD and 2.4546% VSS again; voltage files equal to the byte
 drc_draws_2,2026-12-21,961f2c7,mastic_hn,drc,,,,,0,,,release top layout: --seed 1 and --seed 2 pass with no judged marker (6155 s and 7466 s); with the default draw at least 1231 of 3652 windows
-mutants_3,2026-12-21,1d21c76,both,mutants,,,,,,,,new bench run victims; top 27 26 26 of 30 and 16 17 18 of 20; slice 29 27 28 of 30 and 16 17 18 of 20; slice --seed 1 mutant 1 and --seed 2 mutant 19 caught; bench 28.4 to 31.2 s of 40
+mutants_3,2026-12-21,bf06aec,both,mutants,,,,,,,,sweep of victims beside held ways as the last phase of evict; CI default draws top 27 of 30 and 16 of 20 and slice 29 of 30 and 16 of 20; slice --seed 1 27 of 30 and 17 of 20 and --seed 2 29 of 30 and 18 of 20; slice mutants 1 (--seed 1) and 14 and 19 (--seed 2) caught; top --seed 1 and 2 last run on 8451e62 (26 of 30 each); bench 29.8 to 33.3 s of 40

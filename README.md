@@ -45,8 +45,8 @@ checkout of it with an empty build folder, and every step passed
   The windows that no draw held were not checked.
 
 The RTL is frozen at commit 9fa8ef4 (`runs/rtl_freeze.rst`); no change since
-has touched it. The bench gained checks and the run `victims` after the
-release (`runs/mutants_2.rst`, `runs/mutants_3.rst`); the release build ran
+has touched it. The bench gained checks and a sweep of victims beside held
+ways after the release (`runs/mutants_2.rst`, `runs/mutants_3.rst`); the release build ran
 the bench of 961f2c7.
 
 | item | state |
@@ -166,14 +166,15 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   while the row stands. The check was tried again on the release layout and
   reads as before; a further try with the same version of the command wrote
   the same solution to the byte (`runs/release_1_0.rst`).
-- The bench's `victims` run repeats about sixty lines of `evict`'s round of
-  held ways, which keeps `evict` as it was on 850f3ca (`runs/mutants_3.rst`).
+- The bench's sweep of victims beside held ways, the last phase of `evict`,
+  repeats about sixty lines of that run's round of held ways, which keeps the
+  earlier phases as they were on 850f3ca (`runs/mutants_3.rst`).
 - Mutants: every draw of both levels meets the bars on the bench after the
-  release (`runs/mutants_3.rst`, commits 8451e62 and 1d21c76): the top's
-  three catch 27, 26 and 26 of 30, the slice's 29, 27 and 28. The survivors
-  left are timing-only changes, BIST compares that only a faulty memory
-  shows, test-mode clock gates, lost resets that any reset clears, one
-  register-bridge reset, the order of grants among ready entries, the
-  corrected-way count at steps that no write can reach, and one
-  slice mutant (`--seed 2`, 14) that only a way held from pending entry 30
-  could show, which no run reaches.
+  release (`runs/mutants_3.rst`): on the final bench (bf06aec) the top's
+  default draw catches 27 of 30 and the slice's three 29, 27 and 29; the
+  top's `--seed 1` and `--seed 2` draws, last run on 8451e62, catch 26 and
+  26, and were not run on bf06aec. The survivors left are timing-only
+  changes, BIST compares that only a faulty memory shows, test-mode clock
+  gates, lost resets that any reset clears, one register-bridge reset, the
+  order of grants among ready entries and the corrected-way count at steps
+  that no write can reach.
