@@ -27,7 +27,7 @@ if {$sourcing_lines > 0} {
 }
 
 read_libraries $corner
-pass liberty "[llength $liberty_copies] libraries read from the sign-off run's copies"
+pass liberty [liberty_summary]
 read_verilog $::env(FLOW_NETLIST)
 link_design $level
 read_constraints

@@ -36,7 +36,7 @@ if {$recorded ne $actual} {
 pass inputs "the sign-off run of $level read this layout"
 
 read_libraries $corner
-pass liberty "[llength $liberty_copies] libraries read from the sign-off run's copies"
+pass liberty [liberty_summary]
 read_verilog $::env(FLOW_NETLIST)
 link_design $level
 

@@ -61,6 +61,8 @@ def main():
 
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
+    # no build date in the headers, so that a rebuild gives the same bytes
+    options.gds2_write_timestamps = False
     result.write(args.out, options)
     print(f"wrote {args.out}: {sum(1 for _ in result.each_cell())} cells")
 
