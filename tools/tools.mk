@@ -25,7 +25,7 @@ update_stamp = if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(BUILD)/%/synth/files.f: FORCE
 	@mkdir -p $(@D)
-	@tools/sources.sh $* > $@.new
+	@tools/sources.sh $* $(SOURCES_DIR) > $@.new
 	@$(update_stamp)
 
 $(BUILD)/%/synth/inputs.sha256: $(BUILD)/%/synth/files.f FORCE
