@@ -28,15 +28,17 @@ $(BUILD)/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro
 .PHONY: macro-views
 macro-views: $(MACRO_VIEWS)
 
+include eco/eco.mk
+
 # sign-off command, one output folder per call
 lock:
 	signoff lock
 
-bench-%: $(MACRO_VIEWS)
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/bench-$*
+bench-%: $(MACRO_VIEWS) $(ECO_SOURCES)
+	signoff run signoff/$*$(SIGNOFF_CONFIG_SUFFIX).toml --only lock,design,bench --out $(BUILD)/signoff/bench-$*
 
-mutants-%: $(MACRO_VIEWS)
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants-$*
+mutants-%: $(MACRO_VIEWS) $(ECO_SOURCES)
+	signoff run signoff/$*$(SIGNOFF_CONFIG_SUFFIX).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants-$*
 
 early-hn_slice: $(BUILD)/hn_slice/pnr/2_place.def $(MACRO_VIEWS)
 	signoff run signoff/hn_slice.toml --early $(word 1,$^) --out $(BUILD)/signoff/early-hn_slice
@@ -53,23 +55,32 @@ ci:
 
 # Whole sign-off of every level, outside ci, then the project's own checks and
 # the hand-off, which takes the checks' results. Each step runs even after
-# another has failed. SIGNOFF_FLAGS=--record writes
-# the figures to runs/signoff.csv in place of comparing them.
+# another has failed. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv in place of comparing them. make signoff builds 1.0's
+# layouts, runs the ECO of release 1.1 on them and signs 1.1 off in its own
+# build folder; make signoff-1.0 signs off 1.0 alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-hn_slice signoff-mastic_hn check-sdc checks activity flat-timing flat-boundary check-ir \
   check-outline cell-counts
-.PHONY: signoff-hn_slice signoff-mastic_hn
-signoff: gds-hn_slice views-hn_slice gds-mastic_hn $(MACRO_VIEWS)
+.PHONY: signoff-hn_slice signoff-mastic_hn signoff-1.0
+signoff-1.0: gds-hn_slice views-hn_slice gds-mastic_hn $(MACRO_VIEWS)
 	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; exit $$status
+	$(MAKE) --no-print-directory handoff-build || status=1; exit $$status
 
-signoff-hn_slice signoff-mastic_hn: signoff-%: $(MACRO_VIEWS)
-	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+ifeq ($(ECO_BASE),)
+signoff: eco-layouts
+	status=0; $(eco_make) -k $(SIGNOFF_STEPS) || status=1; \
+	$(eco_make) handoff-build || status=1; exit $$status
+endif
+
+signoff-hn_slice signoff-mastic_hn: signoff-%: $(MACRO_VIEWS) $(ECO_SOURCES)
+	signoff run signoff/$*$(SIGNOFF_CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # cells of both levels by stage and by what the layout flow added
 .PHONY: cell-counts
 cell-counts:
-	PYTHONDONTWRITEBYTECODE=1 python3 scripts/cell_counts.py --build $(BUILD) --out $(BUILD)/cell_counts.txt
+	PYTHONDONTWRITEBYTECODE=1 python3 scripts/cell_counts.py --build $(BUILD) $(if $(ECO_BASE),--placed-build $(ECO_BASE)) \
+	  --out $(BUILD)/cell_counts.txt
 
 clean:
 	rm -rf $(BUILD)/*

@@ -388,14 +388,59 @@ Slice registers, ``reg_addr[15:12] = 1``, slice ``reg_addr[10:8]``, register
      - bit 0 flip one bit, bit 1 flip two bits, bits 7:2 the first bit flipped (the second is the next one up); applied to the next directory word written, then cleared
    * - 0x05
      - ``OCCUPANCY``
-     - RO
-     - bits 5:0 open pending entries, bits 11:8 live hazard entries, bit 12 eviction open
+     - RO, write restarts the peak
+     - bits 5:0 open pending entries, bits 11:8 live hazard entries, bit 12 eviction open, bits 21:16 peak of open pending entries (new in release 1.1)
    * - 0x06
      - ``REQ_COUNT``
      - RO
      - requests accepted, 32 bits, wrapping
 
 ``err_irq`` is ``CTRL.irq_enable`` AND the OR of every ``ERR_STATUS`` bit.
+
+Peak occupancy
+~~~~~~~~~~~~~~
+
+This field is new in release 1.1. ``OCCUPANCY`` bits 21:16 hold the largest
+count of open pending entries that bits 5:0 have shown since the core reset
+or since the last write to ``OCCUPANCY``. The count includes the eviction
+entry (bit 12), so both fields range from 0 to 32. Every read includes the
+count of its own cycle in the peak, so bits 21:16 are never below bits 5:0 of
+the same read.
+
+A write to ``OCCUPANCY`` restarts the peak from the count at the time of the
+write, whatever the write data. Register accesses are not ordered against
+mesh traffic, so an entry that opens or closes while the write is on its way
+may or may not be included. Other fields of the register do not change. The
+peak is cleared to 0 by the core reset, and bits 21:16 read 0 after it until
+the count rises. The register-port reset does not change the peak, but a
+write that the register-port reset cuts off can be carried out once more (see
+Resets).
+
+Release 1.0 reads 0 in bits 21:16 and ignores the write. ``ID`` is the same
+in both releases.
+
+Inside the slice the rule is exact to the cycle of ``clk`` in which the
+slice's register node takes the access. The count follows the pending table
+two cycles late: an entry opened in cycle t is counted from cycle t+2, and an
+entry closed in cycle t is counted up to and including cycle t+1. A write
+taken in cycle w restarts the peak from the count of cycle w:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pending table in cycle w or w-1
+     - restarted peak
+     - afterwards
+   * - an entry opens
+     - does not count it
+     - the peak rises with the count, at w+1 or w+2, if nothing closed meanwhile
+   * - an entry closes
+     - still counts it
+     - the peak holds the higher count until the next write or core reset
+
+The register port keeps one access open at a time, so the register node never
+takes a read in the cycle after a write. The first read after a write returns
+the largest count from cycle w to its own cycle.
 
 Obligations of the cores and the memory controller
 --------------------------------------------------
@@ -499,4 +544,6 @@ then completes it.
 A register-port reset alone (``reg_rst_n``) returns the bridge's ``reg_clk`` half
 to idle and holds ``reg_ack`` low. The core domain is not disturbed. An access
 cut off by the reset is finished or dropped in the core domain, and the bridge
-takes no new request until both halves are idle.
+takes no new request until both halves are idle. A master that still
+holds ``reg_req`` when the reset ends has its access carried out again, so a
+write cut off by the reset can take effect twice.

@@ -75,7 +75,11 @@ picture-route-$(1): $(BUILD)/$(1)/final/final.def scripts/picture.tcl
 	$(CONVERT) doc/images/$(1)_route.png -colors 64 doc/images/$(1)_route.png
 endef
 
+# A release's ECO build (eco/eco.mk) takes its layouts from the base build,
+# so the stages are defined only in a base build.
+ifeq ($(ECO_BASE),)
 $(foreach level,hn_slice mastic_hn,$(eval $(call level_rules,$(level))))
+endif
 
 # Clock tree, routing and finishing of each level, after its placement. The
 # top's stages also take the slice's timing views at both corners.
@@ -119,7 +123,12 @@ route-$(1): $$($(1)_PNR)/4_route.done
 final-$(1): $$(FINAL_$(1))/final.done
 endef
 
+ifeq ($(ECO_BASE),)
 $(foreach level,hn_slice mastic_hn,$(eval $(call backend_rules,$(level))))
+else
+FINAL_hn_slice := $(BUILD)/hn_slice/final
+FINAL_mastic_hn := $(BUILD)/mastic_hn/final
+endif
 
 # Cells and the final DEF merged into one stream. The memories have no layout
 # and stay black boxes.

@@ -107,8 +107,8 @@ HANDOFF_IR = $(IR)/result.txt $(foreach level,hn_slice mastic_hn flat,$(foreach 
   $(foreach copy,0 1 2 3 4 5 6 7,$(IR)/hn_slice/u_slice$(copy)_$(net).voltage.csv))
 HANDOFF_ACTIVITY = $(ACTIVITY)/mbist/mbist.vcd $(ACTIVITY)/storm/storm.vcd $(ACTIVITY)/summary.txt
 
-.PHONY: handoff
-handoff: $(HANDOFF)/MANIFEST
+.PHONY: handoff-build
+handoff-build: $(HANDOFF)/MANIFEST
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(TOP_SDC) $(STANDALONE_SDC)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mastic_hn/sdc/source $(HANDOFF)/hn_slice/sdc/source

@@ -14,6 +14,7 @@ ADDED = (
     ("timing repair", ("rebuffer", "split")),
     ("slew, load and wire repeaters", ("load_slew", "max_length", "max_cap", "wire", "fanout")),
     ("port buffers", ("input", "output", "port")),
+    ("ECO", ("eco_",)),
 )
 KINDS = ("synthesized logic",) + tuple(kind for kind, _ in ADDED) + ("taps", "memories")
 
@@ -76,6 +77,7 @@ def placed(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--placed-build", help="build that holds the placed stage, where an ECO build has none")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -85,7 +87,7 @@ def main():
         rows[level] = {
             "synthesized": synth,
             "macros": macros,
-            "placed": placed(f"{args.build}/{level}/pnr/2_place.def"),
+            "placed": placed(f"{args.placed_build or args.build}/{level}/pnr/2_place.def"),
             "final": placed(f"{args.build}/{level}/final/final.def"),
         }
 
