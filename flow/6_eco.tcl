@@ -153,8 +153,8 @@ add_cell eco_compare_not_greater INVx1_ASAP7_75t_L [list A eco_carry_6 Y eco_not
 
 # seen = max(count, peak), inverted; the next peak is the count on a write,
 # else seen, and 0 in reset
-add_cell eco_restart_not_write INVx1_ASAP7_75t_L [list A eco_occupancy_write Y eco_no_restart]
-add_cell eco_reset_active INVx1_ASAP7_75t_L [list A $reset Y eco_reset_active]
+add_cell eco_restart_invert INVx1_ASAP7_75t_L [list A eco_occupancy_write Y eco_no_restart]
+add_cell eco_reset_invert INVx1_ASAP7_75t_L [list A $reset Y eco_reset_active]
 foreach bit {0 1 2 3 4 5} {
   add_cell eco_peak_seen_$bit AO22x1_ASAP7_75t_L \
     [list A1 eco_carry_6 A2 $count_n($bit) B1 eco_not_greater B2 eco_peak_n_$bit Y eco_seen_n_$bit]
