@@ -153,7 +153,7 @@ add_cell eco_compare_not_greater INVx1_ASAP7_75t_L [list A eco_carry_6 Y eco_not
 
 # seen = max(count, peak), inverted; the next peak is the count on a write,
 # else seen, and 0 in reset
-add_cell eco_restart_invert INVx1_ASAP7_75t_L [list A eco_occupancy_write Y eco_no_restart]
+add_cell eco_restart_invert NAND2x1_ASAP7_75t_L [list A eco_occupancy_access B $write Y eco_no_restart]
 add_cell eco_reset_invert INVx1_ASAP7_75t_L [list A $reset Y eco_reset_active]
 foreach bit {0 1 2 3 4 5} {
   add_cell eco_peak_seen_$bit AO22x1_ASAP7_75t_L \
@@ -230,16 +230,38 @@ foreach inst $shortest {
     set best $distance
   }
 }
+# The clock comes from the register node's own leaf nearest to the new flops,
+# which no clock gate drives: the chain neighbour may sit behind one.
+set clock_flop ""
+foreach inst [$block getInsts] {
+  if {![string match u_regs.* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+  if {$clock_flop eq "" || $distance < $clock_best} {
+    set clock_flop $inst
+    set clock_best $distance
+  }
+}
+set clock_net [pin_net $clock_flop CLK]
+if {![ungated $clock_net]} {
+  error "eco: the clock of [$clock_flop getName] passes a clock gate"
+}
+puts "eco: peak flops take the clock of [$clock_flop getName] ([$clock_net getName])"
 puts "eco: peak flops join chain $chain_port ahead of [$next_flop getName], [format %.1f [expr {double($best) / $units}]] um from them"
 set scan_net [pin_net $next_flop SI]
 foreach bit {0 1 2 3 4 5} {
   set flop $peak_flop($bit)
   [$flop findITerm SI] connect $scan_net
   [$flop findITerm SE] connect [pin_net $next_flop SE]
-  [$flop findITerm CLK] connect [pin_net $next_flop CLK]
+  [$flop findITerm CLK] connect $clock_net
   set scan_net [pin_net $flop QN]
 }
-reconnect $next_flop SI $scan_net
+# The neighbour's gated clock comes later than the register node's, so the
+# hop into it gets a delay cell: without one it routed to 0.9 ps of hold at FF.
+add_cell eco_scan_delay HB2xp67_ASAP7_75t_L [list A $scan_net Y eco_scan_delayed]
+reconnect $next_flop SI [$block findNet eco_scan_delayed]
 
 # Each new cell starts at the centre of the cells it connects to, the 1.0
 # cells first, and is then legalized into free sites with every 1.0 cell

@@ -53,20 +53,20 @@ workload = "test=mbist"
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeregfile_32x46 = 1.0
 
-# The ECO only adds cells. Fill is taken out and put back around the new
-# cells, so fill cells are the only ones removed, and new ones are added.
+# The ECO only adds cells. It takes the fill out and puts it back around the
+# new cells, and the frozen check leaves fill cells out of its comparison: an
+# exception for FILLER_* matched no change, so none is listed.
 [frozen]
 start = "build/hn_slice/final/final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "filler cells are removed and placed again around the new cells, which take free sites"
 
 # Targets of the ECO, set before its first run. The logic as drawn in
-# flow/6_eco.tcl is 62 cells: six peak flops, the address decode (11), the
-# comparator (13), the peak select (6), restart and reset (14) and the read
-# path into the ring's data flops (12). Up to 28 buffers are allowed on top
-# for the repair of the new nets, which run 300 um from the ring's input pins
-# to the register node, so at most 90 cells are added.
+# flow/6_eco.tcl is 63 cells: six peak flops, the address decode (11), the
+# comparator (13), the peak select (6), restart and reset (14), the read
+# path into the ring's data flops (12) and a delay cell on the scan hop out
+# of the peak flops. Up to 27 buffers are allowed on top for the repair of
+# the new nets, which run 300 um from the ring's input pins to the register
+# node, so at most 90 cells are added.
 [[goal]]
 figure = "cells_moved"
 max = 0
