@@ -69,7 +69,7 @@ signoff-1.0: gds-hn_slice views-hn_slice gds-mastic_hn $(MACRO_VIEWS)
 
 ifeq ($(ECO_BASE),)
 signoff: eco-layouts
-	status=0; $(eco_make) -k $(SIGNOFF_STEPS) || status=1; \
+	status=0; $(eco_make) -k $(SIGNOFF_STEPS) check-top-kept || status=1; \
 	$(eco_make) handoff-build || status=1; exit $$status
 endif
 

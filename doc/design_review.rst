@@ -282,3 +282,95 @@ that covers its fix.
        netlist or for the size.
      - Both rows added, with the run and commit of each figure.
      - ``README.md``
+
+Release 1.1 change review
+-------------------------
+
+Rows EC-1 to EC-9 come from working concrete cases through the peak
+occupancy change of release 1.1 (the RTL patch, the interface text and the
+layout plan of the ECO) against the requirements, before the ECO script was
+written. The cases were run in small simulations of ``hn_pend`` with the
+patched ``hn_slice_regs``, and of the register bridge and reset control. No
+functional fault was found in the RTL. A write in the cycle of an opening or
+a closing, and in the cycle before, a table of 32, a core reset in mid-traffic
+with a read after it, and the read mux of the other registers all behaved as
+the text says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC-1
+     - The chains hold 3,209 and 3,210 flops. Six new flops in one chain give
+       a spread of 5 or 7 against the flow's target of at most 1.
+     - medium
+     - None. The change keeps to one chain, so that only one chain's order
+       changes. The flops join the shorter chain, 3,215 against 3,210, which
+       costs five shift cycles. The floorplan check's balance item holds the
+       flow's own stitching and is not run on the ECO'd database.
+     - ``make checks`` (scan shift) on the ECO'd netlist
+   * - EC-2
+     - The same-cycle rules name the register node's cycle, which no port
+       shows. A register write reaches the slice only to within 8 to 9
+       ``clk`` cycles, so a testbench cannot aim it at one cycle.
+     - medium
+     - The interface gives the port-level rule first (an entry that opens or
+       closes while the write is on its way may or may not count) and the
+       cycle-exact rule inside the slice after it, in terms of opening and
+       closing.
+     - bench (below), and the change's unit simulations
+   * - EC-3
+     - The text described a read in the cycle after a write. The register
+       port keeps one access open at a time, and back-to-back writes reach
+       the core 88 cycles apart.
+     - medium
+     - The interface says that this read cannot occur and what the first
+       read after a write returns.
+     - the interface text
+   * - EC-4
+     - A register-port reset during a write to ``OCCUPANCY``, with the master
+       still holding ``reg_req``, lets the bridge take the request again
+       after the reset. The write is carried out twice, against the text
+       that the register-port reset does not change the peak.
+     - medium
+     - The interface says that a write cut off by the register-port reset can
+       take effect twice, under Resets and under Peak occupancy. The replay
+       is 1.0 behaviour of the bridge and applies to every write.
+     - test=reg_reset
+   * - EC-5
+     - No test read bits 21:16 or wrote ``OCCUPANCY``, so a peak restarted to
+       0 or read without the live count would survive.
+     - medium
+     - The bench checks the field in the workload, conflicts, core reset
+       and register reset runs.
+     - bench, and mutants on the bench of 1.1
+   * - EC-6
+     - Wording: the peak holds a count, not entries. "One or two cycles
+       later" had no reference, "until an entry opens" was two cycles early,
+       and the block has one core reset.
+     - low
+     - Reworded.
+     - the interface text
+   * - EC-7
+     - The count includes the eviction entry, which the text did not say. A
+       reader taking bit 12 apart expects at most 31.
+     - low
+     - The interface says that the count includes it.
+     - test=conflicts (a full table reads 32)
+   * - EC-8
+     - Software cannot tell release 1.0 from 1.1, as ``ID`` is the same.
+     - low
+     - None in the design, because the top's layout is frozen and ``ID``
+       lives in the top. The interface says that 1.0 reads 0 in bits 21:16.
+     - the interface text
+   * - EC-9
+     - The RTL's comment for the new logic named the release and summarized
+       the behaviour, against the team's style.
+     - low
+     - A bare label.
+     - ``eco/release_1_1.patch``

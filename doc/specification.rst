@@ -392,6 +392,30 @@ back. An uncorrectable entry is logged (set, way, syndrome), raises
 ``cfg_irq`` and is taken as invalid. The register port can flip one or two bits
 of the next directory word written.
 
+Peak occupancy
+~~~~~~~~~~~~~~
+
+Release 1.1 adds the peak count of open pending entries to ``OCCUPANCY``
+(document "Mastic-HN interface", section Peak occupancy). It went in as an
+ECO on the routed 1.0 slice, whose RTL and scripts are unchanged, and the
+change to ``hn_slice_regs`` is a patch that the ECO build applies to a copy.
+
+The logic sits in the register node beside the pending table's count flops.
+Six flops hold the peak, and a 6-bit comparator of ``open_count`` against it
+selects the larger, which feeds both the next peak and bits 21:16 of a read.
+A decode of the ring's input address for ``OCCUPANCY`` of this slice selects
+the count on a write, and the read path ORs the field into the ring's data
+flops, which read 0 in those bits in 1.0.
+
+The flops are SDFH scan flops like every other register. They are clocked
+from the slice's ``clk`` tree at the leaf buffer of the nearest register-node
+flop, with no clock gate, as no flop of the register node has one. They are
+reset synchronously by the core reset. They are stitched into the chain from
+``scan_in[0]``, ahead of its flop nearest to them, so that chain holds 3,215
+flops and the one from ``scan_in[1]`` 3,210. A shift leaves them at any
+value until the next core reset, as it leaves every register. BIST does not
+use them.
+
 Top
 ---
 

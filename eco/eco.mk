@@ -12,7 +12,7 @@ ifeq ($(ECO_BASE),)
 ECO_DIR := $(BUILD)/r1_1
 eco_make = $(MAKE) --no-print-directory ECO_BASE=$(BUILD) BUILD=$(ECO_DIR)
 
-.PHONY: eco-source eco-synth eco-layouts eco-equiv $(foreach level,$(LEVELS),bench-1.1-$(level) mutants-1.1-$(level) signoff-1.1-$(level))
+.PHONY: eco-source eco-synth eco-layouts eco-equiv eco-picture $(foreach level,$(LEVELS),bench-1.1-$(level) mutants-1.1-$(level) signoff-1.1-$(level))
 eco-source:
 	$(eco_make) source-1.1
 
@@ -25,6 +25,9 @@ eco-equiv:
 
 eco-layouts: gds-hn_slice views-hn_slice gds-mastic_hn
 	$(eco_make) layouts-1.1
+
+eco-picture:
+	$(eco_make) picture-eco
 
 $(foreach level,$(LEVELS),bench-1.1-$(level)): bench-1.1-%:
 	$(eco_make) bench-$*
@@ -89,6 +92,23 @@ $(foreach file,def odb v spef,$(FINAL_hn_slice)/final.$(file)): $(FINAL_hn_slice
 
 $(foreach file,def odb v spef,$(FINAL_mastic_hn)/final.$(file)): $(FINAL_mastic_hn)/final.done
 	@test -f $@
+
+# The top's layout is 1.0's, kept whole: its DEF, netlist and parasitics
+# must equal the base build's to the byte.
+.PHONY: check-top-kept check-top-kept-selftest
+check-top-kept:
+	scripts/check_kept.sh $(ECO_BASE)/mastic_hn/final $(FINAL_mastic_hn) final.def final.v final.spef
+
+check-top-kept-selftest:
+	scripts/kept_selftest.sh $(BUILD)/kept-selftest $(ECO_BASE)/mastic_hn/final final.def
+
+# the slice around the ECO, its new cells highlighted
+.PHONY: picture-eco
+picture-eco: $(FINAL_hn_slice)/final.def scripts/picture.tcl
+	@mkdir -p doc/images
+	$(call stage_env,hn_slice) FLOW_DEF=$< FLOW_IMAGE=doc/images/hn_slice_eco.png FLOW_PICTURE_MARK='eco_* u_regs.occupancy_peak*' \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit scripts/picture.tcl
+	$(CONVERT) doc/images/hn_slice_eco.png -colors 64 doc/images/hn_slice_eco.png
 
 layouts-1.1: $(FINAL_hn_slice)/final.gds $(SLICE_VIEWS)/hn_slice.lef $(FINAL_mastic_hn)/final.gds \
   $(BUILD)/mastic_hn/synth/synth.v $(MACRO_VIEWS)

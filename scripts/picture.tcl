@@ -21,4 +21,36 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
   lappend options -display_option [list "Layers/[$layer getName]" false]
 }
-save_image -width 800 {*}$options $::env(FLOW_IMAGE)
+# cells of a change, highlighted, with the picture cut to the area around
+# them; highlighting needs the viewer's window, which runs offscreen
+set area {}
+if {[info exists ::env(FLOW_PICTURE_MARK)] && $::env(FLOW_PICTURE_MARK) ne ""} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set box {}
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(FLOW_PICTURE_MARK) {
+      if {[string match $pattern [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 0
+        set bound [$inst getBBox]
+        lappend box [list [$bound xMin] [$bound yMin] [$bound xMax] [$bound yMax]]
+      }
+    }
+  }
+  if {[llength $box] == 0} {
+    error "picture: no cell matches $::env(FLOW_PICTURE_MARK)"
+  }
+  set margin [expr {20 * $units}]
+  set die [$block getDieArea]
+  set area [list \
+    [expr {double(max([$die xMin], [tcl::mathfunc::min {*}[lmap b $box {lindex $b 0}]] - $margin)) / $units}] \
+    [expr {double(max([$die yMin], [tcl::mathfunc::min {*}[lmap b $box {lindex $b 1}]] - $margin)) / $units}] \
+    [expr {double(min([$die xMax], [tcl::mathfunc::max {*}[lmap b $box {lindex $b 2}]] + $margin)) / $units}] \
+    [expr {double(min([$die yMax], [tcl::mathfunc::max {*}[lmap b $box {lindex $b 3}]] + $margin)) / $units}]]
+  puts "picture: [llength $box] cells marked"
+}
+if {$area ne ""} {
+  save_image -width 800 -area $area {*}$options $::env(FLOW_IMAGE)
+} else {
+  save_image -width 800 {*}$options $::env(FLOW_IMAGE)
+}
