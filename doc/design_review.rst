@@ -323,7 +323,8 @@ the text says.
        closes while the write is on its way may or may not count) and the
        cycle-exact rule inside the slice after it, in terms of opening and
        closing.
-     - bench (below), and the change's unit simulations
+     - test=workload, whose sweep of slice 0 lands a write and a read in
+       every cycle around an opening and a closing
    * - EC-3
      - The text described a read in the cycle after a write. The register
        port keeps one access open at a time, and back-to-back writes reach
@@ -341,14 +342,16 @@ the text says.
      - The interface says that a write cut off by the register-port reset can
        take effect twice, under Resets and under Peak occupancy. The replay
        is 1.0 behaviour of the bridge and applies to every write.
-     - test=reg_reset
+     - test=reg_reset cuts a read of ``OCCUPANCY`` with the register-port
+       reset. No test cuts a write of it.
    * - EC-5
      - No test read bits 21:16 or wrote ``OCCUPANCY``, so a peak restarted to
        0 or read without the live count would survive.
      - medium
-     - The bench checks the field in the workload, conflicts, core reset
-       and register reset runs.
-     - bench, and mutants on the bench of 1.1
+     - The bench checks the field in the workload, conflicts, evict, core
+       reset and register reset runs (``tb/README.rst`` of the patched copy,
+       section Peak occupancy).
+     - those runs, and the mutants of 1.1
    * - EC-6
      - Wording: the peak holds a count, not entries. "One or two cycles
        later" had no reference, "until an entry opens" was two cycles early,
@@ -361,7 +364,8 @@ the text says.
        reader taking bit 12 apart expects at most 31.
      - low
      - The interface says that the count includes it.
-     - test=conflicts (a full table reads 32)
+     - test=evict (slice 4 reads 32 with an eviction open), test=conflicts
+       (31 with none)
    * - EC-8
      - Software cannot tell release 1.0 from 1.1, as ``ID`` is the same.
      - low
