@@ -110,7 +110,8 @@ picture-eco: $(FINAL_hn_slice)/final.def scripts/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit scripts/picture.tcl
 	$(CONVERT) doc/images/hn_slice_eco.png -colors 64 doc/images/hn_slice_eco.png
 
+# with the reference netlist of the patched slice, which sign-off compares
 layouts-1.1: $(FINAL_hn_slice)/final.gds $(SLICE_VIEWS)/hn_slice.lef $(FINAL_mastic_hn)/final.gds \
-  $(BUILD)/mastic_hn/synth/synth.v $(MACRO_VIEWS)
+  $(BUILD)/hn_slice/synth/synth.v $(BUILD)/mastic_hn/synth/synth.v $(MACRO_VIEWS)
 
 endif
