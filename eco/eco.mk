@@ -29,6 +29,10 @@ eco-layouts: gds-hn_slice views-hn_slice gds-mastic_hn
 eco-picture:
 	$(eco_make) picture-eco
 
+.PHONY: check-top-kept check-top-kept-selftest
+check-top-kept check-top-kept-selftest:
+	$(eco_make) $@
+
 $(foreach level,$(LEVELS),bench-1.1-$(level)): bench-1.1-%:
 	$(eco_make) bench-$*
 
