@@ -13,8 +13,10 @@ ECO_DIR := $(BUILD)/r1_1
 eco_make = $(MAKE) --no-print-directory ECO_BASE=$(BUILD) BUILD=$(ECO_DIR)
 
 .PHONY: eco-source eco-synth eco-layouts eco-equiv eco-picture $(foreach level,$(LEVELS),bench-1.1-$(level) mutants-1.1-$(level) signoff-1.1-$(level))
+# with the memories' views of the release build, which the bench and mutant
+# runs of both levels would otherwise each write at once
 eco-source:
-	$(eco_make) source-1.1
+	$(eco_make) source-1.1 macro-views
 
 eco-synth:
 	$(eco_make) synth-hn_slice
