@@ -35,8 +35,16 @@ endef
 .PHONY: flat-timing flat-inputs flat-timing-selftest flat-boundary flat-boundary-selftest $(FLAT_SESSIONS:%=flat-session-%) $(FLAT_SESSIONS:%=boundary-session-%)
 
 # The routed results can be rebuilt at any time, so the sessions read copies.
+# In release 1.1's build the top is 1.0's layout, kept whole.
+FLAT_KEPT_TOP := $(if $(ECO_BASE),$(ECO_BASE)/mastic_hn/final)
 flat-inputs:
-	@scripts/flat_inputs.sh $(BUILD) $(FLAT)/inputs
+	@scripts/flat_inputs.sh $(BUILD) $(FLAT)/inputs $(FLAT_KEPT_TOP)
+
+# must refuse a kept top that differs from the layout it keeps, and a slice
+# whose views were made from other parasitics
+.PHONY: flat-inputs-selftest
+flat-inputs-selftest:
+	scripts/flat_inputs_selftest.sh $(FLAT)/inputs_selftest $(BUILD) $(FLAT_KEPT_TOP)
 
 $(FLAT_SESSIONS:%=flat-session-%): flat-session-%:
 	@rm -rf $(FLAT_OUT)/$* && mkdir -p $(FLAT_OUT)/$*
