@@ -14,6 +14,21 @@ hn_slice,setup_slack_ns,0.05114
 hn_slice,synth_cells,27837
 hn_slice,timed_endpoints,42789
 hn_slice,wire_length_um,411264
+hn_slice_1_1,bench_grant_latency_cycles,12
+hn_slice_1_1,bench_pending_peak_entries,29
+hn_slice_1_1,bench_req_per_kcycle,1000
+hn_slice_1_1,cell_area_um2,5340.57
+hn_slice_1_1,core_area_um2,24293.3
+hn_slice_1_1,die_area_um2,24612.5
+hn_slice_1_1,excepted_endpoints,0
+hn_slice_1_1,exceptions,6
+hn_slice_1_1,hold_slack_ns,0.004178
+hn_slice_1_1,period_ns,1.25
+hn_slice_1_1,power_mw,39.5718
+hn_slice_1_1,setup_slack_ns,0.044696
+hn_slice_1_1,synth_cells,27940
+hn_slice_1_1,timed_endpoints,42825
+hn_slice_1_1,wire_length_um,412335
 mastic_hn,bench_grant_latency_cycles,12
 mastic_hn,bench_pending_peak_entries,29
 mastic_hn,bench_req_per_kcycle,1000
@@ -31,3 +46,20 @@ mastic_hn,setup_slack_ns,0.164653
 mastic_hn,synth_cells,24002
 mastic_hn,timed_endpoints,48327
 mastic_hn,wire_length_um,617415
+mastic_hn_1_1,bench_grant_latency_cycles,12
+mastic_hn_1_1,bench_pending_peak_entries,29
+mastic_hn_1_1,bench_req_per_kcycle,1000
+mastic_hn_1_1,cell_area_um2,5994.3
+mastic_hn_1_1,core_area_um2,249932
+mastic_hn_1_1,die_area_um2,354627
+mastic_hn_1_1,excepted_endpoints,856
+mastic_hn_1_1,exceptions,20
+mastic_hn_1_1,hold_slack_ns,0.003364
+mastic_hn_1_1,max_delays_ns,1.25
+mastic_hn_1_1,multicycles,15
+mastic_hn_1_1,period_ns,1.25
+mastic_hn_1_1,power_mw,332.994
+mastic_hn_1_1,setup_slack_ns,0.150789
+mastic_hn_1_1,synth_cells,24002
+mastic_hn_1_1,timed_endpoints,48327
+mastic_hn_1_1,wire_length_um,617415
