@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 961f2c7 (tag ``v1.0``). ``make signoff
-SIGNOFF_FLAGS=--record`` ran in a clean clone of it with an empty build
+Release 1.0 is commit 961f2c7 (the repository names its releases by commit
+and holds no tags). ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of it with an empty build
 folder. Beside it ran the bench runs of ``runs/mutants_2.rst`` (until the
 top's sign-off run had started), a CI run during the top's sign-off run, and
 two deck draws during the project's steps (below). It took 161 minutes, and
@@ -249,8 +249,8 @@ from the work build's DEF, which equals the release build's, and the IR maps
 Release candidate 1
 -------------------
 
-The first release candidate was commit 70a76d2 (tag ``v1.0-rc1``). ``make signoff SIGNOFF_FLAGS=--record`` ran
-in a clean clone of it with an empty build folder, at eight threads for the
+The first release candidate was commit 70a76d2. ``make signoff
+SIGNOFF_FLAGS=--record`` ran in a clean clone of it with an empty build folder, at eight threads for the
 layout stages. Both levels were rebuilt from the RTL to GDS in about five
 minutes, and every DEF, final netlist and SPEF came out equal to the byte to
 those of the top's sign-off run 3 (commit 5a9ff25) and of the folded flow

@@ -40,3 +40,8 @@ power_trace_1,2026-12-21,961f2c7,mastic_hn,power,,,,,,,,release layout with the 
 ir_retry_1,2026-12-21,961f2c7,mastic_hn,ir,,,,,,,,--only ir on the release build with the same command version: 2.8133% VDD and 2.4546% VSS again; voltage files equal to the byte
 drc_draws_2,2026-12-21,961f2c7,mastic_hn,drc,,,,,0,,,release top layout: --seed 1 and --seed 2 pass with no judged marker (6155 s and 7466 s); with the default draw at least 1231 of 3652 windows
 mutants_3,2026-12-21,bf06aec,both,mutants,,,,,,,,sweep of victims beside held ways as the last phase of evict; CI default draws top 27 of 30 and 16 of 20 and slice 29 of 30 and 16 of 20; slice --seed 1 27 of 30 and 17 of 20 and --seed 2 29 of 30 and 18 of 20; slice mutants 1 (--seed 1) and 14 and 19 (--seed 2) caught; top --seed 1 and 2 last run on 8451e62 (26 of 30 each); bench 29.8 to 33.3 s of 40
+release_1_1_slice,2026-12-21,90583d1,hn_slice,signoff,0.045,0.000,0.004,0,0,,35362,"make signoff --record from a clean checkout: ECO of release 1.1 on the routed 1.0 slice; SIGNOFF PASS with frozen 4 of 4 and goals 3 of 3 (64 cells added of at most 90, 0 moved, 0 removed, 135 nets rerouted); layouts and views equal to a second build"
+release_1_1_top,2026-12-21,90583d1,mastic_hn,signoff,0.151,0.000,0.003,0,0,,41953,"same run: 1.0's top layout kept whole on the ECO'd slice's views; SIGNOFF OPEN with 28 passed, frozen (tool: start is the final layout) and ir (tool: 2.814% and 2.4551% at the copies) open; check-top-kept passes; make signoff exit 2 on the flat input guard"
+release_1_1_flat,2026-12-21,1635912,mastic_hn,flat,0.079,0.000,0.005,,,,,"flat-timing and flat-boundary rerun in the release build after the guard took the kept top: setup +78.6 ps SS, hold +5.1 ps FF, no model optimistic at 2459 pins; 43 s"
+mutants_4,2026-12-21,90583d1,both,mutants,,,,,,,,"1.1 bench on the patched copy: top 27/30 16/20 (CI b87d561), 26/30 17/20 (--seed 1), 26/30 18/20 (--seed 2); slice 29/30 16/20 (CI and release run), 27/30 17/20, 29/30 18/20; every new-logic mutant caught"
+ci_1_1,2026-12-21,b87d561,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 22 of 22 steps in 800 s beside the release run; the run on 90583d1 failed bench-mastic_hn on a race of the two background runs over build/r1_1/macros"
