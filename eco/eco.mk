@@ -23,7 +23,7 @@ eco-synth:
 
 # the reference netlist of the patched slice against the patched RTL
 eco-equiv:
-	$(eco_make) eqcheck-hn_slice EQ_NETLIST=
+	$(eco_make) equiv-hn_slice EQ_NETLIST=
 
 eco-layouts: gds-hn_slice views-hn_slice gds-mastic_hn
 	$(eco_make) layouts-1.1
