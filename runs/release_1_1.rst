@@ -119,10 +119,13 @@ parasitics before and after the stage (``6_eco_before_*`` and
      - +45.9 ps
 
 The reference synthesis of the patched slice gives 27,940 cells against
-1.0's 27,837 (+103, of them 6 flops), and eqcheck proves it equivalent to
-the patched RTL (``make eco-equiv``). The ECO draws 63 cells because it maps
-the change by hand onto the existing register node; synthesis rebuilds the
-whole register file.
+1.0's 27,837 (+103, of them 6 flops), and the equivalence checker proves it
+equivalent to the patched RTL (``make eco-equiv``). The ECO draws 63 cells
+by hand onto the existing register node, where synthesis maps the whole
+patched RTL afresh. The slice's sign-off run (below) proves the ECO'd
+netlist equal to that reference netlist (``equiv``, 6 of 6) and matches it
+with the patched RTL (``rtl``, 7 of 7, by proof but for five bits of the
+pending table's count, which rest on 20,000 random cycles).
 
 Verdicts
 --------
