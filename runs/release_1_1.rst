@@ -124,8 +124,9 @@ equivalent to the patched RTL (``make eco-equiv``). The ECO draws 63 cells
 by hand onto the existing register node, where synthesis maps the whole
 patched RTL afresh. The slice's sign-off run (below) proves the ECO'd
 netlist equal to that reference netlist (``equiv``, 6 of 6) and matches it
-with the patched RTL (``rtl``, 7 of 7, by proof but for five bits of the
-pending table's count, which rest on 20,000 random cycles).
+with the patched RTL (``rtl``, 7 of 7, by proof but for the five bits of the
+pending table's count ``u_pend.open_count``, of 20,759 compare points, which
+rest on 20,000 random cycles).
 
 Verdicts
 --------
