@@ -45,3 +45,4 @@ release_1_1_top,2026-12-21,90583d1,mastic_hn,signoff,0.151,0.000,0.003,0,0,,4195
 release_1_1_flat,2026-12-21,1635912,mastic_hn,flat,0.079,0.000,0.005,,,,,"flat-timing and flat-boundary rerun in the release build after the guard took the kept top: setup +78.6 ps SS, hold +5.1 ps FF, no model optimistic at 2459 pins; 43 s"
 mutants_4,2026-12-21,90583d1,both,mutants,,,,,,,,"1.1 bench on the patched copy: top 27/30 16/20 (CI b87d561), 26/30 17/20 (--seed 1), 26/30 18/20 (--seed 2); slice 29/30 16/20 (CI and release run), 27/30 17/20, 29/30 18/20; every new-logic mutant caught"
 ci_1_1,2026-12-21,b87d561,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 22 of 22 steps in 800 s beside the release run; the run on 90583d1 failed bench-mastic_hn on a race of the two background runs over build/r1_1/macros"
+drc_draws_3,2026-12-21,90583d1,hn_slice,drc,,,,,0,,,"ECO'd slice: --seed 1 and --seed 2 pass with no judged marker (901 s and 980 s); with the release run's draw 93 of 260 windows"

@@ -220,6 +220,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 - The bench's sweep of victims beside held ways, the last phase of `evict`,
   repeats about sixty lines of that run's round of held ways, which keeps the
   earlier phases as they were on 850f3ca (`runs/mutants_3.rst`).
-- No extra deck draws (`--seed`) were run on the ECO'd slice or the top with
-  it; the default draws of both sign-off runs pass, and the windows that no
-  draw held were not checked.
+- Deck draws: the ECO'd slice passes three draws that held 93 of its 260
+  windows (`runs/drc_draws_3.rst`); the top with it had only its sign-off
+  run's default draw (731 of 3,652 windows). The windows that no draw held
+  were not checked.
