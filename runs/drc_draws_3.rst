@@ -24,3 +24,10 @@ markers of the rules that stock blocks also break are not judged by the
 command and are counted for reference. The windows that no draw held, 167
 of 260, were not checked; the top with the ECO'd slice had only the default
 draw of its sign-off run (731 of 3,652 windows).
+
+Two draws of the top with the ECO'd slice (``signoff run
+signoff/mastic_hn_1_1.toml --only drc --seed N -j 4``, N = 1 and 2) were
+started beside the confirmation run of ``runs/release_1_1.rst``. After 54
+minutes they had finished 233 and 240 of their 731 windows, with
+no verdict, and were stopped so that the confirmation run could end before
+the hand-in; they count for nothing.
