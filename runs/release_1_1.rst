@@ -391,6 +391,42 @@ Pictures
 slice around the register node with the ECO's cells highlighted. The top's
 routed picture and the IR maps of 1.0 stand; the top's layout is unchanged.
 
+Confirmation run
+----------------
+
+``make signoff SIGNOFF_FLAGS="-j 6"`` (no ``--record``, so that the
+command's ``record`` check compares every figure with ``runs/signoff.csv``)
+ran in a clean clone of eeeba86, which holds the guard fix and the figures
+recorded above, with an empty build folder. It took 8,724 s and exited 0.
+Its lines below are, in order, the two verdicts, the slice's and the top's
+``record`` checks, and the project's steps:
+
+.. code-block:: text
+
+   SIGNOFF PASS hn_slice_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN mastic_hn_1_1 (not signed off): 29 passed; open: frozen, ir; not applicable: antenna, rebuilt, faults
+   PASS  record       17 of 17 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   PASS check_sdc: 18 sessions
+   PASS scan_chains: hn_slice, 2 chains, 6425 scan flops
+   PASS scan_chains: mastic_hn, 19 chains, 58772 scan flops
+   PASS fourstate_tb
+   PASS bist_netlist
+   PASS activity
+   PASS flat_timing: 6 sessions
+   PASS boundary: 6 sessions, no view optimistic
+   PASS ir_drop: every figure within its limit at 1.25 times peak-load power
+   PASS outline: 458 slice rows and 111 spine rows, every edge within one row height (0.27 um) of the derived outline
+   PASS kept: final.def equals the start's, sha256 1e4caa893876e5a6
+   handoff: 66 files in build/r1_1/handoff
+
+Its hand-off manifest equals ``runs/release_1_1_handoff.sha256`` in 64 of 66
+files. The two activity files differ only in their second line, where the
+simulator writes the absolute path of the dump file, and the clones stood in
+different folders (``/tmp/rel11`` and ``/tmp/rel11b``); their lines after the
+header are equal. A rebuild in another folder therefore gives those two
+files other checksums; this is open.
+
 Not run
 -------
 

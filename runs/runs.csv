@@ -46,3 +46,5 @@ release_1_1_flat,2026-12-21,1635912,mastic_hn,flat,0.079,0.000,0.005,,,,,"flat-t
 mutants_4,2026-12-21,90583d1,both,mutants,,,,,,,,"1.1 bench on the patched copy: top 27/30 16/20 (CI b87d561), 26/30 17/20 (--seed 1), 26/30 18/20 (--seed 2); slice 29/30 16/20 (CI and release run), 27/30 17/20, 29/30 18/20; every new-logic mutant caught"
 ci_1_1,2026-12-21,b87d561,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 22 of 22 steps in 800 s beside the release run; the run on 90583d1 failed bench-mastic_hn on a race of the two background runs over build/r1_1/macros"
 drc_draws_3,2026-12-21,90583d1,hn_slice,drc,,,,,0,,,"ECO'd slice: --seed 1 and --seed 2 pass with no judged marker (901 s and 980 s); with the release run's draw 93 of 260 windows"
+release_1_1_confirm,2026-12-21,eeeba86,both,signoff,0.045,0.000,0.003,0,0,,,"make signoff without --record from a clean checkout: exit 0 after 8724 s; slice SIGNOFF PASS (record 17 of 17 compared), top SIGNOFF OPEN on the two tool rows (record 19 of 19); every project step passes; hand-off manifest equal but for the two activity files, whose header holds the clone's path"
+ci_1_1_b,2026-12-21,0c72b91,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 22 of 22 steps in 764 s beside the confirming run"

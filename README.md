@@ -36,6 +36,13 @@ and passed. Every other step passed in that run, and its layouts, netlists,
 parasitics, views and GDS files equal to the byte those of a second build of
 the same scripts.
 
+Release 1.1 is commit eeeba86. A second `make signoff` in a clean clone of
+it with an empty build folder exited 0 after 8,724 s, with every sign-off
+figure of both levels equal to the recorded ones (the command's `record`
+check, 17 of 17 and 19 of 19) and every project step passing. The commits
+after it change documents, records, and the name under which make calls
+the equivalence target.
+
 - `hn_slice` 1.1 is signed off: SIGNOFF PASS, with the `[frozen]` check and
   the ECO's goals among its 29 passed checks (cells added 64 of at most 90,
   moved 0, removed 0).
@@ -54,8 +61,8 @@ the same scripts.
   outline, and the top's kept layout.
 - Mutants on the 1.1 bench meet the bars in every draw of both levels
   (`runs/mutants_4.rst`): top 27, 26 and 26 of 30; slice 29, 27 and 29.
-- CI (`.ci/run` on b87d561 in a clean clone with an empty HOME): 22 of 22
-  steps in 800 s, beside the release run.
+- CI (`.ci/run` on 0c72b91 in a clean clone with an empty HOME): 22 of 22
+  steps in 764 s, beside the confirming run.
 - The rebuilt 1.0 slice and top DEFs and top netlist have the hashes of
   `runs/release_1_0.rst`.
 
@@ -220,6 +227,10 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 - The bench's sweep of victims beside held ways, the last phase of `evict`,
   repeats about sixty lines of that run's round of held ways, which keeps the
   earlier phases as they were on 850f3ca (`runs/mutants_3.rst`).
+- The hand-off's two activity files hold the absolute path of the build in
+  their header, so a build in another folder gives them other checksums
+  (the confirming run matched 64 of the 66 files of
+  `runs/release_1_1_handoff.sha256`; `runs/release_1_1.rst`).
 - Deck draws: the ECO'd slice passes three draws that held 93 of its 260
   windows (`runs/drc_draws_3.rst`); the top with it had only its sign-off
   run's default draw (731 of 3,652 windows). The windows that no draw held
