@@ -432,7 +432,8 @@ Not run
 
 - The slice's ``--release`` run was not made for 1.1. The top cannot pass
   one while its two ``tool:`` rows stand.
-- No deck draws beyond the default window draw of each level were made on
-  the ECO'd slice or on the top with it.
-- No second hand-off was collected: the second build compared the layouts
-  and views only.
+- Beyond its sign-off run's default draw, the top with the ECO'd slice had
+  no deck draw that ended; the slice's two extra draws are in
+  ``runs/drc_draws_3.rst``.
+- The second build of the work folder compared the layouts and views only;
+  the confirming run collected a hand-off of its own (above).
