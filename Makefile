@@ -5,6 +5,22 @@ SHELL := /bin/bash
 BUILD := build
 LEVELS := hn_slice mastic_hn
 
+# The checkout builds release 1.2 from the mainline sources. Releases 1.0 and
+# 1.1 build in folders of their own under it (eco/eco.mk), each through a
+# second make that sets RELEASE and BUILD.
+RELEASE := 1.2
+CONFIG_SUFFIX_1.0 :=
+CONFIG_SUFFIX_1.1 := _1_1
+CONFIG_SUFFIX_1.2 := _1_2
+SIGNOFF_CONFIG_SUFFIX := $(CONFIG_SUFFIX_$(RELEASE))
+export FLOW_RELEASE := $(RELEASE)
+
+# release 1.0's sources, a copy that eco/eco.mk writes
+ifeq ($(RELEASE),1.0)
+SOURCES_DIR := $(BUILD)/src
+RELEASE_SOURCES := $(SOURCES_DIR)/reverted
+endif
+
 .PHONY: all ci lock bench early signoff model clean
 all: place-hn_slice
 
@@ -34,17 +50,17 @@ include eco/eco.mk
 lock:
 	signoff lock
 
-bench-%: $(MACRO_VIEWS) $(ECO_SOURCES)
+bench-%: $(MACRO_VIEWS) $(RELEASE_SOURCES)
 	signoff run signoff/$*$(SIGNOFF_CONFIG_SUFFIX).toml --only lock,design,bench --out $(BUILD)/signoff/bench-$*
 
-mutants-%: $(MACRO_VIEWS) $(ECO_SOURCES)
+mutants-%: $(MACRO_VIEWS) $(RELEASE_SOURCES)
 	signoff run signoff/$*$(SIGNOFF_CONFIG_SUFFIX).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants-$*
 
 early-hn_slice: $(BUILD)/hn_slice/pnr/2_place.def $(MACRO_VIEWS)
-	signoff run signoff/hn_slice.toml --early $(word 1,$^) --out $(BUILD)/signoff/early-hn_slice
+	signoff run signoff/hn_slice$(SIGNOFF_CONFIG_SUFFIX).toml --early $(word 1,$^) --out $(BUILD)/signoff/early-hn_slice
 
 early-mastic_hn: $(BUILD)/mastic_hn/synth/synth.v $(MACRO_VIEWS)
-	signoff run signoff/mastic_hn.toml --early $(word 1,$^) --out $(BUILD)/signoff/early-mastic_hn
+	signoff run signoff/mastic_hn$(SIGNOFF_CONFIG_SUFFIX).toml --early $(word 1,$^) --out $(BUILD)/signoff/early-mastic_hn
 
 bench: bench-hn_slice bench-mastic_hn
 early: early-hn_slice early-mastic_hn
@@ -53,27 +69,27 @@ early: early-hn_slice early-mastic_hn
 ci:
 	scripts/ci_steps.sh
 
-# Whole sign-off of every level, outside ci, then the project's own checks and
-# the hand-off, which takes the checks' results. Each step runs even after
-# another has failed. SIGNOFF_FLAGS=--record writes the figures to
-# runs/signoff.csv in place of comparing them. make signoff builds 1.0's
-# layouts, runs the ECO of release 1.1 on them and signs 1.1 off in its own
-# build folder; make signoff-1.0 signs off 1.0 alone.
+# Whole sign-off of both levels of a release, outside ci, then the project's
+# own checks and the hand-off, which takes the checks' results. Each step runs
+# even after another has failed. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv in place of comparing them. make signoff builds and signs off
+# release 1.2; make signoff-1.0 and make signoff-1.1 do the same for the earlier
+# releases in their own build folders.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-hn_slice signoff-mastic_hn check-sdc checks activity flat-timing flat-boundary check-ir \
   check-outline cell-counts
-.PHONY: signoff-hn_slice signoff-mastic_hn signoff-1.0
-signoff-1.0: gds-hn_slice views-hn_slice gds-mastic_hn $(MACRO_VIEWS)
+.PHONY: signoff-hn_slice signoff-mastic_hn signoff-release
+signoff-release: gds-hn_slice views-hn_slice gds-mastic_hn $(MACRO_VIEWS)
 	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) || status=1; \
 	$(MAKE) --no-print-directory handoff-build || status=1; exit $$status
 
-ifeq ($(ECO_BASE),)
-signoff: eco-layouts
-	status=0; $(eco_make) -k $(SIGNOFF_STEPS) check-top-kept || status=1; \
-	$(eco_make) handoff-build || status=1; exit $$status
+ifeq ($(RELEASE),1.2)
+.PHONY: handoff
+signoff: signoff-release
+handoff: handoff-build
 endif
 
-signoff-hn_slice signoff-mastic_hn: signoff-%: $(MACRO_VIEWS) $(ECO_SOURCES)
+signoff-hn_slice signoff-mastic_hn: signoff-%: $(MACRO_VIEWS) $(RELEASE_SOURCES)
 	signoff run signoff/$*$(SIGNOFF_CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # cells of both levels by stage and by what the layout flow added

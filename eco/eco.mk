@@ -1,74 +1,81 @@
-# Release 1.1 adds the peak occupancy field to the slice by ECO on the routed
-# 1.0 slice. 1.0's RTL and scripts stay as they are, so the base build still
-# makes 1.0's databases. The release's own build folder holds the patched
-# sources, their reference synthesis and the ECO'd layouts, and the project's
-# checks run there through a second make with ECO_BASE set.
+# Release 1.1 added the peak occupancy field to the slice by ECO on the routed
+# 1.0 slice, and its patch is folded into the mainline sources. Release 1.0
+# builds in its own folder from a copy of the sources with the patch taken back
+# out, and 1.1 in another from 1.0's layouts and the ECO stage, through a second
+# make with ECO_BASE set.
 
 ECO_PATCH := eco/release_1_1.patch
-ECO_CONFIG_SUFFIX := _1_1
 
 ifeq ($(ECO_BASE),)
 
+ifeq ($(RELEASE),1.2)
+R1_0_DIR := $(BUILD)/r1_0
 ECO_DIR := $(BUILD)/r1_1
-eco_make = $(MAKE) --no-print-directory ECO_BASE=$(BUILD) BUILD=$(ECO_DIR)
+r1_0_make = $(MAKE) --no-print-directory RELEASE=1.0 BUILD=$(R1_0_DIR)
+eco_make = $(MAKE) --no-print-directory RELEASE=1.1 ECO_BASE=$(R1_0_DIR) BUILD=$(ECO_DIR)
 
-.PHONY: eco-source eco-synth eco-layouts eco-equiv eco-picture $(foreach level,$(LEVELS),bench-1.1-$(level) mutants-1.1-$(level) signoff-1.1-$(level))
-# with the memories' views of the release build, which the bench and mutant
-# runs of both levels would otherwise each write at once
-eco-source:
-	$(eco_make) source-1.1 macro-views
+.PHONY: source-1.0 layouts-1.0 signoff-1.0 handoff-1.0 eco-synth eco-layouts eco-equiv eco-picture signoff-1.1 handoff-1.1
+.PHONY: $(foreach level,$(LEVELS),signoff-1.0-$(level) signoff-1.1-$(level))
+source-1.0:
+	$(r1_0_make) source-1.0
 
+layouts-1.0:
+	$(r1_0_make) gds-hn_slice views-hn_slice gds-mastic_hn macro-views
+
+signoff-1.0:
+	$(r1_0_make) signoff-release
+
+handoff-1.0:
+	$(r1_0_make) handoff-build
+
+$(foreach level,$(LEVELS),signoff-1.0-$(level)): signoff-1.0-%: layouts-1.0
+	$(r1_0_make) signoff-$*
+
+# the reference netlist of the slice in 1.1's build, against the mainline RTL
 eco-synth:
 	$(eco_make) synth-hn_slice
 
-# the reference netlist of the patched slice against the patched RTL
 eco-equiv:
 	$(eco_make) equiv-hn_slice EQ_NETLIST=
 
-eco-layouts: gds-hn_slice views-hn_slice gds-mastic_hn
+eco-layouts: layouts-1.0
 	$(eco_make) layouts-1.1
 
 eco-picture:
 	$(eco_make) picture-eco
 
+signoff-1.1: eco-layouts
+	status=0; $(eco_make) -k $(SIGNOFF_STEPS) check-top-kept || status=1; \
+	$(eco_make) handoff-build || status=1; exit $$status
+
+handoff-1.1:
+	$(eco_make) handoff-build
+
 .PHONY: check-top-kept check-top-kept-selftest
 check-top-kept check-top-kept-selftest:
 	$(eco_make) $@
 
-$(foreach level,$(LEVELS),bench-1.1-$(level)): bench-1.1-%:
-	$(eco_make) bench-$*
-
-$(foreach level,$(LEVELS),mutants-1.1-$(level)): mutants-1.1-%:
-	$(eco_make) mutants-$*
-
 $(foreach level,$(LEVELS),signoff-1.1-$(level)): signoff-1.1-%: eco-layouts
 	$(eco_make) signoff-$*
+endif
 
-# the hand-off of release 1.1, and of 1.0 from the base build
-.PHONY: handoff handoff-1.0
-handoff:
-	$(eco_make) handoff-build
+# Release 1.0's sources: a copy of the mainline's with the patch taken back
+# out, and the design files pointing into the copy
+ifeq ($(RELEASE),1.0)
+.PHONY: source-1.0
+source-1.0: $(RELEASE_SOURCES)
 
-handoff-1.0: handoff-build
-
-else
-
-SOURCES_DIR := $(BUILD)/src
-SIGNOFF_CONFIG_SUFFIX := $(ECO_CONFIG_SUFFIX)
-
-# patched sources, with the design files pointing into the copy
-.PHONY: source-1.1 layouts-1.1
-source-1.1: $(SOURCES_DIR)/patched
-
-$(SOURCES_DIR)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv) design.json designs/hn_slice.json
+$(RELEASE_SOURCES): $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/*.rst) design.json designs/hn_slice.json
 	rm -rf $(SOURCES_DIR) && mkdir -p $(SOURCES_DIR)
 	cp -r rtl tb design.json designs $(SOURCES_DIR)/
-	patch -p1 -s -d $(SOURCES_DIR) --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -R -p1 -s -d $(SOURCES_DIR) --no-backup-if-mismatch < $(ECO_PATCH)
 	sed -i 's#"\(rtl\|tb\)/#"$(SOURCES_DIR)/\1/#' $(SOURCES_DIR)/design.json $(SOURCES_DIR)/designs/hn_slice.json
 	touch $@
 
-$(BUILD)/hn_slice/synth/files.f: $(SOURCES_DIR)/patched
-ECO_SOURCES := $(SOURCES_DIR)/patched
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/files.f): $(RELEASE_SOURCES)
+endif
+
+else
 
 # The top's layout is 1.0's, kept whole. Its netlist holds the slice as a
 # black box, and the patch changes nothing outside the slice.
@@ -116,7 +123,8 @@ picture-eco: $(FINAL_hn_slice)/final.def scripts/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit scripts/picture.tcl
 	$(CONVERT) doc/images/hn_slice_eco.png -colors 64 doc/images/hn_slice_eco.png
 
-# with the reference netlist of the patched slice, which sign-off compares
+# with the reference netlist of the mainline slice, which sign-off compares
+.PHONY: layouts-1.1
 layouts-1.1: $(FINAL_hn_slice)/final.gds $(SLICE_VIEWS)/hn_slice.lef $(FINAL_mastic_hn)/final.gds \
   $(BUILD)/hn_slice/synth/synth.v $(BUILD)/mastic_hn/synth/synth.v $(MACRO_VIEWS)
 

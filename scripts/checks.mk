@@ -3,6 +3,8 @@ FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_MACROS := fakeram_256x128 fakeregfile_32x46
 CHECK_MODELS := models/ICGx1_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_32x46.v
 CELL_MODELS := $(CHECKS)/cells/cells.v
+# the release's own design files, where it builds from a copy of the sources
+CHECK_DESIGN := $(if $(SOURCES_DIR),$(SOURCES_DIR)/design.json,design.json)
 
 # latest netlist of each level, final first
 latest_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/pnr/2_place.v) $(BUILD)/$(1)/synth/synth.v)
@@ -21,8 +23,8 @@ SCAN_ARGS_hn_slice = --top hn_slice
 SCAN_ARGS_mastic_hn = --top mastic_hn --top-level --block $(CHECK_NETLIST_hn_slice)
 SLVT_ARGS_hn_slice = --top hn_slice
 SLVT_ARGS_mastic_hn = --top mastic_hn --block $(CHECK_NETLIST_hn_slice)
-BIST_ARGS = $(CELL_MODELS:%=--model %) $(CHECK_MODELS:%=--model %) --sim "$(SIM_GATE_RUN)"
-FOURSTATE_ARGS = --sim "$(SIM_RUN)" --top fourstate_tb $(CHECK_MODELS:%=--file %) --file tests/fourstate/fourstate_tb.sv \
+BIST_ARGS = $(CELL_MODELS:%=--model %) $(CHECK_MODELS:%=--model %) --sim "$(SIM_GATE_RUN)" --design $(CHECK_DESIGN)
+FOURSTATE_ARGS = --sim "$(SIM_RUN)" --design $(CHECK_DESIGN) --top fourstate_tb $(CHECK_MODELS:%=--file %) --file tests/fourstate/fourstate_tb.sv \
     --pass-line "FOURSTATE PASS"
 
 .PHONY: checks check-fourstate check-peak-load check-selftest check-bist-netlist check-bist-netlist-selftest
@@ -61,7 +63,7 @@ check-fourstate:
 check-peak-load:
 	$(call need_sim,SIM_RUN)
 	@mkdir -p $(CHECKS)/peak
-	$(call run_check,python3 scripts/peak_load.py --sim "$(SIM_RUN)" $(CHECK_MODELS:%=--model %) \
+	$(call run_check,python3 scripts/peak_load.py --sim "$(SIM_RUN)" --design $(CHECK_DESIGN) $(CHECK_MODELS:%=--model %) \
 	    --run +test=storm --run +test=mbist --work $(CHECKS)/peak,$(CHECKS)/peak/result.txt)
 
 # memory BIST and grant latency on the top's netlist with every slice copy's netlist

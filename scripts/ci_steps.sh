@@ -49,10 +49,8 @@ finish() {
 
 step lock make lock
 step macro-views make macro-views
-# the bench and mutants of the current release, 1.1, on its patched sources
-step eco-source make eco-source
-background bench-mastic_hn make mutants-1.1-mastic_hn
-background bench-hn_slice make mutants-1.1-hn_slice
+background bench-mastic_hn make mutants-mastic_hn
+background bench-hn_slice make mutants-hn_slice
 step synth-hn_slice make synth-hn_slice
 step synth-mastic_hn make synth-mastic_hn
 step place-hn_slice make place-hn_slice
@@ -68,8 +66,7 @@ step outline-check-fails make check-outline-selftest
 step own-checks make checks
 step own-checks-fail make check-selftest
 step bist-check-fails make check-bist-netlist-selftest
-step eco-synth make eco-synth
-step eco-equiv make eco-equiv
+step source-1.0 make source-1.0
 finish bench-mastic_hn
 finish bench-hn_slice
 

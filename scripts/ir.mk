@@ -55,11 +55,11 @@ $(IR_CELLS): scripts/cell_models.py $(wildcard models/*.v)
 	python3 scripts/cell_models.py --kit $(FLOW_PLATFORM)/verilog/stdcell --models models --out $@
 
 # the BIST window of the RTL run
-$(IR)/peak/mbist/window.txt: scripts/peak_load.py scripts/run_bench.py design.json $(wildcard rtl/*.sv tb/*.sv) \
-  $(CHECK_MODELS)
+$(IR)/peak/mbist/window.txt: scripts/peak_load.py scripts/run_bench.py $(CHECK_DESIGN) $(wildcard rtl/*.sv tb/*.sv) \
+  $(CHECK_MODELS) $(RELEASE_SOURCES)
 	$(call need_sim,SIM_RUN)
 	@mkdir -p $(IR)/peak
-	$(call run_check,python3 scripts/peak_load.py --sim "$(SIM_RUN)" $(CHECK_MODELS:%=--model %) --run +test=mbist \
+	$(call run_check,python3 scripts/peak_load.py --sim "$(SIM_RUN)" --design $(CHECK_DESIGN) $(CHECK_MODELS:%=--model %) --run +test=mbist \
 	    --work $(IR)/peak,$(IR)/peak/result.txt)
 
 # activity of the routed netlists over part of that window
@@ -67,7 +67,7 @@ $(IR)/activity/mbist.vcd: $(IR_LAYOUT)/layout.sha256 $(IR)/peak/mbist/window.txt
   scripts/netlist.py $(wildcard tb/*.sv) $(CHECK_MODELS)
 	$(call need_sim,SIM_GATE_RUN)
 	@mkdir -p $(@D)
-	$(call run_check,python3 scripts/ir_activity.py --sim "$(SIM_GATE_RUN)" \
+	$(call run_check,python3 scripts/ir_activity.py --sim "$(SIM_GATE_RUN)" --design $(CHECK_DESIGN) \
 	    --model $(IR_CELLS) $(CHECK_MODELS:%=--model %) \
 	    --slice-netlist $(IR_LAYOUT)/hn_slice/final/final.v --top-netlist $(IR_LAYOUT)/mastic_hn/final/final.v \
 	    --window $(IR)/peak/mbist/window.txt --cycles $(IR_CYCLES) --work $(@D),$(@D)/result.txt)

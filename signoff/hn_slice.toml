@@ -1,11 +1,14 @@
 include = ["signoff/hn_slice.limits.toml", "signoff/hn_slice.feeds.toml"]
-design = "designs/hn_slice.json"
+design = "build/r1_0/src/designs/hn_slice.json"
 patience = 2
 
+# Release 1.0, built in build/r1_0 from a copy of the mainline sources with
+# release 1.1's patch taken back out.
+
 [files]
-synth = "build/hn_slice/synth/synth.v"
-def = "build/hn_slice/final/final.def"
-gds = "build/hn_slice/final/final.gds"
+synth = "build/r1_0/hn_slice/synth/synth.v"
+def = "build/r1_0/hn_slice/final/final.def"
+gds = "build/r1_0/hn_slice/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,11 +24,11 @@ sdc = ["constraints/hn_slice/mbist.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-lib = { slow = "build/macros/fakeram_256x128.lib", typical = "build/macros/fakeram_256x128.lib", fast = "build/macros/fakeram_256x128.lib" }
+lib = { slow = "build/r1_0/macros/fakeram_256x128.lib", typical = "build/r1_0/macros/fakeram_256x128.lib", fast = "build/r1_0/macros/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
-lib = { slow = "build/macros/fakeregfile_32x46.lib", typical = "build/macros/fakeregfile_32x46.lib", fast = "build/macros/fakeregfile_32x46.lib" }
+lib = { slow = "build/r1_0/macros/fakeregfile_32x46.lib", typical = "build/r1_0/macros/fakeregfile_32x46.lib", fast = "build/r1_0/macros/fakeregfile_32x46.lib" }
 model = ["models/fakeregfile_32x46.v"]
 
 # budgets of the slice's own ports, from the top's boundary paths

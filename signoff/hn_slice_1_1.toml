@@ -1,9 +1,9 @@
 include = ["signoff/hn_slice.limits.toml", "signoff/hn_slice.feeds.toml"]
-design = "build/r1_1/src/designs/hn_slice.json"
+design = "designs/hn_slice.json"
 patience = 2
 
-# Release 1.1: the peak occupancy field, added by ECO on the routed 1.0 slice.
-# The sources are the patched copy that make writes into the release's build.
+# Release 1.1: the peak occupancy field, added by ECO on the routed 1.0 slice,
+# with the mainline sources.
 
 [files]
 synth = "build/r1_1/hn_slice/synth/synth.v"
@@ -57,7 +57,7 @@ macro_mw.fakeregfile_32x46 = 1.0
 # new cells, and the frozen check leaves fill cells out of its comparison: an
 # exception for FILLER_* matched no change, so none is listed.
 [frozen]
-start = "build/hn_slice/final/final.def"
+start = "build/r1_0/hn_slice/final/final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
 
 # Targets of the ECO, set before its first run. The logic as drawn in

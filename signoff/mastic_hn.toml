@@ -1,11 +1,14 @@
 include = "signoff/mastic_hn.limits.toml"
-design = "design.json"
+design = "build/r1_0/src/design.json"
 patience = 4
 
+# Release 1.0, built in build/r1_0 from a copy of the mainline sources with
+# release 1.1's patch taken back out.
+
 [files]
-synth = "build/mastic_hn/synth/synth.v"
-def = "build/mastic_hn/final/final.def"
-gds = "build/mastic_hn/final/final.gds"
+synth = "build/r1_0/mastic_hn/synth/synth.v"
+def = "build/r1_0/mastic_hn/final/final.def"
+gds = "build/r1_0/mastic_hn/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,18 +24,18 @@ sdc = ["constraints/mastic_hn/mbist.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-lib = { slow = "build/macros/fakeram_256x128.lib", typical = "build/macros/fakeram_256x128.lib", fast = "build/macros/fakeram_256x128.lib" }
+lib = { slow = "build/r1_0/macros/fakeram_256x128.lib", typical = "build/r1_0/macros/fakeram_256x128.lib", fast = "build/r1_0/macros/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
-lib = { slow = "build/macros/fakeregfile_32x46.lib", typical = "build/macros/fakeregfile_32x46.lib", fast = "build/macros/fakeregfile_32x46.lib" }
+lib = { slow = "build/r1_0/macros/fakeregfile_32x46.lib", typical = "build/r1_0/macros/fakeregfile_32x46.lib", fast = "build/r1_0/macros/fakeregfile_32x46.lib" }
 model = ["models/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "hn_slice"
-lef = "build/hn_slice/views/hn_slice.lef"
-gds = "build/hn_slice/final/final.gds"
-lib = { slow = "build/hn_slice/views/hn_slice_SS.lib", typical = "build/hn_slice/views/hn_slice_TT.lib", fast = "build/hn_slice/views/hn_slice_FF.lib" }
+lef = "build/r1_0/hn_slice/views/hn_slice.lef"
+gds = "build/r1_0/hn_slice/final/final.gds"
+lib = { slow = "build/r1_0/hn_slice/views/hn_slice_SS.lib", typical = "build/r1_0/hn_slice/views/hn_slice_TT.lib", fast = "build/r1_0/hn_slice/views/hn_slice_FF.lib" }
 
 # the register-port clock takes the core clock's uncertainty
 [[timing.clock]]

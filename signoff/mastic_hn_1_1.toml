@@ -1,9 +1,9 @@
 include = "signoff/mastic_hn.limits.toml"
-design = "build/r1_1/src/design.json"
+design = "design.json"
 patience = 4
 
-# Release 1.1: the top's 1.0 layout, whole, on the ECO'd slice's views. The
-# sources are the patched copy that make writes into the release's build.
+# Release 1.1: the top's 1.0 layout, whole, on the ECO'd slice's views, with
+# the mainline sources. make check-top-kept shows the layout is 1.0's.
 
 [files]
 synth = "build/r1_1/mastic_hn/synth/synth.v"
@@ -105,9 +105,3 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_reset.core_pipe_n", "u_reset.core_sync_previous_n", "u_reset.epoch", "u_reset.with_reg_reset"]
 reason = "the core reset's asynchronous assertion reaches the reset pipeline and the epoch through the synchronizer's clear; they act on a reset held for many cycles, or on its synchronous release, so a metastable first sample has no effect"
-
-# the top's own layout is 1.0's, base layers, wiring and fill included
-[frozen]
-start = "build/mastic_hn/final/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]

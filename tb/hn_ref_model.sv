@@ -26,6 +26,11 @@ package hn_ref_model_pkg;
     longint latency_sum_by_op[5];
     bit failed;
 
+    // open transactions by slice, and the most open at once since the last peak restart
+    int slice_open[8];
+    int slice_open_max[8];
+    int peak_read[8];
+
     function new();
       last_version = 0;
       cycle = 0;
@@ -34,6 +39,11 @@ package hn_ref_model_pkg;
       foreach (completed_by_op[i]) begin
         completed_by_op[i] = 0;
         latency_sum_by_op[i] = 0;
+      end
+      foreach (slice_open[i]) begin
+        slice_open[i] = 0;
+        slice_open_max[i] = 0;
+        peak_read[i] = 0;
       end
     endfunction
 
@@ -66,6 +76,9 @@ package hn_ref_model_pkg;
       entry.op = op;
       entry.issue_cycle = cycle;
       open_transactions[key(core, txn)] = entry;
+      slice_open[slice_of(line)]++;
+      if (slice_open[slice_of(line)] > slice_open_max[slice_of(line)])
+        slice_open_max[slice_of(line)] = slice_open[slice_of(line)];
     endfunction
 
     function transaction_t lookup(logic [5:0] core, logic [7:0] txn, string what);
@@ -89,6 +102,7 @@ package hn_ref_model_pkg;
         completed_by_op[entry.op]++;
         latency_sum_by_op[entry.op] += cycle - entry.issue_cycle;
         open_transactions.delete(key(core, txn));
+        slice_open[slice_of(entry.line)]--;
       end
     endfunction
 
@@ -235,6 +249,39 @@ package hn_ref_model_pkg;
 
     function void drop_all();
       open_transactions.delete();
+      foreach (slice_open[i])
+        slice_open[i] = 0;
+    endfunction
+
+    // peak of open pending entries
+    // an entry lives within its transaction, and an eviction takes the reserved entry
+    // beside the miss that caused it, so the peak is at most one above the most
+    // transactions open at once since a core reset or since a write was sent
+    function int peak_bound(int slice);
+      return slice_open_max[slice] < 32 ? slice_open_max[slice] + 1 : 32;
+    endfunction
+
+    function void peak_restart(int slice);
+      slice_open_max[slice] = slice_open[slice];
+      peak_read[slice] = 0;
+    endfunction
+
+    function void peak_reset();
+      foreach (slice_open_max[i]) begin
+        slice_open_max[i] = slice_open[i];
+        peak_read[i] = 0;
+      end
+    endfunction
+
+    function void occupancy(int slice, int count, int peak, int bound);
+      if (count > 32 || peak < count)
+        fail($sformatf("OCCUPANCY of slice %0d reads %0d open entries and a peak of %0d", slice, count, peak));
+      if (peak < peak_read[slice])
+        fail($sformatf("peak of slice %0d fell from %0d to %0d with no write or core reset", slice, peak_read[slice],
+                       peak));
+      if (peak > bound)
+        fail($sformatf("peak of slice %0d reads %0d, above the bound of %0d", slice, peak, bound));
+      peak_read[slice] = peak;
     endfunction
 
     function void report_latency();

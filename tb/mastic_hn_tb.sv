@@ -1053,6 +1053,49 @@ module mastic_hn_tb;
     return 16'h1000 | 16'(slice << 8) | 16'(register);
   endfunction
 
+  // occupancy reads
+  // in workload the peak also stays within the most requests that the ports have shown
+  // open in the slice, plus the entry kept for evictions once an eviction has been seen
+  int port_slice_peak[8];
+  bit peak_port_bound;
+
+  function automatic int peak_bound(int slice);
+    int bound;
+    int port_bound;
+    bound = ref_model.peak_bound(slice);
+    port_bound = port_slice_peak[slice];
+    if (snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER] > 0)
+      port_bound++;
+    if (peak_port_bound && port_bound < bound)
+      bound = port_bound;
+    return bound;
+  endfunction
+
+  task automatic occupancy_read(int slice, output logic [31:0] value);
+    reg_read(slice_reg(slice, 5), value);
+    ref_model.occupancy(slice, value[5:0], value[21:16], peak_bound(slice));
+  endtask
+
+  // where every open transaction of the slice holds an entry throughout, the model's
+  // count and maximum are exact
+  task automatic occupancy_model(int slice, string what);
+    occupancy_expect(slice, ref_model.slice_open[slice], ref_model.slice_open_max[slice], what);
+  endtask
+
+  task automatic occupancy_expect(int slice, int count, int peak, string what);
+    logic [31:0] value;
+    occupancy_read(slice, value);
+    if (value[5:0] != count || value[21:16] != peak)
+      fail($sformatf("%s: slice %0d reads %0d open entries and a peak of %0d, expected %0d and %0d", what, slice,
+                     value[5:0], value[21:16], count, peak));
+  endtask
+
+  // any data restarts the peak, so none of it may reach the field
+  task automatic occupancy_restart(int slice);
+    ref_model.peak_restart(slice);
+    reg_write_word(slice_reg(slice, 5), 32'hFFFF_FFFF);
+  endtask
+
   // cycle waits
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
@@ -1137,6 +1180,7 @@ module mastic_hn_tb;
         fail("mesh_link_up did not fall after rst_n was asserted");
     end
     directory_lost();
+    ref_model.peak_reset();
     epoch = epoch + 3'd1;
     foreach (req_per_slice[s])
       req_per_slice[s] = 0;
@@ -1306,9 +1350,12 @@ module mastic_hn_tb;
         port_open[slice_of(req_flit[62:17])]++;
       if (rspout_valid)
         port_open[rspout_flit[20:18]]--;
-      foreach (port_open[s])
+      foreach (port_open[s]) begin
         if (port_open[s] > port_peak)
           port_peak = port_open[s];
+        if (port_open[s] > port_slice_peak[s])
+          port_slice_peak[s] = port_open[s];
+      end
       if (snp_valid && snp_flit[2:0] == SNP_INVALID)
         snoop_sent[snp_flit[62:55]] = port_cycle;
       if (rspin0_valid)
@@ -1338,8 +1385,10 @@ module mastic_hn_tb;
       upgrade.line = make_line(i % 8, (i / 8) % 512, 5000 + i);
       upgrades.push_back(upgrade);
     end
-    foreach (port_open[s])
+    foreach (port_open[s]) begin
       port_open[s] = 0;
+      port_slice_peak[s] = 0;
+    end
     port_peak = 0;
     port_cycle = 0;
     trip_min = 1 << 30;
@@ -1365,6 +1414,12 @@ module mastic_hn_tb;
     next = 0;
     elapsed = 0;
     start_count = 0;
+    peak_port_bound = 1;
+    occupancy_watch = 1;
+    occupancy_reading = 1;
+    fork
+      watch_occupancy();
+    join_none
     while (elapsed < warm + window) begin
       @(negedge clk);
       elapsed++;
@@ -1378,6 +1433,7 @@ module mastic_hn_tb;
       end
     end
     end_count = requests_sent;
+    occupancy_watch = 0;
     drain(3000, "workload upgrades");
     port_watch = 0;
 
@@ -1399,6 +1455,239 @@ module mastic_hn_tb;
       fail($sformatf("snoop round trip %0d to %0d cycles, not 200", trip_min, trip_max));
     if (port_peak > 32)
       fail($sformatf("%0d requests open in one slice, above the 32 pending entries", port_peak));
+    wait (!occupancy_reading);
+    peaks_after_traffic();
+    peak_port_bound = 0;
+    held_peaks();
+    peak_sweep();
+  endtask
+
+  // occupancy reads during the workload's window, slices in turn
+  bit occupancy_watch;
+  bit occupancy_reading;
+  int count_read[8];
+
+  task automatic watch_occupancy();
+    logic [31:0] value;
+    int slice;
+    slice = 0;
+    while (occupancy_watch) begin
+      occupancy_read(slice, value);
+      if (value[5:0] > count_read[slice])
+        count_read[slice] = value[5:0];
+      slice = (slice + 1) % 8;
+    end
+    occupancy_reading = 0;
+  endtask
+
+  // the ports cannot give the exact peak of random traffic, because requests wait in the
+  // intake and grants wait for the shared RSP-out port for varying times
+  task automatic peaks_after_traffic();
+    logic [31:0] value;
+    string text;
+    text = "";
+    for (int s = 0; s < 8; s++) begin
+      occupancy_read(s, value);
+      if (value[5:0] != 0)
+        fail($sformatf("slice %0d shows %0d open entries after the workload drained", s, value[5:0]));
+      if (value[21:16] < count_read[s])
+        fail($sformatf("peak of slice %0d reads %0d after the workload, below the %0d entries read open", s,
+                       value[21:16], count_read[s]));
+      text = {text, $sformatf(" %0d (%0d to %0d)", value[21:16], count_read[s], peak_bound(s))};
+    end
+    $display("note: peak of each slice after the workload, with its bounds:%s", text);
+  endtask
+
+  // upgrades held open by late SnpInvalid answers, of which the first kept_count stay
+  // open past a restart
+  int held_count[8] = '{31, 27, 22, 13, 30, 19, 9, 25};
+  int kept_count[8] = '{21, 10, 5, 12, 19, 3, 8, 17};
+
+  function automatic logic [45:0] held_line(int s, int k);
+    return make_line(s, 300 + k, 20000 + 32 * s + k);
+  endfunction
+
+  // kept upgrades come from clusters 4 to 7, whose sharers answer last
+  function automatic int held_core(int s, int k);
+    return (k < kept_count[s] ? 32 : 0) + (8 * s + k) % 32;
+  endfunction
+
+  // the first `count` held upgrades of a slice still wait for their answers
+  function automatic bit held_waiting(int s, int count);
+    for (int k = 0; k < count; k++)
+      if (!invalid_unanswered.exists(held_line(s, k)) || invalid_unanswered[held_line(s, k)] == 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit early_closed(int s);
+    for (int k = kept_count[s]; k < held_count[s]; k++)
+      if (line_busy(held_core(s, k), held_line(s, k)))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_snoops(int first, int count, string what);
+    int waited;
+    waited = 0;
+    while (snoop_flits - first < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 1000)
+        fail($sformatf("%s: %0d of %0d snoops sent", what, snoop_flits - first, count));
+    end
+  endtask
+
+  task automatic held_peaks();
+    int total;
+    int snoops_before;
+    int waited;
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < held_count[s]; k++) begin
+        must_issue(held_core(s, k), OP_READ_SHARED, held_line(s, k));
+        must_issue(cluster_mate(held_core(s, k)), OP_READ_SHARED, held_line(s, k));
+      end
+    drain(3000, "sharers of held upgrades");
+
+    // restart with no entry open
+    for (int s = 0; s < 8; s++)
+      occupancy_restart(s);
+    occupancy_model(0, "restart with no entry open");
+    occupancy_model(5, "restart with no entry open");
+
+    // every upgrade open at once, the kept ones sent first
+    for (int c = 0; c < CORES; c++)
+      snoop_delay[c] = c < 32 ? 900 : 1900;
+    snoops_before = snoop_flits;
+    total = 0;
+    for (int early = 0; early < 2; early++)
+      for (int s = 0; s < 8; s++)
+        for (int k = early ? kept_count[s] : 0; k < (early ? held_count[s] : kept_count[s]); k++) begin
+          must_issue(held_core(s, k), OP_CLEAN_UNIQUE, held_line(s, k));
+          total++;
+        end
+    wait_snoops(snoops_before, total, "held upgrades");
+    for (int s = 0; s < 8; s++) begin
+      occupancy_model(s, "upgrades held open");
+      if (!held_waiting(s, held_count[s]))
+        fail($sformatf("a held upgrade of slice %0d was answered before its occupancy was read", s));
+    end
+
+    // restart once the early ones have closed
+    for (int s = 0; s < 8; s++) begin
+      waited = 0;
+      while (!early_closed(s)) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 2000)
+          fail($sformatf("early held upgrades of slice %0d did not close", s));
+      end
+      occupancy_restart(s);
+      if (!held_waiting(s, kept_count[s]))
+        fail($sformatf("a kept upgrade of slice %0d was answered before the restart", s));
+    end
+    drain(4000, "held upgrades");
+
+    // neither the closes, nor a write of another register, nor a read may move it
+    reg_write_word(slice_reg(0, 0), 32'h0);
+    reg_write_word(slice_reg(1, 4), 32'h0);
+    for (int s = 0; s < 8; s++)
+      occupancy_model(s, "restart with kept upgrades open, after they closed");
+    occupancy_model(0, "second read after the kept upgrades closed");
+    occupancy_model(1, "second read after the kept upgrades closed");
+    set_delays(8);
+  endtask
+
+  // peak sweep
+  // a ReadShared miss in slice 0 is sent offset cycles after a fixed point, and the access
+  // starts on the next falling edge of reg_clk, eight cycles a period, so each offset
+  // moves the request one cycle against the register node's cycle of the access
+  int sweep_requests_sent;
+
+  task automatic sweep_point(bit write, int offset, output logic [31:0] value);
+    logic [45:0] line;
+    line = make_line(0, 400 + sweep_requests_sent % 64, 21000 + sweep_requests_sent);
+    sweep_requests_sent++;
+    @(posedge reg_clk);
+    @(negedge clk);
+    fork
+      if (write)
+        occupancy_restart(0);
+      else
+        occupancy_read(0, value);
+      begin
+        wait_cycles(offset);
+        must_issue(1, OP_READ_SHARED, line);
+      end
+    join
+    wait_done(1, line, 1000);
+  endtask
+
+  function automatic logic [45:0] sweep_held_line(int k);
+    return make_line(0, 470 + k, 21200 + k);
+  endfunction
+
+  task automatic peak_sweep();
+    logic [31:0] value;
+    int first;
+    int last;
+    int offset;
+    int snoops_before;
+    int peak;
+    string text;
+
+    // reads, with the table otherwise empty
+    first = -1;
+    last = -1;
+    offset = 6;
+    while (last < 0 || offset < last + 3) begin
+      sweep_point(0, offset, value);
+      if (value[5:0] > 1)
+        fail($sformatf("slice 0 shows %0d open entries with one request sent", value[5:0]));
+      if (value[5:0] == 1) begin
+        if (first < 0)
+          first = offset;
+        else if (last != offset - 1)
+          fail($sformatf("reads counted the sweep's request at offsets %0d to %0d and again at %0d", first, last,
+                         offset));
+        last = offset;
+      end
+      offset++;
+      if (offset > 64)
+        fail("no read of the peak sweep counted its request");
+    end
+    if (first < 8)
+      fail($sformatf("the peak sweep's reads counted its request from offset %0d, before the sweep's start", first));
+
+    // restarts with 30 entries held, so that a restart at 31 needs every low bit
+    for (int k = 0; k < 30; k++) begin
+      must_issue(24 + k % 8, OP_READ_SHARED, sweep_held_line(k));
+      must_issue(cluster_mate(24 + k % 8), OP_READ_SHARED, sweep_held_line(k));
+    end
+    drain(2000, "sharers of the sweep's held upgrades");
+    set_delays(1600);
+    snoops_before = snoop_flits;
+    for (int k = 0; k < 30; k++)
+      must_issue(24 + k % 8, OP_CLEAN_UNIQUE, sweep_held_line(k));
+    wait_snoops(snoops_before, 30, "held upgrades of the peak sweep");
+    text = "";
+    for (offset = first - 2; offset <= last + 3; offset++) begin
+      sweep_point(1, offset, value);
+      occupancy_read(0, value);
+      peak = value[21:16];
+      text = {text, $sformatf(" %0d", peak)};
+      if (value[5:0] != 30 || peak != (offset < first ? 30 : 31))
+        fail($sformatf("restart at offset %0d of the peak sweep: %0d open entries and a peak of %0d, expected 30 and %0d",
+                       offset, value[5:0], peak, offset < first ? 30 : 31));
+    end
+    for (int k = 0; k < 30; k++)
+      if (!invalid_unanswered.exists(sweep_held_line(k)) || invalid_unanswered[sweep_held_line(k)] == 0)
+        fail("a held upgrade of the peak sweep was answered during the sweep");
+    drain(3000, "held upgrades of the peak sweep");
+    occupancy_expect(0, 0, 31, "after the peak sweep");
+    $display("note: peak sweep counted its request at offsets %0d to %0d; restarts from offset %0d read%s", first,
+             last, first - 2, text);
+    set_delays(8);
   endtask
 
   // storm: upgrades of lines held by every cluster, then three-snoop upgrades
@@ -1522,6 +1811,18 @@ module mastic_hn_tb;
   function automatic int cluster_mate(int core);
     return (core & 56) | ((core + 1) & 7);
   endfunction
+
+  // the 33 upgrades a slice hold every entry but the one kept for evictions, and no set
+  // of this run fills
+  task automatic expect_usable_peak(int slice, logic [31:0] value, string what);
+    int evictions;
+    evictions = snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER];
+    if (evictions != 0)
+      fail($sformatf("%0d evictions in conflicts, whose sets never fill", evictions));
+    if (value[21:16] != 31)
+      fail($sformatf("peak of slice %0d reads %0d after %s, expected the 31 entries beside the reserved one", slice,
+                     value[21:16], what));
+  endtask
 
   // conflicts: gaps of 1 to 4 cycles, hazards, both lanes, full tables, on every slice
   task automatic test_conflicts();
@@ -1689,10 +1990,12 @@ module mastic_hn_tb;
         end
     end
     wait_cycles(20);
-    reg_read(slice_reg(5, 5), value);
-    $display("note: slice 5 occupancy %0d pending entries with 33 upgrades queued", value[5:0]);
+    occupancy_read(5, value);
+    $display("note: slice 5 occupancy %0d pending entries, peak %0d, with 33 upgrades queued", value[5:0],
+             value[21:16]);
     if (value[5:0] < 24)
       fail($sformatf("slice 5 holds only %0d open entries with 33 upgrades waiting", value[5:0]));
+    expect_usable_peak(5, value, "33 upgrades queued");
     drain(4000, "full pending table");
     foreach (list[i]) begin
       int k;
@@ -1724,7 +2027,8 @@ module mastic_hn_tb;
     for (int i = 0; i < 64; i++)
       must_issue(8 * (i % 8) + i / 8, OP_WRITE_BACK, list[i]);
     wait_cycles(100);
-    reg_read(slice_reg(1, 5), value);
+    occupancy_read(1, value);
+    expect_usable_peak(1, value, "a full hazard table");
     $display("note: slice 1 has %0d hazard entries live", value[11:8]);
     if (value[11:8] != 8)
       fail($sformatf("slice 1 shows %0d live hazard entries, expected 8", value[11:8]));
@@ -1753,7 +2057,8 @@ module mastic_hn_tb;
       must_issue(8 * (i % 8) + i / 8, OP_WRITE_BACK, list[i]);
     wait_cycles(150);
     for (int s = 0; s < 8; s++) begin
-      reg_read(slice_reg(s, 5), value);
+      occupancy_read(s, value);
+      expect_usable_peak(s, value, "the second full hazard table");
       if (value[11:8] != 8 || hazard_live[s] != 8)
         fail($sformatf("slice %0d shows %0d live hazard entries in the second fill, expected 8 (bench %0d)", s,
                        value[11:8], hazard_live[s]));
@@ -2249,6 +2554,22 @@ module mastic_hn_tb;
     $display("note: %0d SnpEvict and %0d SnpEvictOwner sent", snoops_by_opcode[SNP_EVICT],
              snoops_by_opcode[SNP_EVICT_OWNER]);
     audit_ecc_clean();
+    full_table_peaks();
+  endtask
+
+  // in the parking phase slice 4 holds 25 long upgrades and six parked misses, the 31
+  // usable entries, while an eviction holds the reserved one
+  task automatic full_table_peaks();
+    logic [31:0] value;
+    string text;
+    text = "";
+    for (int s = 0; s < 8; s++) begin
+      occupancy_read(s, value);
+      text = {text, $sformatf(" %0d (at most %0d)", value[21:16], peak_bound(s))};
+      if (s == 4 && value[21:16] != 32)
+        fail($sformatf("peak of slice 4 reads %0d after a full pending table, expected 32", value[21:16]));
+    end
+    $display("note: peak of each slice after evict, with its bound:%s", text);
   endtask
 
   // case files
@@ -2964,10 +3285,15 @@ module mastic_hn_tb;
     check_swept(20000);
     seed_stale_traffic(22000);
     wait_cycles(60);
+    occupancy_reading = 1;
+    fork
+      peaks_after_reset();
+    join_none
     core_reset(25);
     post_reset_traffic(23000);
     drain(4000, "traffic after two core resets");
     check_swept(22000);
+    wait (!occupancy_reading);
     reg_expect(16'h0005, 32'h7, 32'h2, "EPOCH after two core resets");
     set_delays(8);
     mem_write_latency = 30;
@@ -2975,6 +3301,28 @@ module mastic_hn_tb;
     wait_cycles(600);
     traffic_on = 0;
     audit_request_counts();
+    for (int s = 0; s < 8; s++) begin
+      occupancy_read(s, value);
+      if (value[21:16] == 0)
+        fail($sformatf("peak of slice %0d still reads 0 after traffic that followed the core reset", s));
+    end
+  endtask
+
+  // reads from the first reg_clk edge after rst_n rises, where a slice that no request
+  // has reached since the reset must read 0
+  task automatic peaks_after_reset();
+    logic [31:0] value;
+    wait (in_reset);
+    wait (!in_reset);
+    for (int s = 0; s < 8; s++) begin
+      occupancy_read(s, value);
+      if (req_per_slice[s] == 0 && value[21:0] != 0)
+        fail($sformatf("slice %0d reads %0d open entries and a peak of %0d after the core reset, expected 0", s,
+                       value[5:0], value[21:16]));
+      if (s == 0 && req_per_slice[s] != 0)
+        fail("a request reached slice 0 before its first read after the core reset");
+    end
+    occupancy_reading = 0;
   endtask
 
   // register-port reset in the middle of an access
@@ -3029,6 +3377,13 @@ module mastic_hn_tb;
     drain(4000, "traffic across register-port resets");
     if (link_drops != 0)
       fail("mesh_link_up fell during a register-port reset");
+
+    // the peak keeps its value through a register-port reset
+    occupancy_read(0, value);
+    if (req_per_slice[0] != 0 && value[21:16] == 0)
+      fail($sformatf("peak of slice 0 reads 0 after %0d requests", req_per_slice[0]));
+    cut_access(0, slice_reg(0, 5), 0);
+    occupancy_expect(0, 0, value[21:16], "OCCUPANCY right after a register-port reset");
   endtask
 
   // memory BIST on every slice, then traffic
@@ -3215,6 +3570,14 @@ module mastic_hn_tb;
     bist_phase = 0;
     foreach (req_per_slice[s])
       req_per_slice[s] = 0;
+    foreach (port_slice_peak[s])
+      port_slice_peak[s] = 0;
+    peak_port_bound = 0;
+    occupancy_watch = 0;
+    occupancy_reading = 0;
+    foreach (count_read[s])
+      count_read[s] = 0;
+    sweep_requests_sent = 0;
     set_delays(8);
     foreach (next_txn[i]) begin
       next_txn[i] = 0;
