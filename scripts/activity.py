@@ -149,7 +149,9 @@ def main():
                 raise Failure(f"+test={run}: {count} lane samples in the {cycles}-cycle window")
 
             # the window alone, dumped
-            dump = os.path.abspath(os.path.join(work, f"{run}.vcd"))
+            # the simulator writes the path into the dump's header, so it is kept relative for a
+            # dump that does not depend on where the checkout lies
+            dump = os.path.relpath(os.path.join(work, f"{run}.vcd"))
             if os.path.exists(dump):
                 os.remove(dump)
             probe = os.path.join(work, "window.sv")
