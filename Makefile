@@ -92,11 +92,27 @@ endif
 signoff-hn_slice signoff-mastic_hn: signoff-%: $(MACRO_VIEWS) $(RELEASE_SOURCES)
 	signoff run signoff/$*$(SIGNOFF_CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
-# cells of both levels by stage and by what the layout flow added
-.PHONY: cell-counts
-cell-counts:
+# cells of both levels by stage and by what the layout flow added, held to the
+# release's limits where it has them (CELL_LIMITS, scripts/checks.mk)
+CELL_CLASSES ?=
+.PHONY: cell-counts cell-counts-selftest check-slvt-selftest
+cell-counts: $(CELL_LIMITS) $(CELL_CLASSES)
 	PYTHONDONTWRITEBYTECODE=1 python3 scripts/cell_counts.py --build $(BUILD) $(if $(ECO_BASE),--placed-build $(ECO_BASE)) \
-	  --out $(BUILD)/cell_counts.txt
+	  $(CELL_LIMITS:%=--limits %) $(CELL_CLASSES:%=--classes %) --out $(BUILD)/cell_counts.txt
+
+# the count must fail on release 1.1's routed layouts against 1.2's limits, and
+# on damaged layouts and limits
+CELL_SELFTEST_BUILD ?= $(BUILD)/r1_1
+CELL_SELFTEST_PLACED ?= $(BUILD)/r1_0
+cell-counts-selftest: $(CELL_LIMITS_1.2)
+	scripts/cell_counts_selftest.sh $(BUILD)/checks/cell-counts-selftest $(CELL_SELFTEST_BUILD) $(CELL_SELFTEST_PLACED) \
+	  $(CELL_LIMITS_1.2)
+
+# the SLVT check must fail on a share over 1.2's limit; SLVT_SELFTEST_NETLISTS,
+# release 1.1's slice and top netlists, adds the top's own share as a real case
+SLVT_SELFTEST_NETLISTS ?=
+check-slvt-selftest: $(CELL_LIMITS_1.2)
+	scripts/vt_share_selftest.sh $(BUILD)/checks/slvt-selftest $(CELL_LIMITS_1.2) $(SLVT_SELFTEST_NETLISTS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -47,11 +47,18 @@ check-scan-hn_slice check-scan-mastic_hn: check-scan-%: $(CELL_MODELS)
 	$(call run_check,python3 scripts/scan_chains.py $(CHECK_NETLIST_$*) $(SCAN_ARGS_$*) $(SCAN_ARGS) \
 	    --work $(CHECKS)/scan-$*,$(CHECKS)/scan-$*/result.txt)
 
-# SLVT share of cells
-check-slvt-hn_slice check-slvt-mastic_hn: check-slvt-%:
+# the release's own cell and SLVT limits, where it has them
+CELL_LIMITS_1.2 := flow/cell_limits_1_2.toml
+CELL_LIMITS := $(CELL_LIMITS_$(RELEASE))
+
+# SLVT share of cells. The release's own limit holds for the routed layouts;
+# on a placement, whose setup repair swaps thresholds that later stages take
+# back, only the sign-off limit is checked.
+slvt_limits = $(if $(filter %/final/final.v,$(CHECK_NETLIST_$(1))),$(CELL_LIMITS:%=--limits %))
+check-slvt-hn_slice check-slvt-mastic_hn: check-slvt-%: $(CELL_LIMITS)
 	@mkdir -p $(CHECKS)/slvt-$*
-	$(call run_check,python3 scripts/vt_share.py $(CHECK_NETLIST_$*) $(SLVT_ARGS_$*) $(CHECK_MACROS:%=--macro %),\
-	    $(CHECKS)/slvt-$*/result.txt)
+	$(call run_check,python3 scripts/vt_share.py $(CHECK_NETLIST_$*) $(SLVT_ARGS_$*) $(CHECK_MACROS:%=--macro %) \
+	    $(call slvt_limits,$*),$(CHECKS)/slvt-$*/result.txt)
 
 # no unknown control output after reset
 check-fourstate:

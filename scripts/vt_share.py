@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Count the standard cells of a netlist by threshold flavour and hold SLVT to its limit."""
+"""Count the standard cells of a netlist by threshold flavour and hold SLVT to the sign-off limit and the release's own."""
 
 import argparse
 import re
 import sys
+import tomllib
 from collections import Counter
 
 import netlist
@@ -31,6 +32,17 @@ def count(modules, top, counts, macros, instances, path, expand=True):
             raise netlist.ParseError(f"{path}: {instance.name} is a {instance.cell}, which is neither an ASAP7 cell, a macro nor a block")
 
 
+def project_limit(path):
+    try:
+        with open(path, "rb") as handle:
+            limit = tomllib.load(handle).get("slvt", {}).get("share_pct")
+    except (OSError, tomllib.TOMLDecodeError, AttributeError) as error:
+        sys.exit(f"FAIL vt_share: cannot read {path}: {error}")
+    if isinstance(limit, bool) or not isinstance(limit, (int, float)) or not 0 < limit <= 100:
+        sys.exit(f"FAIL vt_share: {path} gives no [slvt] share_pct between 0 and 100")
+    return float(limit)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -38,7 +50,10 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="netlist of a hardened block that the top instantiates")
     parser.add_argument("--macro", action="append", default=[], help="name of a macro cell, not counted")
     parser.add_argument("--limit", type=float, default=35.0, help="highest SLVT share in percent")
+    parser.add_argument("--limits", help="release limits file whose [slvt] share_pct the slice alone, the top alone "
+                        "and the whole block must each stay under")
     args = parser.parse_args()
+    release_limit = project_limit(args.limits) if args.limits else None
 
     try:
         modules = netlist.read(args.netlist)
@@ -49,8 +64,10 @@ def main():
         counts = Counter()
         instances = Counter()
         count(modules, args.top, counts, set(args.macro), instances, args.netlist)
-        own = Counter()
-        count(modules, args.top, own, set(args.macro), Counter(), args.netlist, expand=False)
+        own = {}
+        for module in [args.top] + sorted(instances):
+            own[module] = Counter()
+            count(modules, module, own[module], set(args.macro), Counter(), args.netlist, expand=False)
     except (OSError, netlist.ParseError) as error:
         sys.exit(f"FAIL vt_share: {error}")
 
@@ -65,17 +82,35 @@ def main():
 
     share = 100.0 * counts["SL"] / cells
     print(f"FIGURE slvt_pct {share:.2f}")
+
+    # each level's own cells, and the whole
+    shares = {}
     if instances:
-        own_cells = sum(own[flavour] for flavour in NAMES)
-        own_share = 100.0 * own["SL"] / own_cells if own_cells else 0.0
-        print(f"{args.top} alone: {own_cells} cells, SLVT {own_share:.1f}%")
-        if own_share > args.limit:
-            print(f"FAIL vt_share: SLVT is {own_share:.2f}% of the cells of {args.top} alone, above {args.limit:g}%")
-            return 1
+        for module, module_counts in own.items():
+            own_cells = sum(module_counts[flavour] for flavour in NAMES)
+            shares[f"{module} alone"] = 100.0 * module_counts["SL"] / own_cells if own_cells else 0.0
+            print(f"{module} alone: {own_cells} cells, SLVT {shares[module + ' alone']:.2f}%")
+        shares[f"the whole of {args.top}"] = share
+    else:
+        shares[args.top] = share
+
+    # the sign-off limit, then the release's own
+    failures = []
+    if instances and shares[f"{args.top} alone"] > args.limit:
+        failures.append(f"SLVT is {shares[args.top + ' alone']:.2f}% of the cells of {args.top} alone, above {args.limit:g}%")
     if share > args.limit:
-        print(f"FAIL vt_share: SLVT is {share:.2f}% of cells, above {args.limit:g}%")
+        failures.append(f"SLVT is {share:.2f}% of cells, above {args.limit:g}%")
+    if release_limit is not None:
+        for scope, value in shares.items():
+            if value >= release_limit:
+                failures.append(f"SLVT is {value:.2f}% of the cells of {scope}, not under {release_limit:g}% ({args.limits})")
+
+    for failure in failures:
+        print(f"FAIL vt_share: {failure}")
+    if failures:
         return 1
-    print(f"PASS vt_share: SLVT is {share:.2f}% of cells, within {args.limit:g}%")
+    release = f", and under {release_limit:g}% in {', '.join(shares)}" if release_limit is not None else ""
+    print(f"PASS vt_share: SLVT is {share:.2f}% of cells, within {args.limit:g}%{release}")
     return 0
 
 
