@@ -94,11 +94,22 @@ signoff-hn_slice signoff-mastic_hn: signoff-%: $(MACRO_VIEWS) $(RELEASE_SOURCES)
 
 # cells of both levels by stage and by what the layout flow added, held to the
 # release's limits where it has them (CELL_LIMITS, scripts/checks.mk)
-CELL_CLASSES ?=
-.PHONY: cell-counts cell-counts-selftest check-slvt-selftest
+CELL_CLASSES_1.2 := $(foreach level,$(LEVELS),$(CHECKS)/classes/$(level).csv)
+CELL_CLASSES ?= $(CELL_CLASSES_$(RELEASE))
+.PHONY: cell-counts cell-counts-selftest check-slvt-selftest cell-classes
 cell-counts: $(CELL_LIMITS) $(CELL_CLASSES)
 	PYTHONDONTWRITEBYTECODE=1 python3 scripts/cell_counts.py --build $(BUILD) $(if $(ECO_BASE),--placed-build $(ECO_BASE)) \
 	  $(CELL_LIMITS:%=--limits %) $(CELL_CLASSES:%=--classes %) --out $(BUILD)/cell_counts.txt
+
+# each added cell of a routed level with the class of endpoint that it serves
+cell-classes: $(CELL_CLASSES_1.2)
+
+$(CHECKS)/classes/%.csv: $(BUILD)/%/final/final.done scripts/buffer_causes.tcl scripts/buffer_classes.tcl
+	@rm -rf $(@D)/$* && mkdir -p $(@D)/$*
+	$(call stage_env,$*) FLOW_OUT=$(@D)/$* CAUSES_LAYOUT=$(BUILD)/$*/final/final.odb \
+	  CAUSES_SPEF=$(BUILD)/$*/final/final.spef CAUSES_CSV=$@.part CAUSES_DETAIL=$(@D)/$*/detail.csv \
+	  $(PNR) -exit scripts/buffer_causes.tcl > $(@D)/$*/causes.log 2>&1 || { tail -20 $(@D)/$*/causes.log; exit 1; }
+	mv $@.part $@
 
 # the count must fail on release 1.1's routed layouts against 1.2's limits, and
 # on damaged layouts and limits
