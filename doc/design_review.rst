@@ -282,6 +282,30 @@ that covers its fix.
        netlist or for the size.
      - Both rows added, with the run and commit of each figure.
      - ``README.md``
+   * - RV-15
+     - The top's 1.1 configuration had a ``[frozen]`` table, which is meant
+       for a layout changed by a fix or an ECO and compares it with its
+       start. The top of 1.1 was not changed, so the check stopped, and a
+       ``tool:`` row blamed the command.
+     - The table and its row are gone. ``make check-top-kept`` remains the
+       check that the top of 1.1 is 1.0's to the byte.
+     - ``signoff/mastic_hn_1_1.toml``, ``make check-top-kept``
+   * - RV-16
+     - The two activity VCDs of the hand-off carried the build folder's
+       absolute path in their header, so a rebuild elsewhere changed their
+       checksums.
+     - The dump names its file relative to the checkout.
+     - ``runs/release_1_2.rst`` (hand-off of a second build in a folder of
+       another name)
+   * - RV-17
+     - EC-4, a register-port reset that cuts a write to ``OCCUPANCY`` and
+       replays it, was written down but not tested.
+     - An extra bench drives the reset into each cycle of such a write.
+     - ``tests/ec4_reg_reset_tb.sv``
+   * - RV-18
+     - No release run was made for the 1.1 slice.
+     - The 1.2 slice gets one.
+     - ``runs/release_1_2.rst``
 
 Release 1.1 change review
 -------------------------
@@ -378,3 +402,51 @@ the text says.
      - low
      - A bare label.
      - ``eco/release_1_1.patch``
+
+Release 1.2 plan review
+-----------------------
+
+Rows RP-1 to RP-5 are faults found in the plan of release 1.2, the area
+recovery on a new base layout of 1.1, before its work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - RP-1
+     - The plan put goals on hold-buffer and cell counts, which the sign-off
+       run does not measure, so such a goal fails.
+     - Sign-off goals are only on figures that the run measures
+       (``cell_area_um2``, ``power_mw``, ``setup_slack_ns``). The counts
+       are limits of the project's own check.
+     - ``signoff/*_1_2.toml``, ``make cell-counts``
+   * - RP-2
+     - The top's power at the workload would have counted each slice copy
+       with its BIST-peak report.
+     - The top's workload run takes the slice's workload run.
+     - ``signoff/*_workload.toml``, ``runs/release_1_2.rst``
+   * - RP-3
+     - Ideas were to be judged before the repair on global routes, where the
+       route stage's hold buffers are not yet in (about 1,100 of the top's
+       2,447 in 1.1).
+     - Ideas are judged after that repair, and each stage has aims of its
+       own from 1.1's stage-to-stage movement.
+     - ``runs/recovery_1.rst``, section Stages of 1.1
+   * - RP-4
+     - A missed slice goal had no defined outcome, nor had the top's
+       release run.
+     - A missed goal stays in the pending list, leaves the slice open and
+       the top's ``levels`` check open with it, and the release still lands.
+       The top cannot pass a release run while its ``ir`` row stands.
+     - ``README.md``, ``signoff/pending``
+   * - RP-5
+     - The SLVT share was to stay under 3%, but nothing checked the top's
+       own share.
+     - The SLVT check holds the slice, the top and the whole block each
+       under 3% on the routed netlists.
+     - ``make checks`` (``check-slvt-*``), ``make check-slvt-selftest``
+

@@ -466,6 +466,29 @@ slice has two chains, the top's ``clk`` registers two and the ``reg_clk``
 registers one, so there are 19 chains. ASAP7's SDFH has only a QN output, so
 the chains invert.
 
+Clock trees
+~~~~~~~~~~~
+
+Each slice builds one tree from its ``clk`` pin, with its clock gates inside
+it. The ten memories are held out of the tree builder, which would put them
+on a tree of their own and clock them early against the registers. Once the
+tree stands, each memory gets a buffer of its own beside its clock pin,
+driven from two levels above the nearest ungated leaf. The memories are so
+clocked a little early, against the 50 ps hold time of their inputs, and add
+no load to a leaf. In the routed 1.2 slice the registers' latency is 177 to
+194 ps at SS.
+
+At the top, the eight slices are sinks of the core tree next to the top's
+own registers, and the tree balances each slice's clock pin by the insertion
+delay that its timing view gives. The ``reg_clk`` tree is separate.
+
+Release 1.2 clocks the memories and the partitions as 1.0 does. It differs
+from 1.0 in two points, both in the slice. The tree's buffers are sized by
+their load from BUFx6f, BUFx8 and BUFx12f, where 1.0 used BUFx12f alone.
+The scan chains, first stitched by location after placement, are stitched
+again once the tree stands, with the flops of one leaf next to each other,
+so that only the hops between leaves see clock skew.
+
 Derivations
 -----------
 

@@ -50,6 +50,13 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# a register-port reset at every clk cycle of a write of OCCUPANCY (EC-4)
+[[extra_bench]]
+top = "ec4_reg_reset_tb"
+files = ["tb/hn_tb_pkg.sv", "tests/ec4_reg_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=hold", "+test=drop"]
+
 # the top's own chains are stitched in layout; functional comparison holds the enable low
 [[inserted]]
 hold = { scan_en = 0 }
