@@ -61,6 +61,11 @@ PNR_IR_HOOK = tools/ir_activity.tcl
 # hook of the slice's finishing stage (flow/5_finish.tcl): the router's wiring check
 PNR_WIRING_HOOK = tools/wiring_check.tcl
 
+# hook of each layout stage of a release, after the design is loaded: the
+# router's own repair options
+PNR_STAGE_HOOK_1.2 = tools/repair_1_2.tcl
+PNR_STAGE_HOOK = $(PNR_STAGE_HOOK_$(RELEASE))
+
 # one bench run on the RTL outside sign-off: make sim-bench TEST=workload [PT_DEPTH=24].
 # Sign-off lets the bench override no parameter, so PT_DEPTH reaches the eight
 # slice copies through defparams in a second top written into the build folder.

@@ -1,0 +1,17 @@
+# router options of release 1.2 that OpenROAD's commands lack, sourced by each
+# stage once the design is loaded
+
+# hold repair pads only the ends that miss the margin
+set hold_options {-hold_missed_only}
+
+# The top's nets into and over the slices get no repeaters against switching
+# neighbours, which no limit of the sign-off asks for. The setting is kept in
+# the database.
+if {$top_level} {
+  set_signoff_parts -noise_cures 0
+}
+
+# rings of wire that detailed routing leaves on clock leaves are opened
+proc mend_routing {} {
+  puts "mend_routing: [finish_route] markers left"
+}
