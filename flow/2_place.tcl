@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/$level/settings.tcl
 read_libraries SS
 load_stage 1_floorplan
+source_stage_hook
 set_wire_values
 set_routing_layers -signal M2-$max_signal_layer
 set_dont_use $dont_use_cells
@@ -15,7 +16,7 @@ if {[file exists $::env(FLOW_DIR)/$level/blockages.tcl]} {
   source $::env(FLOW_DIR)/$level/blockages.tcl
 }
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # scan chains by location after the first placement
 source $::env(FLOW_DIR)/$level/chains.tcl

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/$level/settings.tcl
 source $::env(FLOW_DIR)/$level/backend.tcl
 read_corner_libraries
 load_stage 2_place
+source_stage_hook
 set_wire_values
 set_routing_layers -signal M2-$max_signal_layer -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -30,6 +31,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 if {!$top_level} {
   buffer_macro_clocks $macro_clock_pins
 }
+if {$scan_after_tree} {
+  restitch_by_leaf $scan_chains $scan_leaf_band_um $scan_band_um $sync_first_stages
+}
 detailed_placement
 
 # constraints again, with port budgets against the built tree
@@ -52,7 +56,7 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -sequence $cts_setup_moves
 # delay cells pad the longer hold misses in fewer cells
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_options
 set_dont_use $hold_delay_cells
 detailed_placement
 improve_placement

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/$level/settings.tcl
 source $::env(FLOW_DIR)/$level/backend.tcl
 read_corner_libraries
 read_db $out/3_cts.odb
+source_stage_hook
 set_wire_values
 estimate_parasitics -placement
 read_constraints_after_tree
@@ -37,12 +38,20 @@ puts "global route: $global"
 # repair on global routes, then route the changed nets again
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -sequence $cts_setup_moves
+if {$route_recover_margin ne ""} {
+  repair_timing -recover_power 100 -setup_margin $route_recover_margin
+  # the recovery takes buffers out, port buffers among them, and slows edges
+  repair_design
+}
 # delay cells pad the longer hold misses in fewer cells
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_options
 set_dont_use $hold_delay_cells
 if {$top_level} {
   buffer_bare_inputs $port_buffer
+  if {$route_recover_margin ne ""} {
+    buffer_bare_outputs $port_buffer
+  }
 }
 detailed_placement
 global_connect
@@ -65,6 +74,11 @@ if {$top_level} {
 # detailed route
 file delete $reports/4_route_drc.rpt
 detailed_route -output_drc $reports/4_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+if {[llength [info procs mend_routing]]} {
+  file delete $reports/4_route_drc.rpt
+  mend_routing
+  drt::check_drc -output_file $reports/4_route_drc.rpt
+}
 set violations [count_markers $reports/4_route_drc.rpt]
 set antennas [check_antennas -report_file $reports/4_route_antenna.rpt]
 set figures {}

@@ -1,7 +1,7 @@
 # layout flow, included after tools/tools.mk, which gives PNR and PNR_THREADS
 
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-FLOW_SCRIPTS := flow/load.tcl flow/scan.tcl flow/checks.tcl
+FLOW_SCRIPTS := flow/load.tcl flow/scan.tcl flow/checks.tcl $(PNR_STAGE_HOOK)
 OPENROAD ?= openroad
 CONVERT ?= convert
 
@@ -27,7 +27,7 @@ endef
 define stage_env
 FLOW_DIR=flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1)/pnr \
 FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) PNR_THREADS=$(PNR_THREADS) \
-FLOW_EXTRA_LEF=$(EXTRA_LEF_$(1)) FLOW_EXTRA_LIB=$(EXTRA_LIB_$(1))
+FLOW_EXTRA_LEF=$(EXTRA_LEF_$(1)) FLOW_EXTRA_LIB=$(EXTRA_LIB_$(1)) FLOW_STAGE_HOOK=$(PNR_STAGE_HOOK)
 endef
 
 define level_rules

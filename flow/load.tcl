@@ -67,3 +67,10 @@ proc set_wire_values {} {
   # the clock tree will run on M5, whose resistance is far below the platform's clock estimate
   set_wire_rc -clock -layer M5
 }
+
+# the release's hook of each stage, once the design is loaded
+proc source_stage_hook {} {
+  if {[info exists ::env(FLOW_STAGE_HOOK)] && $::env(FLOW_STAGE_HOOK) ne ""} {
+    uplevel #0 source $::env(FLOW_STAGE_HOOK)
+  }
+}

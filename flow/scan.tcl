@@ -144,7 +144,7 @@ proc remove_unloaded {net} {
 
 # A synchronizer's first stage may go metastable in capture, so it never
 # ends a chain. The nearest earlier flop of another kind moves to the end.
-proc stitch_chain {flops scan_in scan_out first_stages} {
+proc stitch_chain {flops scan_in scan_out first_stages {feed ""}} {
   set block [ord::get_db_block]
   set entry [port_centre $scan_in]
   if {[distance $entry [inst_centre [lindex $flops end]]] < [distance $entry [inst_centre [lindex $flops 0]]]} {
@@ -162,7 +162,10 @@ proc stitch_chain {flops scan_in scan_out first_stages} {
     lappend flops $held
   }
 
-  set previous [port_net $scan_in]
+  set previous $feed
+  if {$feed eq ""} {
+    set previous [port_net $scan_in]
+  }
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
@@ -183,4 +186,87 @@ proc stitch_chain {flops scan_in scan_out first_stages} {
   }
   puts "scan: chain $scan_in -> $scan_out holds [llength $flops] flops"
   return $flops
+}
+
+# The net that feeds a chain's first flop: the scan input's own net, or the
+# output of the buffer that the port got.
+proc chain_entry {scan_in} {
+  set net [port_net $scan_in]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Chains are stitched again once the clock tree stands. The flops of one leaf
+# follow each other, and the leaves follow a serpentine over bands, so only
+# the hops between leaves see clock skew.
+proc restitch_by_leaf {chains leaf_band_um flop_band_um first_stages} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set leaf_band [expr {round($leaf_band_um * $units)}]
+  set entries {}
+  foreach ports $chains {
+    lappend entries [chain_entry [lindex $ports 0]]
+  }
+
+  # old links out, with the buffers that only they needed
+  set flops [scan_flops]
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    set net [$si getNet]
+    if {$net ne "NULL"} {
+      $si disconnect
+      if {[lsearch -exact $entries $net] < 0} {
+        remove_unloaded $net
+      }
+    }
+  }
+  foreach ports $chains {
+    set port [$block findBTerm [lindex $ports 1]]
+    set net [$port getNet]
+    $port disconnect
+    if {$net ne "NULL"} {
+      remove_unloaded $net
+    }
+  }
+
+  # flops by leaf, leaves by the place of their driver
+  set leaves {}
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [$net getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $leaves {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} {
+      lassign [inst_centre [lindex $members 0]] x y
+    } else {
+      lassign [inst_centre [$driver getInst]] x y
+    }
+    set row [expr {$y / $leaf_band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set members [lindex $item 2]
+    lappend order {*}[lindex [order_by_location $members 1 $flop_band_um] 0]
+  }
+
+  # equal pieces, one a chain
+  set total [llength $order]
+  set start 0
+  set index 0
+  set count [llength $chains]
+  foreach ports $chains entry $entries {
+    incr index
+    set end [expr {$index * $total / $count}]
+    stitch_chain [lrange $order $start [expr {$end - 1}]] {*}$ports $first_stages $entry
+    set start $end
+  }
+  puts "scan: [llength $flops] flops on [dict size $leaves] clock leaves stitched again"
 }

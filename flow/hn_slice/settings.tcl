@@ -51,6 +51,7 @@ set balanced_chains {{0 1}}
 # repair keeps to the cells that synthesis may use, LVT and SLVT
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 set place_density 0.65
+set place_options {}
 set setup_floor_ns -0.062
 # setup repair aims past zero to leave room for the clock tree and routing
 set setup_margin_ns 0.1
@@ -73,21 +74,29 @@ set clock_report_options {}
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
 # a memory's clock buffer hangs this many levels above the nearest leaf
 set clock_macro_lift 2
+set scan_after_tree 0
 
 # repair after the tree
 set cts_setup_margin 40
 set cts_setup_moves size,swap,vt_swap,buffer
 set cts_setup_floor_ns -0.030
 set hold_margin 5
+set hold_options {}
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set route_adjustment 0.0
 set route_setup_margin 20
+set route_recover_margin {}
 set route_time_limit 2400
 
 # finishing
 set fill_cells {}
 foreach vt {R L SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# release 1.2 changes some of the settings above
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.2"} {
+  source $::env(FLOW_DIR)/hn_slice/settings_1_2.tcl
 }

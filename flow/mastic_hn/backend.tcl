@@ -90,6 +90,25 @@ proc buffer_bare_inputs {buffer_cell} {
   puts "ports: [llength $buffered] inputs buffered: $buffered"
 }
 
+# every output port driven by a buffer of its own
+proc buffer_bare_outputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set buffered {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell -buffer_name port_buffer -net_name [$port getName]_buffered
+    lappend buffered [$port getName]
+  }
+  puts "ports: [llength $buffered] outputs buffered: $buffered"
+}
+
 # Port hold against the port reference with margins of their own, for repair
 # only. The constraints leave their port lists and reference in these globals.
 proc hold_ports_with_margin {} {

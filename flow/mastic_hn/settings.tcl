@@ -64,6 +64,7 @@ set balanced_chains {{0 1} {2}}
 # repair keeps to the cells that synthesis may use, LVT and SLVT
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 set place_density 0.6
+set place_options {}
 set setup_floor_ns -0.062
 # setup repair aims past zero to leave room for the clock tree and routing
 set setup_margin_ns 0.1
@@ -96,6 +97,8 @@ set cts_setup_margin 40
 set cts_setup_moves size,swap,vt_swap,buffer
 set cts_setup_floor_ns -0.030
 set hold_margin 5
+set hold_options {}
+set scan_after_tree 0
 # Sign-off takes each port's reference register one corner at a time, and such a
 # register can share less of the tree with the launching register than the
 # one register the flow takes for both corners (7 against 34 ps of common path
@@ -109,6 +112,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # routing
 set route_adjustment 0.0
 set route_setup_margin 20
+set route_recover_margin {}
 set route_time_limit 3000
 # global route overflow, in tracks, past which detailed routing will not close
 set route_overflow_limit 200
@@ -117,4 +121,9 @@ set route_overflow_limit 200
 set fill_cells {}
 foreach vt {R L SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# release 1.2 changes some of the settings above
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.2"} {
+  source $::env(FLOW_DIR)/mastic_hn/settings_1_2.tcl
 }
