@@ -92,6 +92,17 @@ endif
 signoff-hn_slice signoff-mastic_hn: signoff-%: $(MACRO_VIEWS) $(RELEASE_SOURCES)
 	signoff run signoff/$*$(SIGNOFF_CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
+# Power at the functional workload, each level into its own folder, the slice
+# first: the top counts every slice copy with the slice's workload run.
+WORKLOAD_FLAGS ?= -j 4
+.PHONY: power-workload power-workload-hn_slice power-workload-mastic_hn
+power-workload:
+	$(MAKE) --no-print-directory power-workload-hn_slice
+	$(MAKE) --no-print-directory power-workload-mastic_hn
+
+power-workload-hn_slice power-workload-mastic_hn: power-workload-%: $(MACRO_VIEWS) $(RELEASE_SOURCES)
+	signoff run signoff/$*$(SIGNOFF_CONFIG_SUFFIX)_workload.toml --only lock,power $(WORKLOAD_FLAGS) --out $(BUILD)/signoff/$*-workload
+
 # cells of both levels by stage and by what the layout flow added, held to the
 # release's limits where it has them (CELL_LIMITS, scripts/checks.mk)
 CELL_CLASSES_1.2 := $(foreach level,$(LEVELS),$(CHECKS)/classes/$(level).csv)

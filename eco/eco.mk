@@ -51,6 +51,10 @@ signoff-1.1: eco-layouts
 handoff-1.1:
 	$(eco_make) handoff-build
 
+.PHONY: power-workload-1.1
+power-workload-1.1:
+	$(eco_make) power-workload
+
 .PHONY: check-top-kept check-top-kept-selftest
 check-top-kept check-top-kept-selftest:
 	$(eco_make) $@
