@@ -93,15 +93,24 @@ signoff-hn_slice signoff-mastic_hn: signoff-%: $(MACRO_VIEWS) $(RELEASE_SOURCES)
 	signoff run signoff/$*$(SIGNOFF_CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # Power at the functional workload, each level into its own folder, the slice
-# first: the top counts every slice copy with the slice's workload run.
+# first: the top counts every slice copy with the slice's workload run. That
+# run must include lvs, which puts the slice's GDS among its inputs. Without it
+# the top passes over the report and its power passes with nothing for the
+# copies, so the top's report must carry the note of the slice's power.
 WORKLOAD_FLAGS ?= -j 4
 .PHONY: power-workload power-workload-hn_slice power-workload-mastic_hn
 power-workload:
 	$(MAKE) --no-print-directory power-workload-hn_slice
 	$(MAKE) --no-print-directory power-workload-mastic_hn
 
-power-workload-hn_slice power-workload-mastic_hn: power-workload-%: $(MACRO_VIEWS) $(RELEASE_SOURCES)
-	signoff run signoff/$*$(SIGNOFF_CONFIG_SUFFIX)_workload.toml --only lock,power $(WORKLOAD_FLAGS) --out $(BUILD)/signoff/$*-workload
+power-workload-hn_slice: $(MACRO_VIEWS) $(RELEASE_SOURCES)
+	signoff run signoff/hn_slice$(SIGNOFF_CONFIG_SUFFIX)_workload.toml --only lock,power,lvs $(WORKLOAD_FLAGS) \
+	  --out $(BUILD)/signoff/hn_slice-workload
+
+power-workload-mastic_hn: $(MACRO_VIEWS) $(RELEASE_SOURCES)
+	signoff run signoff/mastic_hn$(SIGNOFF_CONFIG_SUFFIX)_workload.toml --only lock,power $(WORKLOAD_FLAGS) \
+	  -D slice_run=$(BUILD)/signoff/hn_slice-workload --out $(BUILD)/signoff/mastic_hn-workload
+	grep -q 'each hn_slice counts with' $(BUILD)/signoff/mastic_hn-workload/report.json
 
 # cells of both levels by stage and by what the layout flow added, held to the
 # release's limits where it has them (CELL_LIMITS, scripts/checks.mk)

@@ -6,6 +6,9 @@ patience = 4
 # views are those of mastic_hn_1_2.toml, and every slice copy counts with the
 # power of the slice's own workload run.
 
+# The slice's run must include lvs, which puts the slice's GDS among its
+# inputs. A report without it is passed over, and the top's power then passes
+# with nothing for the slice copies (15.6 mW in place of 330 mW).
 [vars]
 slice_run = "build/signoff/hn_slice-workload"
 
