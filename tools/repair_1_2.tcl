@@ -15,3 +15,10 @@ if {$top_level} {
 proc mend_routing {} {
   puts "mend_routing: [finish_route] markers left"
 }
+
+# Hold, setup and limits mended on extracted wires once the design is
+# routed, with the changed nets routed again after each round.
+proc repair_on_routes {hold_margin setup_margin} {
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact] -hold_args {-hold_missed_only}
+}
