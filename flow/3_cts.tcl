@@ -55,11 +55,22 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -sequence $cts_setup_moves
 # delay cells pad the longer hold misses in fewer cells
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_options
-set_dont_use $hold_delay_cells
+if {!$hold_after_legalizing} {
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_options
+  set_dont_use $hold_delay_cells
+}
 detailed_placement
 improve_placement
+# Improving the placement moves the neighbours of hold cells, which left ends
+# of the mesh adapter up to 9.5 ps under 0, so hold may be repaired after it.
+if {$hold_after_legalizing} {
+  estimate_parasitics -placement
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_options
+  set_dont_use $hold_delay_cells
+  detailed_placement
+}
 global_connect
 check_legal $reports/3_cts_legal.rpt
 

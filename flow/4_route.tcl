@@ -74,6 +74,9 @@ if {$top_level} {
 # detailed route
 file delete $reports/4_route_drc.rpt
 detailed_route -output_drc $reports/4_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+if {$routed_hold_margin ne ""} {
+  repair_on_routes $routed_hold_margin $route_setup_margin
+}
 if {[llength [info procs mend_routing]]} {
   file delete $reports/4_route_drc.rpt
   mend_routing

@@ -75,6 +75,7 @@ set clock_macro_buffer BUFx12f_ASAP7_75t_L
 # a memory's clock buffer hangs this many levels above the nearest leaf
 set clock_macro_lift 2
 set scan_after_tree 0
+set hold_after_legalizing 0
 
 # repair after the tree
 set cts_setup_margin 40
@@ -88,6 +89,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 set route_adjustment 0.0
 set route_setup_margin 20
 set route_recover_margin {}
+set routed_hold_margin {}
 set route_time_limit 2400
 
 # finishing

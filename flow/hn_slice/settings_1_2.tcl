@@ -14,8 +14,12 @@ set scan_after_tree 1
 set scan_leaf_band_um 20
 
 # repair after the tree
+# hold is repaired once placement is improved
+set hold_after_legalizing 1
+
+# repair on routes
 # With only the ends under the margin padded, detailed routing and extraction
-# took about 8 ps off the hold slack that the flow left (+1.9 ps at sign-off
-# with a margin of 10 ps). A margin of 15 ps cost 23 um2 of hold cells, which
-# the area goal does not leave, so hold repair aims for 12 ps.
-set hold_margin 12
+# took about 8 ps off the hold slack that the flow left, and larger margins
+# before routing padded 70 more register ends. Hold is mended on extracted
+# wires after routing instead, to 3 ps.
+set routed_hold_margin 3

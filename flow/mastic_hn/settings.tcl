@@ -99,6 +99,7 @@ set cts_setup_floor_ns -0.030
 set hold_margin 5
 set hold_options {}
 set scan_after_tree 0
+set hold_after_legalizing 0
 # Sign-off takes each port's reference register one corner at a time, and such a
 # register can share less of the tree with the launching register than the
 # one register the flow takes for both corners (7 against 34 ps of common path
@@ -113,6 +114,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 set route_adjustment 0.0
 set route_setup_margin 20
 set route_recover_margin {}
+set routed_hold_margin {}
 set route_time_limit 3000
 # global route overflow, in tracks, past which detailed routing will not close
 set route_overflow_limit 200

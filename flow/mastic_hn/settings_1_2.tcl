@@ -11,7 +11,9 @@ set place_options {-keep_resize_below_overflow 0}
 set route_recover_margin 40
 
 # repair after the tree
-# With only the ends under the margin padded, legalizing the new hold cells
-# left other ends of the mesh adapter up to 9.5 ps under 0, so the top aims
-# for 10 ps.
-set hold_margin 10
+# hold is repaired once placement is improved
+set hold_after_legalizing 1
+
+# repair on routes
+# hold on extracted wires after routing, to 3 ps
+set routed_hold_margin 3
