@@ -18,7 +18,11 @@ proc mend_routing {} {
 
 # Hold, setup and limits mended on extracted wires once the design is
 # routed, with the changed nets routed again after each round.
-proc repair_on_routes {hold_margin setup_margin} {
-  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
+proc repair_on_routes {hold_margin setup_margin design_options} {
+  set options {}
+  if {[llength $design_options]} {
+    lappend options -design_args $design_options
+  }
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin {*}$options \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact] -hold_args {-hold_missed_only}
 }
