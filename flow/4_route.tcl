@@ -36,12 +36,12 @@ set global [corner_slacks]
 puts "global route: $global"
 
 # repair on global routes, then route the changed nets again
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $route_setup_margin -sequence $cts_setup_moves
 if {$route_recover_margin ne ""} {
   repair_timing -recover_power 100 -setup_margin $route_recover_margin
   # the recovery takes buffers out, port buffers among them, and slows edges
-  repair_design
+  repair_design {*}$repair_design_options
 }
 # delay cells pad the longer hold misses in fewer cells
 unset_dont_use $hold_delay_cells
@@ -75,7 +75,7 @@ if {$top_level} {
 file delete $reports/4_route_drc.rpt
 detailed_route -output_drc $reports/4_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 if {$routed_hold_margin ne ""} {
-  repair_on_routes $routed_hold_margin $route_setup_margin
+  repair_on_routes $routed_hold_margin $route_setup_margin $repair_design_options
 }
 if {[llength [info procs mend_routing]]} {
   file delete $reports/4_route_drc.rpt

@@ -90,6 +90,7 @@ set route_adjustment 0.0
 set route_setup_margin 20
 set route_recover_margin {}
 set routed_hold_margin {}
+set repair_design_options {}
 set route_time_limit 2400
 
 # finishing

@@ -115,6 +115,7 @@ set route_adjustment 0.0
 set route_setup_margin 20
 set route_recover_margin {}
 set routed_hold_margin {}
+set repair_design_options {}
 set route_time_limit 3000
 # global route overflow, in tracks, past which detailed routing will not close
 set route_overflow_limit 200
