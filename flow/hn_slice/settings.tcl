@@ -101,5 +101,5 @@ foreach vt {R L SL} {
 
 # release 1.2 changes some of the settings above
 if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.2"} {
-  source $::env(FLOW_DIR)/hn_slice/settings_1_2.tcl
+  source [file join [file dirname [info script]] settings_1_2.tcl]
 }
