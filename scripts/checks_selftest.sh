@@ -22,10 +22,11 @@ python3 tests/scan/break_chain.py "$TOP_NETLIST" "$CHECKS/top_bypass.v" --fault 
 scan="python3 scripts/scan_chains.py --top hn_slice"
 hung="python3 -c 'import time; time.sleep(60)'"
 shift_fault="FAIL scan_chains: chain [0-9]*: scan_out"
-expect scan-bypass "$shift_fault" "$scan $CHECKS/slice_bypass.v $SCAN_ARGS --work $CHECKS/scan-bypass"
+# a bypass can leave a flop out of every traced chain before any shift runs
+bypass_fault="FAIL scan_chains: \(chain [0-9]*: scan_out\|.*scan flops are in no chain\)"
+expect scan-bypass "$bypass_fault" "$scan $CHECKS/slice_bypass.v $SCAN_ARGS --work $CHECKS/scan-bypass"
 expect scan-enable "$shift_fault" "$scan $CHECKS/slice_enable.v $SCAN_ARGS --work $CHECKS/scan-enable"
-# a bypass in the top can leave a flop out of every traced chain before any shift runs
-expect scan-top-bypass "FAIL scan_chains: \(chain [0-9]*: scan_out\|.*scan flops are in no chain\)" \
+expect scan-top-bypass "$bypass_fault" \
     "python3 scripts/scan_chains.py --top mastic_hn --top-level --block $SLICE_NETLIST $CHECKS/top_bypass.v $SCAN_ARGS \
     --work $CHECKS/scan-top-bypass"
 expect scan-missing "FAIL scan_chains" "$scan $CHECKS/no_such.v $SCAN_ARGS --work $CHECKS/scan-missing"
