@@ -119,14 +119,15 @@ two stages between its output register and the RSP-out port register.
 Hand-off set
 ------------
 
-``make handoff`` collects the set below for release 1.1 into
-``build/r1_1/handoff`` after ``make signoff`` has run, and writes ``MANIFEST``
+``make handoff`` collects the set below for release 1.2 into
+``build/handoff`` after ``make signoff`` has run, and writes ``MANIFEST``
 with the SHA-256 checksum of every file. Paths are relative to that folder.
-The slice's files are those of the ECO'd slice, and the top's layout,
-netlist and parasitics are 1.0's. The manifest of the 1.1 release build is
-``runs/release_1_1_handoff.sha256``. ``make handoff-1.0`` collects the same
-set for 1.0 into ``build/handoff``; the manifest of 1.0's release build (66
-files) is ``runs/release_1_0_handoff.sha256``. The GDS files carry no date,
+The manifest of the 1.2 release build is ``runs/release_1_2_handoff.sha256``.
+``make handoff-1.1`` and ``make handoff-1.0`` collect the same set for the
+earlier releases into ``build/r1_1/handoff`` and ``build/r1_0/handoff``; the
+manifests of their release builds are ``runs/release_1_1_handoff.sha256``
+and ``runs/release_1_0_handoff.sha256`` (66 files each). The GDS files carry
+no date, and the activity dumps name their file relative to the checkout,
 so a rebuild from the same commit gives the same checksums.
 
 .. list-table::

@@ -48,3 +48,13 @@ ci_1_1,2026-12-21,b87d561,both,ci,,,,,,,,".ci/run in a clean clone with an empty
 drc_draws_3,2026-12-21,90583d1,hn_slice,drc,,,,,0,,,"ECO'd slice: --seed 1 and --seed 2 pass with no judged marker (901 s and 980 s); with the release run's draw 93 of 260 windows"
 release_1_1_confirm,2026-12-21,eeeba86,both,signoff,0.045,0.000,0.003,0,0,,,"make signoff without --record from a clean checkout: exit 0 after 8724 s; slice SIGNOFF PASS (record 17 of 17 compared), top SIGNOFF OPEN on the two tool rows (record 19 of 19); every project step passes; hand-off manifest equal but for the two activity files, whose header holds the clone's path"
 ci_1_1_b,2026-12-21,0c72b91,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 22 of 22 steps in 764 s beside the confirming run"
+rebuild_1_0_1_1,2026-12-21,8adc0e1,both,layout,,,,,,,,"make eco-layouts in a clean clone after the fold of 1.1's patch: 1.0's and 1.1's DEFs, netlists, SPEF, views and GDS equal runs/release_1_1.rst"
+recovery_1,2026-12-21,8d8ba77,both,analysis,,,,,,,,"1.1's hold, repair and repeater cells by endpoint class and cause; stage replays up to hold repair; slice trials to global route"
+recovery_2,2026-12-21,00ba2a3,both,layout,,,,,,,,"1.2 trials a1 to c6: slice 5295.6 to 5044.5 um2, top 5768.8 to 5083.9 um2; see runs/recovery_2.rst"
+release_1_2_slice,2026-12-21,9109633,hn_slice,signoff,0.050,0.000,0.0027,,0,5044.5,30229,"make signoff --record in a clean clone, 6955 s in all: SIGNOFF FAIL on goals power_mw 39.575 (at most 39.57) only; 27 passed"
+release_1_2_top,2026-12-21,9109633,mastic_hn,signoff,0.155,0.000,0.0075,,0,5083.9,32277,"same build: SIGNOFF FAIL on levels (the slice), ir OPEN (tool row); goals 6 of 6; power 332.18 mW; whole block 274,109 cells"
+power_trials_1_2,2026-12-21,9109633,hn_slice,power,,,,,,,,"BIST-peak power of two further slice layouts: BUFx4f leaves 39.585 mW, setup margins 20 ps lower 39.599 mW (release 39.575)"
+workload_1_1_1_2,2026-12-21,de503ab,both,power,,,,,,,,"make power-workload: 1.1 slice 39.341, top 330.356 mW (clean clone of de503ab); 1.2 slice 39.219, top 328.661 mW (second build of 68fe0b7)"
+handoff_1_2_second,2026-12-21,68fe0b7,both,handoff,,,,,,,,"second build in another folder, sign-off limited to lock and slack: 66 hand-off files equal to the release build's manifest"
+mutants_5,2026-12-21,9109633,both,mutants,,,,,,,,"1.2 configurations: slice 29/30 16/20 (default), 27/30 17/20, 29/30 18/20; top 27/30 16/20, 26/30 17/20, 26/30 18/20; every draw at the bars"
+ci_1_2_a,2026-12-21,9109633,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 18 passed, 3 failed (outline, outline-check-fails on the settings path; own-checks-fail on the scan selftest's message) in 877 s"

@@ -29,6 +29,21 @@ hn_slice_1_1,setup_slack_ns,0.044696
 hn_slice_1_1,synth_cells,27940
 hn_slice_1_1,timed_endpoints,42825
 hn_slice_1_1,wire_length_um,412335
+hn_slice_1_2,bench_grant_latency_cycles,12
+hn_slice_1_2,bench_pending_peak_entries,29
+hn_slice_1_2,bench_req_per_kcycle,1000
+hn_slice_1_2,cell_area_um2,5044.48
+hn_slice_1_2,core_area_um2,24293.3
+hn_slice_1_2,die_area_um2,24612.5
+hn_slice_1_2,excepted_endpoints,0
+hn_slice_1_2,exceptions,6
+hn_slice_1_2,hold_slack_ns,0.002685
+hn_slice_1_2,period_ns,1.25
+hn_slice_1_2,power_mw,39.575
+hn_slice_1_2,setup_slack_ns,0.050042
+hn_slice_1_2,synth_cells,27940
+hn_slice_1_2,timed_endpoints,42825
+hn_slice_1_2,wire_length_um,432656
 mastic_hn,bench_grant_latency_cycles,12
 mastic_hn,bench_pending_peak_entries,29
 mastic_hn,bench_req_per_kcycle,1000
@@ -63,3 +78,20 @@ mastic_hn_1_1,setup_slack_ns,0.150789
 mastic_hn_1_1,synth_cells,24002
 mastic_hn_1_1,timed_endpoints,48327
 mastic_hn_1_1,wire_length_um,617415
+mastic_hn_1_2,bench_grant_latency_cycles,12
+mastic_hn_1_2,bench_pending_peak_entries,29
+mastic_hn_1_2,bench_req_per_kcycle,1000
+mastic_hn_1_2,cell_area_um2,5083.93
+mastic_hn_1_2,core_area_um2,249932
+mastic_hn_1_2,die_area_um2,354627
+mastic_hn_1_2,excepted_endpoints,856
+mastic_hn_1_2,exceptions,20
+mastic_hn_1_2,hold_slack_ns,0.007535
+mastic_hn_1_2,max_delays_ns,1.25
+mastic_hn_1_2,multicycles,15
+mastic_hn_1_2,period_ns,1.25
+mastic_hn_1_2,power_mw,332.178
+mastic_hn_1_2,setup_slack_ns,0.154693
+mastic_hn_1_2,synth_cells,24002
+mastic_hn_1_2,timed_endpoints,48327
+mastic_hn_1_2,wire_length_um,607159
