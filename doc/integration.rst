@@ -271,8 +271,8 @@ ones, so that a timer takes the upper arc for setup and the lower for hold,
 and every setup and hold constraint is 5 ps above the written one. The table
 gives the worst boundary slack of the top (paths into and out of the slice
 copies) with the models and flat, in ps, from ``make flat-boundary`` on the
-release layouts, on the router's timer and extraction. The mbist mode equals
-func.
+release 1.2 layouts, on the router's timer and extraction. The mbist mode
+equals func.
 
 .. list-table::
    :header-rows: 1
@@ -285,28 +285,30 @@ func.
      - out of the slices, hold
    * - func
      - SS
-     - +164.8 / +175.8
-     - +88.5 / +94.5
-     - +164.8 / +175.8
-     - +66.3 / +70.7
+     - +164.5 / +177.6
+     - +47.5 / +52.7
+     - +164.5 / +177.6
+     - +39.7 / +44.2
    * - func
      - FF
-     - +594.6 / +598.8
-     - +39.0 / +44.9
-     - +630.6 / +641.3
-     - +29.6 / +33.9
+     - +563.5 / +568.4
+     - +17.8 / +22.9
+     - +646.2 / +651.9
+     - +14.3 / +19.1
    * - shift
      - SS
-     - +8557.4 / +8561.6
-     - +88.5 / +94.5
-     - +8293.2 / +8301.5
-     - +66.3 / +70.7
+     - +8585.3 / +8590.2
+     - +47.5 / +52.7
+     - +8578.3 / +8585.7
+     - +39.7 / +44.2
    * - shift
      - FF
-     - +8963.6 / +8967.8
-     - +39.0 / +44.9
-     - +8818.2 / +8826.4
-     - +29.6 / +33.9
+     - +8990.9 / +8995.8
+     - +17.8 / +22.9
+     - +8748.0 / +8756.0
+     - +14.3 / +19.1
 
-Pin by pin, no model slack is above the flat slack through the same pin, in
-any mode or corner (2,459 pins of eight copies a session).
+Pin by pin, the model slack is above the flat slack through the same pin at
+one pin of release 1.2, ``u_slice4/scan_out[0]`` in hold at SS, by 0.1 ps
+(+351.9 ps with the views, +351.8 ps flat); at every other of the 2,459 pins
+of the eight copies, in every mode and corner, it is not.
