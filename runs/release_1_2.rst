@@ -115,7 +115,15 @@ exactly the failed items, so the same runs would now end OPEN. They were not
 run again.
 
 The slice's release run (``signoff run signoff/hn_slice_1_2.toml --release
--j 4``, in the release build) ended RELEASE_SLICE.
+-j 4``, in the release build, 1,816 s to its last check) compared all 17
+recorded figures (``PASS record 17 of 17 items passed``) and failed on the
+power goal alone, as a release run must while a goal is open:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail power_mw: 39.575 (at most 39.57)
+   SIGNOFF FAIL hn_slice_1_2 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Power
 -----
@@ -330,8 +338,8 @@ Deck draws
 
 The slice's default draw in its sign-off run and ``--seed 1`` and
 ``--seed 2`` (``signoff run signoff/hn_slice_1_2.toml --only drc --seed N
--j 3``, release build) passed, each on 52 of the slice's 260 windows. The
-top had its default draw only.
+-j 3``, release build) passed, each on 52 of the slice's 260 windows, in
+683 s and 600 s. The top had its default draw only.
 
 CI
 --
@@ -341,7 +349,8 @@ CI
 path above, and ``own-checks-fail``, whose scan selftest took only the shift's
 refusal of a bypassed slice flop while the check refused it earlier with
 ``scan flops are in no chain`` (68fe0b7 takes either, as it already did for the
-top). CI_FINAL
+top). ``.ci/run`` in a clean clone of e1c4fce with an empty HOME passed 21
+of 21 steps in 585 s.
 
 Pictures
 --------

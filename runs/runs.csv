@@ -58,3 +58,6 @@ workload_1_1_1_2,2026-12-21,de503ab,both,power,,,,,,,,"make power-workload: 1.1 
 handoff_1_2_second,2026-12-21,68fe0b7,both,handoff,,,,,,,,"second build in another folder, sign-off limited to lock and slack: 66 hand-off files equal to the release build's manifest"
 mutants_5,2026-12-21,9109633,both,mutants,,,,,,,,"1.2 configurations: slice 29/30 16/20 (default), 27/30 17/20, 29/30 18/20; top 27/30 16/20, 26/30 17/20, 26/30 18/20; every draw at the bars"
 ci_1_2_a,2026-12-21,9109633,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 18 passed, 3 failed (outline, outline-check-fails on the settings path; own-checks-fail on the scan selftest's message) in 877 s"
+ci_1_2_b,2026-12-21,e1c4fce,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 21 of 21 steps in 585 s"
+release_1_2_slice_release,2026-12-21,9109633,hn_slice,signoff,0.050,0.000,0.0027,,0,5044.5,30229,"signoff run --release in the release build: record 17 of 17 compared, SIGNOFF FAIL on the power goal alone, 28 passed"
+drc_draws_4,2026-12-21,9109633,hn_slice,drc,,,,,0,,,"1.2 slice: --seed 1 and --seed 2 pass (683 s and 600 s), 52 windows each"
