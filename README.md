@@ -60,6 +60,8 @@ The layout commands are unchanged.
   at one pin that has 352 ps of slack. Both are open below. The outline
   check stopped in the release build on the settings path and passed when
   run again on ed3199c in the same build folder.
+- CI (`.ci/run` on e1c4fce in a clean clone with an empty HOME): 21 of 21
+  steps in 585 s.
 - `make eco-layouts` in a clean clone of 8adc0e1 rebuilt 1.0's and 1.1's
   layouts, netlists, parasitics, views and GDS to the hashes of
   `runs/release_1_1.rst`.
@@ -221,6 +223,9 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 - The EC-4 extra bench cannot tell one replayed write from two with a
   constant count, and cuts only writes of `OCCUPANCY` at one reset length
   and clock phase.
+- The EC-4 extra bench repeats about eighty lines of the locked bench's
+  clocks and DUT hookup, since the locked bench cannot be split to share
+  them.
 - The bench's sweep of victims beside held ways, the last phase of `evict`,
   repeats about sixty lines of that run's round of held ways
   (`runs/mutants_3.rst`).
