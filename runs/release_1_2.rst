@@ -357,7 +357,8 @@ Pictures
 
 ``doc/images/hn_slice_route.png`` and ``doc/images/mastic_hn_route.png`` are
 the routed 1.2 levels (``make picture-route-LEVEL`` on the layouts of the
-trials c5 and c6, which equal the release build's).
+trials c5 and c6, which equal the release build's). The IR maps
+``doc/images/*_ir_*.png`` are ``make check-ir``'s of the release build.
 
 Not run
 -------
