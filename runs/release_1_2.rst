@@ -145,10 +145,11 @@ port buffers and clock gates       0.138    0.165
 logic's total                      5.572    5.575
 =================================  =======  =======
 
-The chains stitched by clock leaf doubled the half-perimeter of the scan
-links, from 28,009 to 55,086 um, since the flops of one leaf lie among those
-of other leaves; the flops' outputs now drive that wire, which 1.1's hold
-cells on the scan links used to drive. Three attempts missed the goal, each
+The chains stitched by clock leaf lengthened the scan links from 12,461 to
+20,004 um, measured from flop to flop along the chains, since the flops of
+one leaf lie among those of other leaves, and the slice's routed wire grew by
+20,321 um in all (412,335 to 432,656 um). The flops now drive those links
+without 1.1's hold cells between them. Three attempts missed the goal, each
 measured by the sign-off command's power check:
 
 =====================================================  ==========  ==================
@@ -160,9 +161,9 @@ setup margins 20 ps lower after the tree and on        39.599      +45.0 / +3.7
 global routes
 =====================================================  ==========  ==================
 
-An order by nearest neighbour within each leaf left the scan links at
-54,185 um and was not measured for power. The goal stays in
-``signoff/pending``.
+Two other orders of the chains were laid out and not measured for power: by
+nearest neighbour within each leaf, and by leaf within bands of 1.0's order,
+which left the links at 20,039 um. The goal stays in ``signoff/pending``.
 
 At the workload (``make power-workload``; ``test=workload`` activity, each
 level into its own folder, the top with the slice's workload run), against

@@ -193,8 +193,9 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 - `hn_slice_1_2:goals:power_mw`: the slice's power at the BIST peak is
   39.575 mW against 1.1's 39.5718. The clock tree and hold cells save
-  0.16 mW, but the scan links, stitched by clock leaf, have twice the wire
-  and the flops drive it. Two further layouts, a tree with smaller leaves and
+  0.16 mW, but the scan links, stitched by clock leaf, are 60% longer
+  (20,004 against 12,461 um from flop to flop) and the flops drive them
+  without hold cells between. Two further layouts, a tree with smaller leaves and
   lower setup margins after the tree, read 39.585 and 39.599 mW. The slice
   is OPEN on it, its `--release` run fails, and the top's `levels` check is
   open with it (`mastic_hn_1_2:levels`).
