@@ -340,7 +340,10 @@ Deck draws
 The slice's default draw in its sign-off run and ``--seed 1`` and
 ``--seed 2`` (``signoff run signoff/hn_slice_1_2.toml --only drc --seed N
 -j 3``, release build) passed, each on 52 of the slice's 260 windows, in
-683 s and 600 s. The top had its default draw only.
+683 s and 600 s. The top's default draw in its sign-off run and ``--seed 1``
+and ``--seed 2`` (``-j 6``, release build, side by side) passed too, each on
+731 of the top's 3,652 windows, in 2,558 s and 2,520 s. The windows that no
+draw held were not checked.
 
 CI
 --
@@ -367,7 +370,6 @@ Not run
 - The sign-off runs were not repeated after the pending rows were added.
 - The sign-off runs of 1.0 and 1.1 were not repeated; their layouts were
   rebuilt to their hashes.
-- The top's extra deck draws were not run.
 - No release run of the top was made; it cannot pass while the ``ir`` row
   stands.
 - The slice's power at the BIST peak was not brought under its goal.

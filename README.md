@@ -230,8 +230,8 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 - The bench's sweep of victims beside held ways, the last phase of `evict`,
   repeats about sixty lines of that run's round of held ways
   (`runs/mutants_3.rst`).
-- Deck draws: the 1.2 slice passes its default draw and `--seed 1` and
-  `--seed 2`; the top has only its default draw. The windows that no draw
-  held were not checked.
+- Deck draws: both 1.2 levels pass their default draw and `--seed 1` and
+  `--seed 2` (`runs/release_1_2.rst`); the windows that no draw held were
+  not checked.
 - The equivalence of the slice rests on random cycles at 7 of 20,759
   compare points (the sign-off command's note), against 5 in 1.1.
