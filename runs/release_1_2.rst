@@ -353,8 +353,8 @@ CI
 path above, and ``own-checks-fail``, whose scan selftest took only the shift's
 refusal of a bypassed slice flop while the check refused it earlier with
 ``scan flops are in no chain`` (68fe0b7 takes either, as it already did for the
-top). ``.ci/run`` in a clean clone of e1c4fce with an empty HOME passed 21
-of 21 steps in 585 s.
+top). ``.ci/run`` in a clean clone with an empty HOME passed 21 of 21 steps
+on e1c4fce in 585 s, and on 625617a in 576 s.
 
 Pictures
 --------

@@ -62,3 +62,4 @@ ci_1_2_b,2026-12-21,e1c4fce,both,ci,,,,,,,,".ci/run in a clean clone with an emp
 release_1_2_slice_release,2026-12-21,9109633,hn_slice,signoff,0.050,0.000,0.0027,,0,5044.5,30229,"signoff run --release in the release build: record 17 of 17 compared, SIGNOFF FAIL on the power goal alone, 28 passed"
 drc_draws_4,2026-12-21,9109633,hn_slice,drc,,,,,0,,,"1.2 slice: --seed 1 and --seed 2 pass (683 s and 600 s), 52 windows each"
 drc_draws_5,2026-12-21,9109633,mastic_hn,drc,,,,,0,,,"1.2 top: --seed 1 and --seed 2 pass (2558 s and 2520 s side by side at -j 6), 731 of 3652 windows each"
+ci_1_2_c,2026-12-21,625617a,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 21 of 21 steps in 576 s"

@@ -60,8 +60,8 @@ The layout commands are unchanged.
   at one pin that has 352 ps of slack. Both are open below. The outline
   check stopped in the release build on the settings path and passed when
   run again on ed3199c in the same build folder.
-- CI (`.ci/run` on e1c4fce in a clean clone with an empty HOME): 21 of 21
-  steps in 585 s.
+- CI (`.ci/run` in a clean clone with an empty HOME): 21 of 21 steps on
+  e1c4fce in 585 s, and again on 625617a in 576 s.
 - `make eco-layouts` in a clean clone of 8adc0e1 rebuilt 1.0's and 1.1's
   layouts, netlists, parasitics, views and GDS to the hashes of
   `runs/release_1_1.rst`.
