@@ -50,7 +50,7 @@ file, and runs planned but not yet made are marked so.
      - A writes its bank-0 word in cycle 8 while B, three cycles behind and to
        another set of bank 0, reads the bank. One access is lost.
      - high
-     - Cycle 4 holds a request for the bank that cycle 7 writes next.
+     - Cycle 4 holds a request for the bank that cycle 8 writes.
      - ``pipeline``, ``pipeline.no_bank_stall``, test=conflicts
    * - DR-6
      - An all-cluster upgrade keeps the snoop fan-out busy for about 500
@@ -185,7 +185,8 @@ file, and runs planned but not yet made are marked so.
        MemCancel then cancels the new read, which never gets data.
      - high
      - Memory matches releases by requester and transaction number, and a
-       core does not reuse a transaction number within 4,096 cycles.
+       core does not reuse a transaction number within 8,206 cycles of the
+       arrival of the read's data.
      - ``messages.number_reuse``, test=races (``release_after_forward``)
 
 Implementation review

@@ -96,7 +96,9 @@ the reset and the static test controls. All pins stand on the north edge.
      - out
      - the last run has finished, and it found a fault
 
-The register ring carries one access at a time. ``cfg_in_addr`` is
+The register ring carries one access at a time. ``cfg_in_valid`` is high for
+one cycle for each access, and the addressed slice sets ``cfg_out_ack`` with
+its read data one cycle later. ``cfg_in_addr`` is
 ``{slice[2:0], register[7:0]}``. The slice whose ``slice_id`` matches performs the
 access, puts read data on ``cfg_out_data`` and sets ``cfg_out_ack``; every other
 slice passes the ring on unchanged, one register a slice.
@@ -105,7 +107,10 @@ slice passes the ring on unchanged, one register a slice.
 the directory sweep has finished. While it is low the slice clears its SNP and
 RSP-out credit counts and ignores its request and response inputs, so the top
 returns the slice's egress credits again, and takes its REQ credits again,
-each time ``cfg_ready`` rises.
+each time ``cfg_ready`` rises. A credit or response sampled at the edge before
+``cfg_ready`` rises, and any of these inputs sampled at the edge that raises
+it, is taken, so the top drives them only once it has sampled ``cfg_ready``
+high.
 
 Egress columns
 --------------

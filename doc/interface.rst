@@ -309,7 +309,8 @@ both sides clear their counters, and the block ignores ``req_valid``,
 ``rspin0_valid``, ``rspin1_valid`` and the credit inputs.
 
 RSP in is a guaranteed sink: the block returns a lane's credit the cycle after
-it takes the flit. A REQ credit is returned when the request leaves the adapter
+it takes the flit, so the mesh samples it two edges after the edge that sampled
+the flit. A REQ credit is returned when the request leaves the adapter
 for its slice.
 
 Register port
@@ -356,8 +357,9 @@ Top registers, ``reg_addr[15:12] = 0``:
      - RO
      - bits 2:0
 
-Slice registers, ``reg_addr[15:12] = 1``, slice ``reg_addr[10:8]``, register
-``reg_addr[7:0]``:
+Slice registers, ``reg_addr[15:12] = 1`` and ``reg_addr[11] = 0``, slice
+``reg_addr[10:8]``, register ``reg_addr[7:0]`` (with ``reg_addr[11]`` set the
+address is unmapped):
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +387,7 @@ Slice registers, ``reg_addr[15:12] = 1``, slice ``reg_addr[10:8]``, register
    * - 0x04
      - ``ECC_INJECT``
      - RW
-     - bit 0 flip one bit, bit 1 flip two bits, bits 7:2 the first bit flipped (the second is the next one up); applied to the next directory word written, then cleared
+     - bit 0 flip one bit, bit 1 flip two bits, bits 7:2 the first bit flipped (the second is the next one up, bit 0 after bit 63); with bit 1 set two bits are flipped whatever bit 0 says; applied to the next directory word written, then cleared
    * - 0x05
      - ``OCCUPANCY``
      - RO, write restarts the peak
@@ -420,7 +422,12 @@ Release 1.0 reads 0 in bits 21:16 and ignores the write. ``ID`` is the same
 in both releases.
 
 Inside the slice the rule is exact to the cycle of ``clk`` in which the
-slice's register node takes the access. The count follows the pending table
+slice's register node takes the access. For this rule a request's entry opens
+in cycle 4, and the eviction entry in cycle 7 of the lookup that starts the
+eviction. An entry closes in the cycle before its grant is held in the slice's
+RSP-out register (cycle 7 for a grant decided in the pipeline), the eviction
+entry in cycle 7 of its last lookup, and an upgrade that SnpRespFwded closes
+does so where its grant would have been. The count follows the pending table
 two cycles late: an entry opened in cycle t is counted from cycle t+2, and an
 entry closed in cycle t is counted up to and including cycle t+1. A write
 taken in cycle w restarts the peak from the count of cycle w:
@@ -453,8 +460,9 @@ Cores:
   a forward (SnpSharedFwd, SnpUniqueFwd) or SnpEvictOwner only while its own
   ReadUnique or CleanUnique for the line is open, and answers it when its grant
   or data arrives.
-- A core with an open WriteBack answers every snoop of that line at once from
-  its writeback buffer.
+- A core with an open WriteBack answers every snoop of that line from its
+  writeback buffer, at once except for SnpSharedFwd and SnpEvictOwner of a
+  dirty line, which it answers as a dirty owner does.
 - An owner that answers SnpSharedFwd while its line is dirty first writes the
   line to memory, and answers only once memory has acknowledged the write.
 - An owner that has dropped a clean line answers a forward with SnpResp. An
@@ -469,8 +477,10 @@ Cores:
   ReadUnique only after sending Evict and receiving its Comp. While that Evict
   is open it answers forwards and SnpEvictOwner at once with SnpResp.
 - After a core reset of the home node the caches of the quadrant hold no line
-  homed here. The system resets or flushes them with the home node, because
-  the directory is lost.
+  homed here. The system resets or flushes them with the home node, and the
+  memory controller drops its speculative reads of lines homed here, because
+  the directory is lost and no MemGo or MemCancel comes for the transactions
+  that the reset dropped.
 
 Memory controller:
 
@@ -486,12 +496,11 @@ Memory controller:
 Mesh and system:
 
 - RSP in is a guaranteed sink. The mesh and memory deliver every message
-  within 2,048 cycles of sending it. A core reset lasts at least the 256-cycle
-  directory sweep and is not applied again before ``mesh_link_up`` has risen,
-  so no response outlives the eight values of the epoch.
-- A core does not reuse a transaction number for a read within 4,096 cycles of
-  its previous use, because the home can send MemCancel for a read served by
-  forward after the requester already has its data.
+  within 2,048 cycles of sending it. ``rst_n`` is low for at least one ``clk``
+  cycle and is not asserted again before ``mesh_link_up`` has risen.
+- A core does not reuse a transaction number for a read within 8,206 cycles of
+  the arrival of that read's data, because the home can send MemCancel for a
+  read served by forward after the requester already has its data.
 
 Ordering
 --------
@@ -525,19 +534,26 @@ The order between grants or snoops of different lines, and between slices, is
 free. The order of the snoops of one transaction is free. A register access and
 mesh traffic are not ordered: a counter read is a value from some cycle of the
 access. BIST must be started only with no transaction open, because it takes the
-link down and the directory is written invalid after it.
+link down and the directory is written invalid after it. ``mbist_done`` is
+sampled high 2,568 cycles after the edge that sampled ``mbist_start`` high,
+and ``mesh_link_up`` rises 259 cycles after ``mbist_done``.
 
 Resets
 ------
 
-Both resets are asserted together at power-up. The epoch is cleared only then,
-when both are low at once, and advances by one at the end of every core reset
-that the register-port reset does not accompany.
+Both resets are asserted together at power-up. Both resets low at once clear
+the epoch, as at power-up, so the system holds them low together only when no
+message to or from the block is in the mesh or in memory. The end of a core
+reset advances the epoch unless both were low at once during it.
 
 A core reset alone (``rst_n``) returns the core domain to idle and drops every
-open transaction. ``mesh_link_up`` falls, both sides clear their credits, the
-directory is lost and written invalid again, and the epoch advances. Responses
-sent before the reset carry the old epoch and are dropped. The register port
+open transaction. ``mesh_link_up`` falls within four cycles of ``rst_n``
+falling. Flits taken or sent until then belong to the dropped transactions.
+Both sides clear their credits, the directory is lost and written invalid
+again, and the epoch advances. Responses sent before the reset carry the old
+epoch and are dropped. The core reset returns every register of the core
+domain, at the top and in the slices, to its reset value (``CTRL.irq_enable``
+1, every other field 0), and drops a pending ``ECC_INJECT``. The register port
 holds an access that arrives during the reset until the core domain is back and
 then completes it.
 

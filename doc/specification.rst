@@ -122,8 +122,10 @@ A core keeps at most one request open per line and follows these rules.
 * Forwards and SnpEvictOwner reach only the recorded owner. A core whose
   ReadUnique or CleanUnique is open holds them until its data or Comp arrives,
   because such a snoop was ordered after its own request. A core with an open
-  WriteBack answers from its writeback buffer, and a core with an open Evict
-  or without data answers SnpResp at once.
+  WriteBack answers every snoop of that line from its writeback buffer, at
+  once except for SnpSharedFwd and SnpEvictOwner of a dirty line, which it
+  answers as a dirty owner does. A core with an open Evict or without data
+  answers SnpResp at once.
 * On SnpSharedFwd and SnpEvictOwner a dirty owner writes the line to memory
   and answers only after memory has acknowledged the write.
 * Read data granted shared that arrives after the core answered a SnpInvalid
@@ -136,7 +138,17 @@ A core keeps at most one request open per line and follows these rules.
 * A core reuses a transaction number for a read only after memory has retired
   the read that last used it. Because a read served by forward completes at the
   requester before the home sends MemCancel, the core cannot see this, and the
-  rule is met by time: a transaction number is not reused within 4,096 cycles.
+  rule is met by time: a transaction number is not reused for a read within
+  8,206 cycles of the arrival of that read's data. The figure covers four
+  messages that can follow the data and take up to 2,048 cycles each in the
+  mesh (for a dirty line the owner's memory write and its acknowledgment,
+  then the SnpRespFwded and the MemCancel), and the home's time from the
+  arrival of the SnpRespFwded at its RSP-in port to the sending of the
+  MemCancel. That time is at most 14 cycles when no other entry of the slice
+  waits for the grant picker, no other RSP-out flit of the block is ahead of
+  the MemCancel and RSP out has a credit. A wait behind other entries and
+  flits or for RSP-out credits adds to it, and the block sets no bound on
+  that wait.
 
 Obligations of the memory controller and the mesh
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,12 +159,15 @@ MemGo includes every write that memory acknowledged before the release
 arrived. WriteDone is sent only once the write is in memory.
 
 The mesh must deliver every message within 2,048 cycles (2.56 us) of sending.
-The epoch is 3 bits and advances at the end of every core reset. The system
-must not apply a core reset again before ``mesh_link_up`` has risen, so resets
-are at least the 256-cycle initialization sweep apart. The epoch then cannot
-return to a value within 8 x 256 = 2,048 cycles, and a response can never be
-taken for one of a later transaction. A 1-bit epoch would recur after two resets, which
-is 512 cycles and within the write latency of a busy memory controller.
+The epoch is 3 bits. Both resets (core and register port) low at once clear
+the epoch, as at power-up, so the system holds them low together only when no
+message to or from the block is in the mesh or in memory. The end of a core
+reset advances the epoch unless both were low at once during it. The system
+must not apply a core reset again before ``mesh_link_up`` has risen, so
+resets are at least the 256-cycle initialization sweep apart, and the epoch
+cannot return to a value within 8 x 256 = 2,048 cycles. A 1-bit epoch would
+recur after two resets, which is 512 cycles and within the write latency of a
+busy memory controller.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -283,7 +298,8 @@ Units
        two ``fakeregfile_32x46`` 1R1W macros
    * - snoop fan-out
      - ``hn_snoop``
-     - round-robin picker, one SNP flit a cycle
+     - round-robin picker over entries, all snoops of one entry before the
+       next, one SNP flit a cycle
    * - grant generation
      - ``hn_grant``
      - round-robin picker with a bypass from cycle 8
@@ -355,7 +371,7 @@ no others:
 * no pending entry is free apart from the one reserved for evictions,
 * it is a WriteBack and no hazard entry is free,
 * a request to the same set is in cycles 5 to 8,
-* the request in cycle 7 will write the head's bank in the next cycle.
+* the request in cycle 8 writes the head's bank.
 
 The cycle-4 match also checks the hazard table again, so a WriteBack that
 passes from the pending table to the hazard table leaves no window. A
@@ -370,13 +386,20 @@ Eviction and parking
 
 A read that misses in a full set picks a victim way in round-robin order among
 the ways whose line has no open entry. The victim is snooped from the reserved
-entry, with SnpEvict to a shared victim's snoop set or SnpEvictOwner to its
-owner.
+entry, with SnpEvict to every core of a shared victim's masks or
+SnpEvictOwner to its owner.
 One eviction is open per slice. A request that finds no victim, or the
 reserved entry busy, parks in its own entry. A parked request repeats its
 lookup through the pipeline when an eviction closes or when an entry of its
 set closes. The invalidation of the victim is written by such a pass, so the
 same-set stall covers it.
+
+Parked requests repeat their lookups in the round-robin order of their
+entries, each ahead of the request at the intake head. A new request to the
+same set can still reach cycle 4 before a parked request repeats its lookup,
+and it then takes a way freed by an eviction first. The wait of a parked
+request therefore has no bound while misses to its set keep arriving, and it
+ends once they stop.
 
 Initialization and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -91,7 +91,7 @@ unless the source column names another run. 1.1's are in brackets.
 | cell counts of 1.2 | slice hold cells at most 1,200; whole block at most 300,000 after routing; the class aims of `flow/cell_limits_1_2.toml` | 269; 274,109; two class aims missed | `make cell-counts` |
 | SLVT share of cells | at most 35%; 1.2 under 3% for the slice, the top and the block | slice 1.55%, whole block 1.42%, the top's own under 3% | `make checks` |
 | static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | sign-off: slice 0.269%; top 2.815% (VDD) at the slice pin nodes (`tool:` row). Own check at 1.25 times: slice 0.42%, top 1.68%, flat 1.94% | sign-off runs, `make check-ir` |
-| memory BIST | passes in simulation on the final netlist | passes on the top's netlist with eight copies of the slice's: `mbist_done` 1 and `mbist_fail` 0 after 8,374 cycles, neither unknown after reset | `make check-bist-netlist` |
+| memory BIST | passes in simulation on the final netlist | passes on the top's netlist with eight copies of the slice's: two runs of 2,568 and 2,566 cycles, and `mbist_done` 1 and `mbist_fail` 0 at the end, neither unknown in the 8,374 cycles that the BIST test simulates after reset | `make check-bist-netlist` |
 | outline | fixed at RTL freeze from 52% | 1.0's L of 248,193 um², unchanged; the synthesis fills 52.1%; bounding box 354,627 um² against the goal of 354,650 | `make check-outline`, sign-off goals |
 | mesh and register port budgets | 500 ps and 5 ns in and out | held by the constraints; sdc and slack pass at both levels, and the stand-alone constraints give the same slacks | sign-off runs, `make check-sdc` |
 | grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice, on the RTL and on the netlists | bench test=latency, `make check-bist-netlist` |
