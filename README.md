@@ -191,6 +191,18 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 ## Open work
 
+- Release 1.3 is not on this branch. Its RTL mends the directory's ECC
+  write-back (a repair pass writes back every damaged word) and the register
+  bridge's reset crossings (plain two-flop synchronizers of each domain's
+  synchronized reset), with bench tests that fail on 1.2's RTL, a memory-path
+  slack report and a 1.3 flow; all of it stands on branch `release-1.3`. Its
+  first build (`runs/release_1_3_trial.txt` there, commit 3481481) is not
+  signed off: the slice misses its area and power goals (5,134.2 um², 39.813
+  mW), the top fails crossings, three slew pins and its power goal, and the
+  SLVT, outline and cell-count checks fail.
+- The figures of paths to and from the memories rest on the kit's typical-only
+  memory views and are estimates; the README and integration notes do not yet
+  mark them as such.
 - `hn_slice_1_2:goals:power_mw`: the slice's power at the BIST peak is
   39.575 mW against 1.1's 39.5718. The clock tree and hold cells save
   0.16 mW, but the scan links, stitched by clock leaf, are 60% longer
