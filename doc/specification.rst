@@ -371,7 +371,8 @@ no others:
 * no pending entry is free apart from the one reserved for evictions,
 * it is a WriteBack and no hazard entry is free,
 * a request to the same set is in cycles 5 to 8,
-* the request in cycle 8 writes the head's bank.
+* the request in cycle 8 writes the head's bank,
+* a repair pass waits (section Initialization and errors).
 
 The cycle-4 match also checks the hazard table again, so a WriteBack that
 passes from the pending table to the hazard table leaves no window. A
@@ -412,8 +413,23 @@ by software around it.
 
 A single-bit error in an entry is corrected and the corrected entry is written
 back. An uncorrectable entry is logged (set, way, syndrome), raises
-``cfg_irq`` and is taken as invalid. The register port can flip one or two bits
-of the next directory word written.
+``cfg_irq``, is taken as invalid and is written back as invalid. The register
+port can flip one or two bits of the next directory word written.
+
+A lookup writes one macro word in cycle 8: the word of the entry that its
+request writes or, when the request writes nothing, the lowest word with a
+damaged entry. Every other damaged word of the set is written back by a repair
+pass. The lookup puts the set into a repair queue of four places, and the
+queued set then enters cycle 4 ahead of parked requests and the intake head,
+which are held while the queue is not empty. A repair pass reads the set again
+and writes its lowest damaged word in cycle 8, which holds that bank like any
+other write, and queues the set again while damaged words remain. It takes no
+action and opens no entry. Four places are enough because new requests enter
+only while the queue is empty, and at most four lookups (cycles 4 to 7) can
+then queue a set. ``ECC_CORR_COUNT`` and the uncorrectable count take each
+damaged entry once, in the pass that writes its word back. Every pass that
+finds an uncorrectable entry offers its lowest one to ``ECC_LOG``, which keeps
+the first until ``ECC_STATUS`` is cleared.
 
 Peak occupancy
 ~~~~~~~~~~~~~~

@@ -122,6 +122,7 @@ module hn_dir_pipe
 
   // pipeline stages
   logic        s5_valid;
+  logic        s5_repair;
   logic        s5_evict_pass;
   logic [2:0]  s5_op;
   logic [5:0]  s5_src;
@@ -132,6 +133,7 @@ module hn_dir_pipe
   logic [31:0] s5_bank_copy;
 
   logic        s6_valid;
+  logic        s6_repair;
   logic        s6_evict_pass;
   logic [2:0]  s6_op;
   logic [5:0]  s6_src;
@@ -145,6 +147,7 @@ module hn_dir_pipe
   logic [7:0][7:0]  s6_tag_column;
 
   logic        s7_valid;
+  logic        s7_repair;
   logic        s7_evict_pass;
   logic [2:0]  s7_op;
   logic [5:0]  s7_src;
@@ -188,11 +191,16 @@ module hn_dir_pipe
   logic        head_bank_busy;
   logic        replay_bank_busy;
   logic        head_is_writeback;
+  logic        repair_waiting;
+  logic [8:0]  repair_set;
+  logic        repair_set_busy;
+  logic        repair_bank_busy;
+  logic        go_repair;
   logic        go_replay;
   logic        go_request;
   logic        go;
 
-  assign candidate_address = replay_valid ? replay_address : head_flit[62:17];
+  assign candidate_address = repair_waiting ? {37'd0, repair_set} : replay_valid ? replay_address : head_flit[62:17];
   assign candidate_set = candidate_address[8:0];
   assign lookup_address = head_flit[62:17];
   assign head_is_writeback = (head_flit[2:0] == REQ_WRITE_BACK);
@@ -212,13 +220,21 @@ module hn_dir_pipe
                          | (s7_valid & (s7_address[8:0] == replay_set))
                          | (s8_valid & (s8_set == replay_set));
 
+  assign repair_set_busy = (s5_valid & (s5_address[8:0] == repair_set))
+                         | (s6_valid & (s6_address[8:0] == repair_set))
+                         | (s7_valid & (s7_address[8:0] == repair_set))
+                         | (s8_valid & (s8_set == repair_set));
+
   // the word written now shares the single port with the lookup
   assign head_bank_busy = s8_write & (s8_macro[2] == head_set[0]);
   assign replay_bank_busy = s8_write & (s8_macro[2] == replay_set[0]);
+  assign repair_bank_busy = s8_write & (s8_macro[2] == repair_set[0]);
 
-  assign go_replay = replay_valid & ready & ~replay_set_busy & ~replay_bank_busy;
-  assign go_request = ~replay_valid & head_valid & ready & ~head_set_busy & ~head_bank_busy & ~lookup_match & ~head_hazard & ~table_full & ~(head_is_writeback & hazard_full);
-  assign go = go_replay | go_request;
+  // a waiting repair pass goes first and holds replays and the head
+  assign go_repair = repair_waiting & ready & ~repair_set_busy & ~repair_bank_busy;
+  assign go_replay = ~repair_waiting & replay_valid & ready & ~replay_set_busy & ~replay_bank_busy;
+  assign go_request = ~repair_waiting & ~replay_valid & head_valid & ready & ~head_set_busy & ~head_bank_busy & ~lookup_match & ~head_hazard & ~table_full & ~(head_is_writeback & hazard_full);
+  assign go = go_repair | go_replay | go_request;
 
   assign head_pop = go_request;
   assign replay_accept = go_replay;
@@ -231,8 +247,10 @@ module hn_dir_pipe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s5_valid <= 1'b0;
+      s5_repair <= 1'b0;
     end else begin
       s5_valid <= go;
+      s5_repair <= go_repair;
     end
   end
 
@@ -337,8 +355,10 @@ module hn_dir_pipe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s6_valid <= 1'b0;
+      s6_repair <= 1'b0;
     end else begin
       s6_valid <= s5_valid;
+      s6_repair <= s5_repair;
     end
   end
 
@@ -522,12 +542,15 @@ module hn_dir_pipe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s7_valid <= 1'b0;
+      s7_repair <= 1'b0;
     end else begin
       s7_valid <= s6_valid;
+      s7_repair <= s6_repair;
     end
   end
 
-  // cycle 7: action
+  // cycle 7: action, which a repair pass leaves out
+  logic        act;
   logic        hit;
   logic [2:0]  hit_way;
   logic [7:0]  hit_cluster;
@@ -550,6 +573,7 @@ module hn_dir_pipe
   logic [7:0]  victim_cluster;
   logic [7:0]  victim_position;
 
+  assign act = s7_valid & ~s7_repair;
   assign hit = s7_hit;
   assign hit_way = s7_primary_way;
   assign free_found = s7_free_found;
@@ -714,7 +738,7 @@ module hn_dir_pipe
     end
   end
 
-  assign bypass_valid = s7_valid & grant_now;
+  assign bypass_valid = act & grant_now;
   assign bypass_op = grant_op;
   assign bypass_target = s7_src;
   assign bypass_txn = s7_txn;
@@ -724,7 +748,7 @@ module hn_dir_pipe
   assign park_set = s7_address[8:0];
 
   // pending-table update
-  assign decide_valid = s7_valid;
+  assign decide_valid = act;
   assign decide_entry = s7_entry;
   assign decide_set = s7_address[8:0];
   assign decide_close = close_now | (grant_now & bypass_allowed);
@@ -761,7 +785,7 @@ module hn_dir_pipe
   };
 
   // eviction from the reserved entry
-  assign evict_start = s7_valid & evict_go;
+  assign evict_start = act & evict_go;
   assign evict_address = {victim_tag, slice_id ^ victim_tag[2:0] ^ victim_tag[5:3], s7_address[8:0]};
   assign evict_way = victim_way;
   assign evict_cluster_mask = victim_cluster;
@@ -778,8 +802,8 @@ module hn_dir_pipe
   end
 
   // writeback hazard
-  assign hazard_live = s7_valid & ~s7_evict_pass & (s7_op == REQ_WRITE_BACK) & owner_is_requester;
-  assign hazard_release = s7_valid & ~s7_evict_pass & (s7_op == REQ_WRITE_BACK) & ~owner_is_requester;
+  assign hazard_live = act & ~s7_evict_pass & (s7_op == REQ_WRITE_BACK) & owner_is_requester;
+  assign hazard_release = act & ~s7_evict_pass & (s7_op == REQ_WRITE_BACK) & ~owner_is_requester;
   assign hazard_decided_entry = s7_hazard;
 
   // new entry and the word of cycle 8
@@ -790,9 +814,12 @@ module hn_dir_pipe
   logic [7:0]   new_check;
   logic [63:0]  inject_mask;
   logic [63:0]  new_code;
+  logic         entry_write;
   logic         write_word;
   logic [1:0]   word_pair;
   logic [127:0] word_value;
+  logic [7:0]   word_ways;
+  logic [7:0]   damaged_ways;
 
   assign new_data = {4'd0, new_cluster, new_position, new_state, s7_address[45:12]};
 
@@ -825,11 +852,15 @@ module hn_dir_pipe
   assign repair_pair = {writeback_code[{s7_repair_way[2:1], 1'b1}], writeback_code[{s7_repair_way[2:1], 1'b0}]};
 
   // a word with a corrected or an uncorrectable entry is rewritten even when the action
-  // changes nothing, the uncorrectable entry as invalid, so that it is logged once
+  // changes nothing, the uncorrectable entry as invalid. Damaged words left over
+  // wait for a repair pass of the set.
+  assign entry_write = act & write_entry;
+
   always_comb begin
-    word_pair = write_entry ? target_way[2:1] : s7_repair_way[2:1];
-    write_word = s7_valid & (write_entry | s7_repair_any);
-    if (!write_entry) begin
+    word_pair = entry_write ? target_way[2:1] : s7_repair_way[2:1];
+    write_word = entry_write | (s7_valid & s7_repair_any);
+    word_ways = write_word ? (8'b11 << {word_pair, 1'b0}) : 8'd0;
+    if (!entry_write) begin
       word_value = repair_pair;
     end else if (target_way[0]) begin
       word_value = {new_code, primary_pair[63:0]};
@@ -838,7 +869,59 @@ module hn_dir_pipe
     end
   end
 
-  assign inject_used = s7_valid & write_entry & (inject_control[0] | inject_control[1]);
+  assign inject_used = entry_write & (inject_control[0] | inject_control[1]);
+
+  // repair queue, four places: a lookup from each of cycles 4 to 7 can leave a set behind
+  logic [3:0]      repair_valid;
+  logic [3:0][8:0] repair_sets;
+  logic            repair_push;
+  logic [3:0]      repair_free_first;
+  logic [3:0]      repair_taken_first;
+
+  assign damaged_ways = s7_corrected | s7_uncorrectable;
+  assign repair_push = s7_valid & |(damaged_ways & ~word_ways);
+
+  always_comb begin
+    for (int place = 0; place < 4; place++) begin
+      repair_free_first[place] = ~repair_valid[place];
+      repair_taken_first[place] = repair_valid[place];
+      for (int lower = 0; lower < place; lower++) begin
+        repair_free_first[place] = repair_free_first[place] & repair_valid[lower];
+        repair_taken_first[place] = repair_taken_first[place] & ~repair_valid[lower];
+      end
+    end
+  end
+
+  always_comb begin
+    repair_waiting = |repair_valid;
+    repair_set = '0;
+    for (int place = 0; place < 4; place++) begin
+      repair_set = repair_set | ({9{repair_taken_first[place]}} & repair_sets[place]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init_active) begin
+      repair_valid <= '0;
+    end else begin
+      repair_valid <= (repair_valid & ~({4{go_repair}} & repair_taken_first)) | ({4{repair_push}} & repair_free_first);
+    end
+  end
+
+  logic repair_clk;
+
+  hn_clock_gate u_repair_gate (
+    .clk        (clk),
+    .enable     (repair_push),
+    .test_enable(test_enable),
+    .gated_clk  (repair_clk)
+  );
+
+  always_ff @(posedge repair_clk) begin
+    for (int place = 0; place < 4; place++) begin
+      if (repair_free_first[place]) repair_sets[place] <= s7_address[8:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -868,8 +951,8 @@ module hn_dir_pipe
 
   // error reporting
   assign ecc_valid = s7_valid;
-  assign ecc_corrected_count = count_ones(s7_corrected);
-  assign ecc_uncorrectable_count = count_ones(s7_uncorrectable);
+  assign ecc_corrected_count = count_ones(s7_corrected & word_ways);
+  assign ecc_uncorrectable_count = count_ones(s7_uncorrectable & word_ways);
   assign ecc_log_valid = s7_valid & s7_log_valid;
   assign ecc_log_set = s7_address[8:0];
   assign ecc_log_way = s7_log_way;
