@@ -5,21 +5,12 @@ SHELL := /bin/bash
 BUILD := build
 LEVELS := hn_slice mastic_hn
 
-# The checkout builds release 1.2 from the mainline sources. Releases 1.0 and
-# 1.1 build in folders of their own under it (eco/eco.mk), each through a
-# second make that sets RELEASE and BUILD.
-RELEASE := 1.2
-CONFIG_SUFFIX_1.0 :=
-CONFIG_SUFFIX_1.1 := _1_1
-CONFIG_SUFFIX_1.2 := _1_2
+# The checkout builds release 1.3 from the mainline sources. The builds of
+# earlier releases run at the commits that the README names.
+RELEASE := 1.3
+CONFIG_SUFFIX_1.3 := _1_3
 SIGNOFF_CONFIG_SUFFIX := $(CONFIG_SUFFIX_$(RELEASE))
 export FLOW_RELEASE := $(RELEASE)
-
-# release 1.0's sources, a copy that eco/eco.mk writes
-ifeq ($(RELEASE),1.0)
-SOURCES_DIR := $(BUILD)/src
-RELEASE_SOURCES := $(SOURCES_DIR)/reverted
-endif
 
 .PHONY: all ci lock bench early signoff model clean
 all: place-hn_slice
@@ -43,8 +34,6 @@ $(BUILD)/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro
 
 .PHONY: macro-views
 macro-views: $(MACRO_VIEWS)
-
-include eco/eco.mk
 
 # sign-off command, one output folder per call
 lock:
@@ -73,8 +62,7 @@ ci:
 # own checks and the hand-off, which takes the checks' results. Each step runs
 # even after another has failed. SIGNOFF_FLAGS=--record writes the figures to
 # runs/signoff.csv in place of comparing them. make signoff builds and signs off
-# release 1.2; make signoff-1.0 and make signoff-1.1 do the same for the earlier
-# releases in their own build folders.
+# release 1.3.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-hn_slice signoff-mastic_hn check-sdc checks activity flat-timing flat-boundary check-ir \
   check-outline cell-counts
@@ -83,7 +71,7 @@ signoff-release: gds-hn_slice views-hn_slice gds-mastic_hn $(MACRO_VIEWS)
 	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) || status=1; \
 	$(MAKE) --no-print-directory handoff-build || status=1; exit $$status
 
-ifeq ($(RELEASE),1.2)
+ifeq ($(RELEASE),1.3)
 .PHONY: handoff
 signoff: signoff-release
 handoff: handoff-build
@@ -114,7 +102,7 @@ power-workload-mastic_hn: $(MACRO_VIEWS) $(RELEASE_SOURCES)
 
 # cells of both levels by stage and by what the layout flow added, held to the
 # release's limits where it has them (CELL_LIMITS, scripts/checks.mk)
-CELL_CLASSES_1.2 := $(foreach level,$(LEVELS),$(CHECKS)/classes/$(level).csv)
+CELL_CLASSES_1.3 := $(foreach level,$(LEVELS),$(CHECKS)/classes/$(level).csv)
 CELL_CLASSES ?= $(CELL_CLASSES_$(RELEASE))
 .PHONY: cell-counts cell-counts-selftest check-slvt-selftest cell-classes
 cell-counts: $(CELL_LIMITS) $(CELL_CLASSES)
@@ -122,7 +110,7 @@ cell-counts: $(CELL_LIMITS) $(CELL_CLASSES)
 	  $(CELL_LIMITS:%=--limits %) $(CELL_CLASSES:%=--classes %) --out $(BUILD)/cell_counts.txt
 
 # each added cell of a routed level with the class of endpoint that it serves
-cell-classes: $(CELL_CLASSES_1.2)
+cell-classes: $(CELL_CLASSES_1.3)
 
 $(CHECKS)/classes/%.csv: $(BUILD)/%/final/final.done scripts/buffer_causes.tcl scripts/buffer_classes.tcl
 	@rm -rf $(@D)/$* && mkdir -p $(@D)/$*
@@ -131,19 +119,20 @@ $(CHECKS)/classes/%.csv: $(BUILD)/%/final/final.done scripts/buffer_causes.tcl s
 	  $(PNR) -exit scripts/buffer_causes.tcl > $(@D)/$*/causes.log 2>&1 || { tail -20 $(@D)/$*/causes.log; exit 1; }
 	mv $@.part $@
 
-# the count must fail on release 1.1's routed layouts against 1.2's limits, and
+# the count must fail on release 1.1's routed layouts against 1.3's limits (the build of
+# release 1.1 at the commit that the README names), and
 # on damaged layouts and limits
 CELL_SELFTEST_BUILD ?= $(BUILD)/r1_1
 CELL_SELFTEST_PLACED ?= $(BUILD)/r1_0
-cell-counts-selftest: $(CELL_LIMITS_1.2)
+cell-counts-selftest: $(CELL_LIMITS_1.3)
 	scripts/cell_counts_selftest.sh $(BUILD)/checks/cell-counts-selftest $(CELL_SELFTEST_BUILD) $(CELL_SELFTEST_PLACED) \
-	  $(CELL_LIMITS_1.2)
+	  $(CELL_LIMITS_1.3)
 
-# the SLVT check must fail on a share over 1.2's limit; SLVT_SELFTEST_NETLISTS,
+# the SLVT check must fail on a share over 1.3's limit; SLVT_SELFTEST_NETLISTS,
 # release 1.1's slice and top netlists, adds the top's own share as a real case
 SLVT_SELFTEST_NETLISTS ?=
-check-slvt-selftest: $(CELL_LIMITS_1.2)
-	scripts/vt_share_selftest.sh $(BUILD)/checks/slvt-selftest $(CELL_LIMITS_1.2) $(SLVT_SELFTEST_NETLISTS)
+check-slvt-selftest: $(CELL_LIMITS_1.3)
+	scripts/vt_share_selftest.sh $(BUILD)/checks/slvt-selftest $(CELL_LIMITS_1.3) $(SLVT_SELFTEST_NETLISTS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -75,6 +75,11 @@ if {$top_level} {
 file delete $reports/4_route_drc.rpt
 detailed_route -output_drc $reports/4_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 if {$routed_hold_margin ne ""} {
+  # port budgets follow the clock arrivals of the routed tree
+  if {$constraints_on_routes} {
+    read_constraints_after_tree
+    unset_case_analysis [get_ports scan_en]
+  }
   repair_on_routes $routed_hold_margin $route_setup_margin $repair_design_options
 }
 if {[llength [info procs mend_routing]]} {

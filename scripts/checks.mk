@@ -48,7 +48,7 @@ check-scan-hn_slice check-scan-mastic_hn: check-scan-%: $(CELL_MODELS)
 	    --work $(CHECKS)/scan-$*,$(CHECKS)/scan-$*/result.txt)
 
 # the release's own cell and SLVT limits, where it has them
-CELL_LIMITS_1.2 := flow/cell_limits_1_2.toml
+CELL_LIMITS_1.3 := flow/cell_limits_1_3.toml
 CELL_LIMITS := $(CELL_LIMITS_$(RELEASE))
 
 # SLVT share of cells. The release's own limit holds for the routed layouts;

@@ -67,7 +67,6 @@ step own-checks make checks
 step own-checks-fail make check-selftest
 step bist-check-fails make check-bist-netlist-selftest
 step slvt-check-fails make check-slvt-selftest
-step source-1.0 make source-1.0
 finish bench-mastic_hn
 finish bench-hn_slice
 

@@ -90,6 +90,7 @@ set route_adjustment 0.0
 set route_setup_margin 20
 set route_recover_margin {}
 set routed_hold_margin {}
+set constraints_on_routes 0
 set repair_design_options {}
 set route_time_limit 2400
 
@@ -99,7 +100,10 @@ foreach vt {R L SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
 
-# release 1.2 changes some of the settings above
-if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.2"} {
+# releases 1.2 and 1.3 change some of the settings above
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) in {1.2 1.3}} {
   source [file join [file dirname [info script]] settings_1_2.tcl]
+}
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.3" && [file exists [file join [file dirname [info script]] settings_1_3.tcl]]} {
+  source [file join [file dirname [info script]] settings_1_3.tcl]
 }
