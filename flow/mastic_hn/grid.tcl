@@ -4,7 +4,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails in the spine and channels, M7 to M9 over the whole L. M8 and M9
-# carry no signal, so their straps stand at a quarter of the bump pitch.
+# carry no signal, so their straps stand at a fifth of the bump pitch.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
