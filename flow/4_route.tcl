@@ -37,7 +37,7 @@ puts "global route: $global"
 
 # repair on global routes, then route the changed nets again
 repair_design {*}$repair_design_options
-repair_timing -setup -setup_margin $route_setup_margin -sequence $cts_setup_moves
+repair_timing -setup -setup_margin $route_setup_margin -sequence $cts_setup_moves {*}$route_setup_options
 if {$route_recover_margin ne ""} {
   repair_timing -recover_power 100 -setup_margin $route_recover_margin
   # the recovery takes buffers out, port buffers among them, and slows edges

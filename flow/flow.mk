@@ -1,7 +1,7 @@
 # layout flow, included after tools/tools.mk, which gives PNR and PNR_THREADS
 
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-FLOW_SCRIPTS := flow/load.tcl flow/scan.tcl flow/checks.tcl $(PNR_STAGE_HOOK)
+FLOW_SCRIPTS := flow/load.tcl flow/scan.tcl flow/checks.tcl $(PNR_STAGE_HOOK_FILES)
 OPENROAD ?= openroad
 CONVERT ?= convert
 

@@ -87,6 +87,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 
 # routing
 set route_adjustment 0.0
+set route_setup_options {}
 set route_setup_margin 20
 set route_recover_margin {}
 set routed_hold_margin {}
