@@ -64,8 +64,10 @@ PNR_WIRING_HOOK = tools/wiring_check.tcl
 # hook of each layout stage of a release, after the design is loaded: the
 # router's own repair options
 PNR_STAGE_HOOK_1.2 = tools/repair_1_2.tcl
-PNR_STAGE_HOOK_1.3 = tools/repair_1_2.tcl
+PNR_STAGE_HOOK_1.3 = tools/repair_1_3.tcl
+PNR_STAGE_HOOK_FILES_1.3 = tools/repair_1_2.tcl tools/repair_1_3.tcl
 PNR_STAGE_HOOK = $(PNR_STAGE_HOOK_$(RELEASE))
+PNR_STAGE_HOOK_FILES = $(or $(PNR_STAGE_HOOK_FILES_$(RELEASE)),$(PNR_STAGE_HOOK))
 
 # one bench run on the RTL outside sign-off: make sim-bench TEST=workload [PT_DEPTH=24].
 # Sign-off lets the bench override no parameter, so PT_DEPTH reaches the eight
