@@ -1,9 +1,10 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/signoff_liberty.tcl
+source $::env(FLOW_DIR)/memory_slacks.tcl
 set corner $::env(FLOW_CORNER)
 set spef $::env(FLOW_SPEF)
-file delete $out/figures $out/ports.tsv
+file delete $out/figures $out/ports.tsv $out/memories.tsv
 
 # inputs
 foreach path [list $::env(FLOW_NETLIST) $spef $::env(FLOW_SDC)] {
@@ -42,6 +43,26 @@ if {[info commands ::at_mean_arrival] ne "" || [info commands ::mean_clock_arriv
 }
 
 source $::env(FLOW_DIR)/port_slacks.tcl
+
+# Worst slack of the paths to and from the memories, into memories.tsv, at the
+# levels that hold them (FLOW_MEMORY_PATHS, flow/top.mk). The top's memories
+# sit inside the slice's models, which carry only the slice's ports.
+set memory_level [expr {[info exists ::env(FLOW_MEMORY_PATHS)] ? $::env(FLOW_MEMORY_PATHS) : ""}]
+if {$memory_level eq "1"} {
+  memory_slacks $out/memories.tsv $level $::env(FLOW_MODE) $corner
+} elseif {$memory_level ne "0"} {
+  fail memory_paths "FLOW_MEMORY_PATHS is '$memory_level', not 1 or 0 (flow/top.mk sets it)"
+} else {
+  set held 0
+  foreach macro $memory_macros {
+    incr held [llength [get_cells -quiet -hierarchical -filter "ref_name == $macro"]]
+  }
+  if {$held > 0} {
+    fail memory_paths "$level holds $held memories, but FLOW_MEMORY_PATHS is 0"
+  } else {
+    pass memory_paths "$level holds no memory of its own"
+  }
+}
 
 set channel [open $out/figures w]
 puts $channel "level $level"

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/memory_slacks.tcl
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
 set block $::env(FLOW_BLOCK)
@@ -8,7 +9,7 @@ set block_netlist $::env(FLOW_BLOCK_NETLIST)
 set block_spef $::env(FLOW_BLOCK_SPEF)
 set figures_file $out/figures
 set timing_report $out/timing.rpt
-file delete $figures_file $timing_report $out/clocks.rpt $out/unannotated.rpt $out/boundary.tsv $out/ports.tsv
+file delete $figures_file $timing_report $out/clocks.rpt $out/unannotated.rpt $out/boundary.tsv $out/ports.tsv $out/memories.tsv
 
 # inputs
 foreach path [list $::env(FLOW_NETLIST) $top_spef $block_netlist $block_spef $::env(FLOW_SDC)] {
@@ -248,6 +249,9 @@ foreach copy $copies {
 close $channel
 file rename -force $out/boundary.tsv.part $out/boundary.tsv
 source $::env(FLOW_DIR)/port_slacks.tcl
+
+# worst slack of the paths to and from the memories of every copy, into memories.tsv
+memory_slacks $out/memories.tsv flat $mode $corner
 
 # report
 set channel [open $timing_report w]

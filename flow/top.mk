@@ -28,6 +28,11 @@ STANDALONE_SCRIPTS := flow/load.tcl flow/checks.tcl flow/port_slacks.tcl flow/si
 STANDALONE_SESSIONS := $(foreach level,$(STANDALONE_LEVELS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),$(level)/$(mode)_$(corner))))
 STANDALONE_SDC := $(STANDALONE_SESSIONS:%=$(STANDALONE)/%.sdc)
 CHECK_SDC_OUT ?= $(STANDALONE)
+# levels whose check-sdc sessions time the paths to and from their memories
+# (flow/memory_slacks.tcl); the top's memories are inside the slice's models
+MEMORY_LEVELS := hn_slice
+MEMORY_CORNERS := SS FF
+MEMORY_SESSIONS = $(filter $(MEMORY_LEVELS:%=%/%),$(STANDALONE_SESSIONS))
 
 sdc_level = $(firstword $(subst /, ,$(1)))
 sdc_mode = $(firstword $(subst _, ,$(lastword $(subst /, ,$(1)))))
@@ -40,7 +45,8 @@ FLOW_MODE=$(call sdc_mode,$(1)) FLOW_CORNER=$(call sdc_corner,$(1)) \
 FLOW_NETLIST=$(BUILD)/$(call sdc_level,$(1))/final/final.v FLOW_SPEF=$(call signoff_spef,$(1)) \
 FLOW_DEF=$(BUILD)/$(call sdc_level,$(1))/final/final.def FLOW_SIGNOFF_REPORT=$(BUILD)/signoff/$(call sdc_level,$(1))/report.json \
 FLOW_LIBERTY_COPIES=$(BUILD)/signoff/$(call sdc_level,$(1))/liberty \
-FLOW_EXTRA_LEF=$(EXTRA_LEF_$(call sdc_level,$(1))) FLOW_EXTRA_LIB=$(EXTRA_LIB_$(call sdc_level,$(1))) PNR_THREADS=1
+FLOW_EXTRA_LEF=$(EXTRA_LEF_$(call sdc_level,$(1))) FLOW_EXTRA_LIB=$(EXTRA_LIB_$(call sdc_level,$(1))) PNR_THREADS=1 \
+FLOW_MEMORY_PATHS=$(if $(filter $(call sdc_level,$(1)),$(MEMORY_LEVELS)),1,0)
 endef
 
 # sdc_session SESSION,SCRIPT,FOLDER,VARIABLES: one session of the open timer.
@@ -80,12 +86,20 @@ $(STANDALONE_SESSIONS:%=check-sdc-session-%): check-sdc-session-%:
 	$(call sdc_session,$*,flow/check_sdc.tcl,$(CHECK_SDC_OUT)/$(call sdc_level,$*)/check_$(notdir $*),\
 	  FLOW_SDC=$(or $(CHECK_SDC_FILE),$(STANDALONE)/$*.sdc))
 
-# every session runs, then the table judges them all
+# every session runs, then the table judges them all; the memory paths table
+# follows it in the summary
 check-sdc: standalone-sdc
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(STANDALONE_JOBS) $(STANDALONE_SESSIONS:%=check-sdc-session-%) || status=$$?; \
 	python3 scripts/sdc_summary.py $(STANDALONE) $(BUILD)/signoff $(STANDALONE_SESSIONS) --checks $(CHECK_SDC_OUT) --out $(CHECK_SDC_OUT)/summary.txt || status=1; \
+	python3 scripts/memory_paths.py $(foreach session,$(MEMORY_SESSIONS),$(CHECK_SDC_OUT)/$(call sdc_level,$(session))/check_$(notdir $(session))/memories.tsv) \
+	  --levels $(MEMORY_LEVELS) --corners $(MEMORY_CORNERS) --out $(CHECK_SDC_OUT)/summary.txt --append || status=1; \
 	exit $$status
+
+# the memory paths table must refuse a missing file, an unparsed line and a missing corner or level
+.PHONY: memory-paths-selftest
+memory-paths-selftest:
+	PYTHONDONTWRITEBYTECODE=1 scripts/memory_paths_selftest.sh $(BUILD)/memory-paths-selftest
 
 # must refuse a file with one port reference removed and one that sources sdc.tcl
 check-sdc-selftest: $(STANDALONE)/mastic_hn/func_SS.sdc

@@ -76,12 +76,15 @@ flat-boundary: flat-inputs $(foreach session,$(FLAT_SESSIONS),$(STANDALONE)/mast
 	python3 scripts/boundary_compare.py $(FLAT_OUT) $(FLAT_SESSIONS) --out $(FLAT_OUT)/boundary.txt || status=1; \
 	exit $$status
 
-# every session runs, then the table judges them all
+# every session runs, then the table judges them all; the memory paths table
+# of the whole block follows it in the summary
 flat-timing: flat-inputs
 	@rm -f $(FLAT_OUT)/summary.txt
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) $(FLAT_SESSIONS:%=flat-session-%) || status=$$?; \
 	python3 scripts/flat_summary.py $(FLAT_OUT) $(FLAT_SESSIONS) --out $(FLAT_OUT)/summary.txt || status=1; \
+	python3 scripts/memory_paths.py $(FLAT_SESSIONS:%=$(FLAT_OUT)/%/memories.tsv) --levels flat --corners $(FLAT_CORNERS) \
+	  --out $(FLAT_OUT)/summary.txt --append || status=1; \
 	exit $$status
 
 # must refuse a cut clock period, missing inputs, a session out of time and damaged outputs
