@@ -317,3 +317,74 @@ Pin by pin, the model slack is above the flat slack through the same pin at
 one pin of release 1.2, ``u_slice4/scan_out[0]`` in hold at SS, by 0.1 ps
 (+351.9 ps with the views, +351.8 ps flat); at every other of the 2,459 pins
 of the eight copies, in every mode and corner, it is not.
+
+Memory paths
+------------
+
+Each slice holds ten memories, eight ``fakeram_256x128`` directory arrays and
+two ``fakeregfile_32x46`` payload arrays, 80 in the block. The kit has one
+Liberty view of each, a typical one. The layout flow reads it at the slow and
+the fast corner, and the sign-off configurations give the same file as the
+slow, typical and fast view (``build/macros/``, the kit's view without its
+energy tables). The slice's constraints (``constraints/hn_slice/common.sdc``)
+and flat timing give the memories a 10% derate, 0.90 early and 1.10 late, on
+their cell delays. It widens their clock-to-output delay, 218 ps in the view,
+but not the setup and hold requirements of their inputs, 50 ps each in the
+view, which every timer takes unchanged at every corner.
+
+Every setup and hold slack of a path that starts or ends at a memory therefore
+rests on the kit's typical memory view, with that derate, and is an estimate:
+in the sign-off runs, in ``make check-sdc`` and ``make flat-timing``, and in
+the setup and hold rows of the README's targets table wherever the worst path
+starts or ends at a memory. The table below is to be checked again once real
+SS and FF views of the memories exist.
+
+The figures come from ``make check-sdc`` for the slice and from
+``make flat-timing`` for the whole block. In each session of both,
+``flow/memory_slacks.tcl`` writes ``memories.tsv`` beside the session's other
+outputs: the worst setup and hold slack of the paths that end at a memory's
+non-clock input (data, address, enables) and of those that start at a memory,
+with the pin and the path's other end. ``scripts/memory_paths.py`` takes the
+worst over the modes func, shift and mbist and appends the "memory paths" table
+to each summary (``build/standalone/summary.txt``, ``build/flat/summary.txt``).
+It fails on a missing file, an unparsed line and a missing level or corner,
+and ``make memory-paths-selftest`` shows that it does. The top's own
+stand-alone sessions hold no memory: they see the slice through its Liberty
+models, which carry only its ports, so the top's paths to and from memories are
+the flat ones.
+
+.. list-table:: Worst slack of paths to and from the memories, in ps, estimates
+   :header-rows: 1
+
+   * - level
+     - corner
+     - to a memory, setup
+     - to a memory, hold
+     - from a memory, setup
+     - from a memory, hold
+   * - hn_slice (``make check-sdc``)
+     - SS
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+   * - hn_slice (``make check-sdc``)
+     - FF
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+   * - whole block, flat (``make flat-timing``)
+     - SS
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+   * - whole block, flat (``make flat-timing``)
+     - FF
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+
+The figures are to come from the next release build.

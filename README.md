@@ -83,8 +83,8 @@ unless the source column names another run. 1.1's are in brackets.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | slack >= 0; 1.2 at least +25 ps | slice +50.0 ps (+44.7), top +154.7 ps (+150.8), flat +86.0 ps (+78.6) | sign-off runs, `make flat-timing` |
-| hold at SS and FF | slack >= 0 | slice +2.7 ps (+4.18), top +7.5 ps (+3.36), flat +3.5 ps at FF (+5.1) | as above |
+| setup, every mode, SS with 5% OCV | slack >= 0; 1.2 at least +25 ps | slice +50.0 ps (+44.7), top +154.7 ps (+150.8), flat +86.0 ps (+78.6); estimate where a path starts or ends at a memory: typical-only memory view ([Memory paths](doc/integration.rst)) | sign-off runs, `make flat-timing` |
+| hold at SS and FF | slack >= 0 | slice +2.7 ps (+4.18), top +7.5 ps (+3.36), flat +3.5 ps at FF (+5.1); estimate where a path starts or ends at a memory: typical-only memory view ([Memory paths](doc/integration.rst)) | as above |
 | area of 1.2 | slice at most 5,070 um², top at most 5,690 um² | slice 5,044.5 (5,340.57), top 5,083.9 (5,994.3) | sign-off goals |
 | power at the BIST peak | 1.2 not above 1.1 | slice 39.575 mW (39.5718), missed; top 332.18 mW (332.99) | sign-off goals |
 | power at the workload, less the memories' fixed power | 1.2 not above 1.1 | slice 5.219 mW (5.341), top 56.66 mW (58.36) | `make power-workload`, `runs/release_1_2.rst` |
@@ -157,7 +157,8 @@ The self-tests of the checks that need routed layouts are
 `make cell-counts-selftest` (on 1.1's layouts against 1.2's limits) and
 `make check-top-kept-selftest`.
 Other targets: `make eco-picture` (`doc/images/hn_slice_eco.png`), `make gds-LEVEL`,
-`make picture-route-LEVEL`, `make outline`, `make sim-bench TEST=NAME`
+`make picture-route-LEVEL`, `make outline`, `make memory-paths-selftest`
+(the memory paths table refusing bad inputs), `make sim-bench TEST=NAME`
 (one bench run, with `PT_DEPTH=N` for a trial depth), `make slice-feeds`
 (the slice's IR feed points, committed in `signoff/hn_slice.feeds.toml`) and
 `make model` (protocol models; needs Debian's rumur). The layout stages run at
@@ -201,8 +202,11 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   mW), the top fails crossings, three slew pins and its power goal, and the
   SLVT, outline and cell-count checks fail.
 - The figures of paths to and from the memories rest on the kit's typical-only
-  memory views and are estimates; the README and integration notes do not yet
-  mark them as such.
+  memory views and are estimates. The setup and hold rows of the targets table
+  say so, and `doc/integration.rst` (Memory paths) holds their table, with
+  each figure TBD until the next release build runs `make check-sdc` and
+  `make flat-timing`; it is to be checked again once real SS and FF memory
+  views exist.
 - `hn_slice_1_2:goals:power_mw`: the slice's power at the BIST peak is
   39.575 mW against 1.1's 39.5718. The clock tree and hold cells save
   0.16 mW, but the scan links, stitched by clock leaf, are 60% longer
