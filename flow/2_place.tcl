@@ -7,6 +7,9 @@ load_stage 1_floorplan
 source_stage_hook
 set_wire_values
 set_routing_layers -signal M2-$max_signal_layer
+if {$placement_register_latency ne ""} {
+  set_clock_latency $placement_register_latency [all_registers -clock_pins]
+}
 set_dont_use $dont_use_cells
 set reports $out/reports
 file mkdir $reports
@@ -17,6 +20,24 @@ if {[file exists $::env(FLOW_DIR)/$level/blockages.tcl]} {
 }
 
 global_placement -timing_driven -density $place_density {*}$place_options
+
+# inverters on the only output of the registers named, beside their register
+foreach register [get_cells -quiet $inverters_beside_registers] {
+  set flop [[ord::get_db_block] findInst [get_full_name $register]]
+  lassign [$flop getLocation] x y
+  foreach output [$flop getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set gate [$load getInst]
+      if {[$load isInputSignal] && [string match INV* [[$gate getMaster] getName]]} {
+        $gate setLocation $x $y
+        puts "placed [$gate getName] beside [$flop getName]"
+      }
+    }
+  }
+}
 
 # scan chains by location after the first placement
 source $::env(FLOW_DIR)/$level/chains.tcl

@@ -65,6 +65,8 @@ set balanced_chains {{0 1} {2}}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 set place_density 0.6
 set place_options {}
+set placement_register_latency {}
+set inverters_beside_registers {}
 set setup_floor_ns -0.062
 # setup repair aims past zero to leave room for the clock tree and routing
 set setup_margin_ns 0.1
