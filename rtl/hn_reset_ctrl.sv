@@ -13,23 +13,17 @@ module hn_reset_ctrl (
 );
 
   logic core_sync_n;
-  logic core_sync_previous_n;
   logic [1:0] core_pipe_n;
+  logic reg_level_in_core_n;
+  logic core_level_in_reg_n;
   logic with_reg_reset;
 
-  // synchronizers, each reset in each domain
+  // each reset synchronized in its own domain, cleared asynchronously
   hn_reset_sync u_core_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_sync_n)
-  );
-
-  hn_reset_sync u_reg_in_core_sync (
-    .clk        (clk),
-    .rst_n      (reg_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (reg_rst_in_core_n)
   );
 
   hn_reset_sync u_reg_sync (
@@ -39,12 +33,23 @@ module hn_reset_ctrl (
     .rst_sync_n (reg_domain_rst_n)
   );
 
-  hn_reset_sync u_core_in_reg_sync (
-    .clk        (reg_clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_in_reg_n)
+  // each domain takes the other's synchronized reset as a level through a
+  // plain two-flop synchronizer, so its assertion reaches the other domain on
+  // a clock edge like its release; scan drives both from the pins
+  hn_sync u_reg_in_core_sync (
+    .clk      (clk),
+    .async_in (reg_domain_rst_n),
+    .sync_out (reg_level_in_core_n)
   );
+
+  hn_sync u_core_in_reg_sync (
+    .clk      (reg_clk),
+    .async_in (core_sync_n),
+    .sync_out (core_level_in_reg_n)
+  );
+
+  assign reg_rst_in_core_n = test_mode ? reg_rst_n : reg_level_in_core_n;
+  assign core_rst_in_reg_n = test_mode ? rst_n : core_level_in_reg_n;
 
   // core reset pipeline, one last stage per slice
   always_ff @(posedge clk) begin
@@ -55,16 +60,14 @@ module hn_reset_ctrl (
 
   // epoch
   // cleared only while both resets are asserted, and moved on by a core reset
-  // alone to make the slices drop responses sent before it
+  // alone to make the slices drop responses sent before it. The core reset is
+  // taken two flops after its synchronizer, whose assertion is asynchronous,
+  // and core_rst_n is its value a cycle before.
   always_ff @(posedge clk) begin
-    core_sync_previous_n <= core_sync_n;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_sync_n && !reg_rst_in_core_n) begin
+    if (!core_pipe_n[1] && !reg_rst_in_core_n) begin
       epoch <= 3'd0;
       with_reg_reset <= 1'b1;
-    end else if (core_sync_n && !core_sync_previous_n) begin
+    end else if (core_pipe_n[1] && !core_rst_n) begin
       if (!with_reg_reset) begin
         epoch <= epoch + 3'd1;
       end
