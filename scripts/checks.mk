@@ -26,12 +26,14 @@ SLVT_ARGS_mastic_hn = --top mastic_hn --block $(CHECK_NETLIST_hn_slice)
 BIST_ARGS = $(CELL_MODELS:%=--model %) $(CHECK_MODELS:%=--model %) --sim "$(SIM_GATE_RUN)" --design $(CHECK_DESIGN)
 FOURSTATE_ARGS = --sim "$(SIM_RUN)" --design $(CHECK_DESIGN) --top fourstate_tb $(CHECK_MODELS:%=--file %) --file tests/fourstate/fourstate_tb.sv \
     --pass-line "FOURSTATE PASS"
+RESET_CROSSING_ARGS = --sim "$(SIM_RUN)" --design $(CHECK_DESIGN) --top reset_crossing_tb --file tests/reset_crossing_tb.sv \
+    --pass-line "RESET CROSSING PASS"
 
-.PHONY: checks check-fourstate check-peak-load check-selftest check-bist-netlist check-bist-netlist-selftest
+.PHONY: checks check-fourstate check-peak-load check-selftest check-bist-netlist check-bist-netlist-selftest check-reset-crossing
 .PHONY: check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn
 
 CHECK_TARGETS := check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn check-fourstate check-peak-load \
-  check-bist-netlist
+  check-bist-netlist check-reset-crossing
 checks: $(CHECK_TARGETS)
 
 # no bytecode beside the scripts in the checkout
@@ -65,6 +67,13 @@ check-fourstate:
 	$(call need_sim,SIM_RUN)
 	@mkdir -p $(CHECKS)/fourstate
 	$(call run_check,python3 scripts/run_bench.py $(FOURSTATE_ARGS) --work $(CHECKS)/fourstate,$(CHECKS)/fourstate/result.txt)
+
+# each reset at every phase of the other clock and of its own, the flops that see it
+# change in that cycle taking their old or new value one by one, then an access
+check-reset-crossing:
+	$(call need_sim,SIM_RUN)
+	@mkdir -p $(CHECKS)/reset-crossing
+	$(call run_check,python3 scripts/run_bench.py $(RESET_CROSSING_ARGS) --work $(CHECKS)/reset-crossing,$(CHECKS)/reset-crossing/result.txt)
 
 # macro power of the two candidate workloads
 check-peak-load:
@@ -113,4 +122,4 @@ check-selftest: $(CELL_MODELS)
 	$(call need_sim,SIM_GATE_RUN)
 	CHECKS=$(CHECKS)/selftest SLICE_NETLIST=$(CHECK_NETLIST_hn_slice) TOP_NETLIST=$(CHECK_NETLIST_mastic_hn) SIM_RUN="$(SIM_RUN)" \
 	    SCAN_ARGS='$(SCAN_ARGS)' FOURSTATE_ARGS='$(FOURSTATE_ARGS)' MACRO_MODELS='$(CHECK_MODELS)' \
-	    scripts/checks_selftest.sh
+	    RESET_CROSSING_ARGS='$(RESET_CROSSING_ARGS)' scripts/checks_selftest.sh

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 source tests/expect.sh
 
 : "${CHECKS:?}" "${SLICE_NETLIST:?}" "${TOP_NETLIST:?}" "${SIM_RUN:?}" "${SCAN_ARGS:?}" "${FOURSTATE_ARGS:?}" "${MACRO_MODELS:?}"
+: "${RESET_CROSSING_ARGS:?}"
 mkdir -p "$CHECKS"
 missed=0
 
@@ -61,6 +62,11 @@ expect fourstate-timeout "FAIL fourstate_tb: the simulation ran past 1 s" \
 expect fourstate-reset "fourstate: mesh_link_up is x" \
     "python3 scripts/run_bench.py $FOURSTATE_ARGS --replace rtl/hn_mesh_adapter.sv=$CHECKS/hn_mesh_adapter.sv \
     --work $CHECKS/fourstate"
+
+# reset crossings: release 1.2's reset control, whose crossings are cleared asynchronously
+expect reset-crossing-async "reset_crossing: FAIL" \
+    "python3 scripts/run_bench.py $RESET_CROSSING_ARGS --replace rtl/hn_reset_ctrl.sv=tests/reset_crossing/hn_reset_ctrl_1_2.sv \
+    --work $CHECKS/reset-crossing"
 
 # peak load: a run that does not pass, and a dump without the macros' enables
 models=""
