@@ -544,7 +544,10 @@ Resets
 Both resets are asserted together at power-up. Both resets low at once clear
 the epoch, as at power-up, so the system holds them low together only when no
 message to or from the block is in the mesh or in memory. The end of a core
-reset advances the epoch unless both were low at once during it.
+reset advances the epoch unless both were low at once during it. The core
+domain takes the register-port reset from its synchronizer in ``reg_clk``, so a
+core reset that begins within about two ``reg_clk`` cycles after ``reg_rst_n``
+rises can also count as both low.
 
 A core reset alone (``rst_n``) returns the core domain to idle and drops every
 open transaction. ``mesh_link_up`` falls within four cycles of ``rst_n``

@@ -63,3 +63,4 @@ release_1_2_slice_release,2026-12-21,9109633,hn_slice,signoff,0.050,0.000,0.0027
 drc_draws_4,2026-12-21,9109633,hn_slice,drc,,,,,0,,,"1.2 slice: --seed 1 and --seed 2 pass (683 s and 600 s), 52 windows each"
 drc_draws_5,2026-12-21,9109633,mastic_hn,drc,,,,,0,,,"1.2 top: --seed 1 and --seed 2 pass (2558 s and 2520 s side by side at -j 6), 731 of 3652 windows each"
 ci_1_2_c,2026-12-21,625617a,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 21 of 21 steps in 576 s"
+reset_crossing_1,2026-12-22,158c2bf,mastic_hn,bench,,,,,,,,"make check-reset-crossing: 14 of 1,168 trials fail on 1.2's reset control at --seed 1 (22, 16, 23 at seeds 2 to 4), none on the mend"

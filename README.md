@@ -122,7 +122,7 @@ It runs these steps and ends with a line that counts passed and failed steps:
 | floorplan-hn_slice, floorplan-check-fails | the floorplan and scan check on the placed slice, and the same check refusing two damaged layouts |
 | place-mastic_hn, floorplan-mastic_hn | the top placed on the L outline with the slice's views, and its floorplan check |
 | outline, outline-check-fails | both layouts against the outline at 52%, and the check refusing ten bad inputs |
-| own-checks, own-checks-fail | the project's scan shift, four-state reset, SLVT, peak-load and netlist BIST checks, and each of them refusing its bad inputs |
+| own-checks, own-checks-fail | the project's scan shift, four-state reset, reset-crossing, SLVT, peak-load and netlist BIST checks, and each of them refusing its bad inputs |
 | bist-check-fails, slvt-check-fails | the netlist BIST check refusing a slice copy with a broken memory pin, and the SLVT check refusing shares over 3% and bad limits |
 | source-1.0 | release 1.0's sources, the mainline's with release 1.1's patch taken back out |
 
@@ -130,9 +130,10 @@ It runs these steps and ends with a line that counts passed and failed steps:
 from the RTL to GDS, the slice's views, and the top on them. It then runs the
 sign-off command on the slice and the top with their 1.2 configurations, and
 the project's steps: the stand-alone constraints and their check against the
-sign-off figures (`make check-sdc`), the checks on the final netlists
-(`make checks`: scan shift, four-state reset, SLVT share, peak load, memory
-BIST and grant latency on the whole block), the activity of both peak-load
+sign-off figures (`make check-sdc`), the checks on the final netlists and
+the RTL (`make checks`: scan shift, four-state reset, reset crossings, SLVT
+share, peak load, memory BIST and grant latency on the whole block), the
+activity of both peak-load
 candidates (`make activity`), flat timing (`make flat-timing`), the top timed
 with the slice's models against flat (`make flat-boundary`), the IR check at
 1.25 times the peak load with maps of each level and flat (`make check-ir`),
@@ -180,6 +181,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `tb/` | the self-checking top-level testbench and its reference model, equal to the locked copies |
 | `tests/cases/` | directed cases read by the races run |
 | `tests/ec4_reg_reset_tb.sv` | extra bench of the top: a register-port reset in every cycle of a write of `OCCUPANCY` |
+| `tests/reset_crossing_tb.sv` | bench of `make check-reset-crossing`: each reset across every clock edge, the flops that see it change taking their old or new value one by one (`runs/reset_crossing_1.rst`) |
 | `constraints/` | SDC by level and mode (func, shift, mbist) |
 | `flow/` | layout scripts by stage, with each level's settings and release 1.2's beside them, flat timing and the IR script |
 | `tools/` | everything that names the team's tools |
@@ -200,6 +202,10 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   signed off: the slice misses its area and power goals (5,134.2 um², 39.813
   mW), the top fails crossings, three slew pins and its power goal, and the
   SLVT, outline and cell-count checks fail.
+- The register bridge's reset crossings are mended on this branch
+  (`runs/reset_crossing_1.rst`), but the top's sign-off configurations still
+  list 1.2's `[[crossing]]` entries for the reset control; the record gives the
+  entries for the mended one, not yet through the crossings check.
 - The figures of paths to and from the memories rest on the kit's typical-only
   memory views and are estimates; the README and integration notes do not yet
   mark them as such.
