@@ -109,9 +109,10 @@ Before and after
 
 Release 1.2's ``hn_reset_ctrl`` (kept as the check's bad input,
 ``tests/reset_crossing/hn_reset_ctrl_1_2.sv``) against commit 158c2bf, with
-the bench of commit d8bc896::
+the bench of commit d8bc896, where SIMULATOR is the simulator's run command
+(``SIM_RUN`` of the tools' make include, with the seed given)::
 
-   python3 scripts/run_bench.py --sim "poppy sim --threads 4 --seed N --top" --top reset_crossing_tb \
+   python3 scripts/run_bench.py --sim "SIMULATOR --seed N" --top reset_crossing_tb \
        --file tests/reset_crossing_tb.sv --pass-line "RESET CROSSING PASS" --work build/checks/rc \
        [--replace rtl/hn_reset_ctrl.sv=tests/reset_crossing/hn_reset_ctrl_1_2.sv]
 
