@@ -284,6 +284,86 @@ package hn_ref_model_pkg;
       peak_read[slice] = peak;
     endfunction
 
+    // directory ECC, by the specification's rule: a damaged entry is found by the first
+    // lookup of its set after the damage, which writes its word back (corrected, or as
+    // invalid when two bits are wrong) in the pass of that lookup or in a repair pass of the
+    // set, and it is counted once, in ECC_CORR_COUNT or ECC_UNCORR_COUNT. Later lookups of
+    // the set find nothing. The ledger holds the damaged entries by slice and set (way to
+    // flipped bits) and the counts that every slice must read once the pipeline has drained.
+    // An entry damaged by the write of a lookup that found another damaged word, which that
+    // lookup does not write, may already be found by the repair pass of that word: it counts
+    // in the upper bound at once and in the lower bound at the set's next lookup.
+    // by slice and set, per way: bits 1:0 the bits flipped (0 for a sound entry), bit 2 exposed
+    logic [7:0][2:0] ecc_damage[bit [11:0]];
+    int ecc_corrected[8];
+    int ecc_corrected_max[8];
+    int ecc_uncorrectable[8];
+    int ecc_uncorrectable_max[8];
+
+    function bit [11:0] ecc_key(int slice, int set);
+      return {slice[2:0], set[8:0]};
+    endfunction
+
+    // counts read from the design where the ledger takes over
+    function void ecc_start(int slice, int corrected, int uncorrectable);
+      ecc_corrected[slice] = corrected;
+      ecc_corrected_max[slice] = corrected;
+      ecc_uncorrectable[slice] = uncorrectable;
+      ecc_uncorrectable_max[slice] = uncorrectable;
+    endfunction
+
+    function void ecc_count(int slice, int bits, bit low, bit high);
+      if (bits == 1) begin
+        ecc_corrected[slice] += low;
+        ecc_corrected_max[slice] += high;
+      end else begin
+        ecc_uncorrectable[slice] += low;
+        ecc_uncorrectable_max[slice] += high;
+      end
+    endfunction
+
+    // a lookup of the set: every damaged entry is written back and counted, once; returns
+    // the ways found, one bit each
+    function logic [7:0] ecc_lookup(int slice, int set);
+      logic [7:0][2:0] ways;
+      logic [7:0] found;
+      found = '0;
+      if (!ecc_damage.exists(ecc_key(slice, set)))
+        return found;
+      ways = ecc_damage[ecc_key(slice, set)];
+      for (int way = 0; way < 8; way++)
+        if (ways[way][1:0] != 0) begin
+          found[way] = 1'b1;
+          ecc_count(slice, ways[way][1:0], 1, !ways[way][2]);
+        end
+      ecc_damage.delete(ecc_key(slice, set));
+      return found;
+    endfunction
+
+    // the lookup's own entry written into `way` with ECC_INJECT set, one or two bits wrong;
+    // `found` are the damaged ways that the same lookup met
+    function void ecc_write(int slice, int set, int way, int bits, logic [7:0] found);
+      logic [7:0][2:0] ways;
+      bit exposed;
+      ways = '0;
+      if (ecc_damage.exists(ecc_key(slice, set)))
+        ways = ecc_damage[ecc_key(slice, set)];
+      exposed = (found & ~(8'b11 << (2 * (way / 2)))) != 0;
+      ways[way] = {exposed, 2'(bits)};
+      ecc_damage[ecc_key(slice, set)] = ways;
+      if (exposed)
+        ecc_count(slice, bits, 0, 1);
+    endfunction
+
+    function bit ecc_damaged(int slice, int set);
+      return ecc_damage.exists(ecc_key(slice, set));
+    endfunction
+
+    // the directory is written invalid (core reset or BIST)
+    function void ecc_forget();
+      ecc_damage.delete();
+    endfunction
+
     function void report_latency();
       for (int op = 0; op < 5; op++)
         if (completed_by_op[op] > 0)

@@ -802,6 +802,7 @@ module mastic_hn_tb;
     generation++;
     ref_model.drop_all();
     ref_model.forget_holders();
+    ref_model.ecc_forget();
     foreach (memory[line])
       ref_model.set_latest(line, memory[line]);
     for (int i = 0; i < WHEEL; i++)
@@ -3002,11 +3003,76 @@ module mastic_hn_tb;
       reg_expect(slice_reg(s, 0), 32'h3, 32'h2, $sformatf("ECC_STATUS of slice %0d", s));
     end
     ecc_sweep(0);
-    two_uncorrectable();
+    ecc_two_uncorrectable();
   endtask
 
-  // two-bit errors in neighbouring ways of two words of the full set, each written by a
-  // new sharer's read; a third sharer's Evict then meets both, and the log names the lower way
+  // directory ECC by the specification's rule, which the reference model's ledger keeps:
+  // each damaged entry is found by the first lookup of its set, written back corrected (or
+  // as invalid) by that lookup's pass or by a repair pass of the set, and counted once
+  localparam int ECC_SETTLE = 48;
+
+  // a request whose lookup finds every damaged entry of its set
+  task automatic ecc_issue(int core, logic [2:0] op, logic [45:0] line);
+    must_issue(core, op, line);
+    void'(ref_model.ecc_lookup(slice_of(line), line[8:0]));
+  endtask
+
+  // a request that writes its own entry into `way` while ECC_INJECT of its slice flips
+  // `bits` bits: its lookup finds the damage before it, and its write leaves new damage
+  task automatic ecc_issue_damaging(int core, logic [2:0] op, logic [45:0] line, int way, int bits);
+    logic [7:0] found;
+    must_issue(core, op, line);
+    found = ref_model.ecc_lookup(slice_of(line), line[8:0]);
+    ref_model.ecc_write(slice_of(line), line[8:0], way, bits, found);
+  endtask
+
+  task automatic ecc_inject(int slice, int first_bit, int bits);
+    reg_write_word(slice_reg(slice, 4), (bits == 2 ? 32'h2 : 32'h1) | (32'(first_bit) << 2));
+  endtask
+
+  // the ledger starts from the counters as every slice reads them once the pipeline is idle
+  task automatic ecc_ledger_start();
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    drain(2000, "traffic before the ECC counters are taken");
+    wait_cycles(ECC_SETTLE);
+    for (int s = 0; s < 8; s++) begin
+      reg_read(slice_reg(s, 2), corrected);
+      reg_read(slice_reg(s, 3), uncorrectable);
+      ref_model.ecc_start(s, corrected[15:0], uncorrectable[15:0]);
+    end
+  endtask
+
+  // a damaged entry is counted when its word is written back, which a repair pass may do
+  // some cycles after the lookup's grant, so the counters are read once the pipeline is idle
+  task automatic ecc_expect_count(int slice, int register, int low, int high, string what);
+    logic [31:0] value;
+    reg_read(slice_reg(slice, register), value);
+    if (value[15:0] < low || value[15:0] > high)
+      fail($sformatf("%s of slice %0d after %s: reads %0d, expected %s", register == 2 ? "ECC_CORR_COUNT" :
+                     "ECC_UNCORR_COUNT", slice, what, value[15:0], low == high ? $sformatf("%0d", low) :
+                     $sformatf("%0d to %0d", low, high)));
+  endtask
+
+  task automatic ecc_expect_counts(string what, bit corrected = 1, bit uncorrectable = 0);
+    drain(2000, what);
+    wait_cycles(ECC_SETTLE);
+    for (int s = 0; s < 8; s++) begin
+      if (corrected)
+        ecc_expect_count(s, 2, ref_model.ecc_corrected[s], ref_model.ecc_corrected_max[s], what);
+      if (uncorrectable)
+        ecc_expect_count(s, 3, ref_model.ecc_uncorrectable[s], ref_model.ecc_uncorrectable_max[s], what);
+    end
+  endtask
+
+  // two-bit errors in two words of a full fresh set, in ways 2 s + 1 and 2 s + 2 mod 8. A
+  // new sharer's read writes the first; the next lookup of the set, a new sharer's read of
+  // way 2 s + 4 mod 8 (a third word), meets it. Then a new sharer's read writes the second,
+  // and finds nothing, and that sharer's Evict of its line meets the second. Each entry is
+  // logged once (ECC_LOG holds the first uncorrectable entry since ECC_STATUS bit 0 was
+  // cleared, ERR_STATUS shows the slice and err_irq follows), counted once and taken as
+  // invalid: two misses take the two ways with no eviction. Those misses and the Evicts of
+  // the lost lines' sharers find no error.
   function automatic int damaged_way(int s, int k);
     return (2 * s + 1 + k) % 8;
   endfunction
@@ -3015,40 +3081,91 @@ module mastic_hn_tb;
     return (7 * s + 2 + 29 * k) % 62;
   endfunction
 
-  task automatic two_uncorrectable();
-    logic [31:0] value;
-    int counted[8];
-    int first;
-    for (int k = 0; k < 2; k++) begin
-      for (int s = 0; s < 8; s++) begin
-        reg_write_word(slice_reg(s, 4), 32'h2 | (32'(damaged_bit(s, k)) << 2));
-        must_issue(sweep_core(s, damaged_way(s, k), 1), OP_READ_SHARED, sweep_line(s, damaged_way(s, k)));
-      end
-      drain(2000, "two-bit error in a full set");
-    end
-    for (int s = 0; s < 8; s++) begin
-      reg_write_word(slice_reg(s, 0), 32'h1);
-      reg_read(slice_reg(s, 3), value);
-      counted[s] = value[15:0];
-    end
+  function automatic int uncorrectable_set(int s);
+    return 56 + s % 2;
+  endfunction
+
+  function automatic logic [45:0] uncorrectable_line(int s, int w);
+    return make_line(s, uncorrectable_set(s), 34'h2_C3A5_0000 ^ (longint'(w + 1) * 64'h1_9E37_79B1));
+  endfunction
+
+  function automatic logic [31:0] uncorrectable_log(int s, int k);
+    return {12'd0, secded_column(damaged_bit(s, k)) ^ secded_column(damaged_bit(s, k) + 1), 3'(damaged_way(s, k)),
+            9'(uncorrectable_set(s))};
+  endfunction
+
+  task automatic uncorrectable_logged(int k, bit logged, string what);
+    reg_expect(16'h0003, 32'hFF00, logged ? 32'hFF00 : 32'h0, $sformatf("ERR_STATUS slice bits %s", what));
+    check_irq(logged, what);
+    if (logged)
+      for (int s = 0; s < 8; s++)
+        reg_expect(slice_reg(s, 1), 32'hF_FFFF, uncorrectable_log(s, k), $sformatf("ECC_LOG of slice %0d %s", s, what));
+  endtask
+
+  task automatic clear_uncorrectable(string what);
     for (int s = 0; s < 8; s++)
-      must_issue(sweep_core(s, (2 * s + 4) % 8, 0), OP_EVICT, sweep_line(s, (2 * s + 4) % 8));
-    drain(2000, "lookup of two uncorrectable ways");
+      reg_write_word(slice_reg(s, 0), 32'h1);
+    reg_expect(16'h0003, 32'hFF00, 32'h0, $sformatf("ERR_STATUS slice bits after clearing %s", what));
+    check_irq(0, $sformatf("clearing %s", what));
+  endtask
+
+  task automatic ecc_two_uncorrectable();
+    int evictions;
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 8; s++)
+        ecc_issue(sweep_core(s, w, 0), OP_READ_SHARED, uncorrectable_line(s, w));
+    drain(2000, "fill of a set for two-bit errors");
+    for (int s = 0; s < 8; s++)
+      reg_write_word(slice_reg(s, 0), 32'h3);
+    evictions = snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER];
+
+    // the first damaged entry, which no lookup has met yet
     for (int s = 0; s < 8; s++) begin
-      first = damaged_way(s, 0) < damaged_way(s, 1) ? 0 : 1;
-      reg_expect(slice_reg(s, 1), 32'hF_FFFF,
-                 {12'd0, secded_column(damaged_bit(s, first)) ^ secded_column(damaged_bit(s, first) + 1),
-                  3'(damaged_way(s, first)), 9'(36 + s % 2)},
-                 $sformatf("ECC_LOG of slice %0d after two uncorrectable ways", s));
-      reg_expect(slice_reg(s, 3), 32'hFFFF, counted[s] + 2,
-                 $sformatf("ECC_UNCORR_COUNT of slice %0d after two uncorrectable ways", s));
+      ecc_inject(s, damaged_bit(s, 0), 2);
+      ecc_issue_damaging(sweep_core(s, damaged_way(s, 0), 1), OP_READ_SHARED,
+                         uncorrectable_line(s, damaged_way(s, 0)), damaged_way(s, 0), 2);
     end
+    ecc_expect_counts("the write of the first two-bit error", 0, 1);
+    uncorrectable_logged(0, 0, "before a lookup meets the first two-bit error");
+
+    // a read that writes a third word meets it
+    for (int s = 0; s < 8; s++)
+      ecc_issue(sweep_core(s, (2 * s + 4) % 8, 2), OP_READ_SHARED, uncorrectable_line(s, (2 * s + 4) % 8));
+    ecc_expect_counts("the read that meets the first two-bit error", 0, 1);
+    uncorrectable_logged(0, 1, "the lookup that meets the first two-bit error");
+    clear_uncorrectable("the first two-bit error");
+
+    // the read that damages the second way finds nothing
+    for (int s = 0; s < 8; s++) begin
+      ecc_inject(s, damaged_bit(s, 1), 2);
+      ecc_issue_damaging(sweep_core(s, damaged_way(s, 1), 1), OP_READ_SHARED,
+                         uncorrectable_line(s, damaged_way(s, 1)), damaged_way(s, 1), 2);
+    end
+    ecc_expect_counts("the read that writes the second two-bit error", 0, 1);
+    uncorrectable_logged(0, 0, "the read that writes the second two-bit error, after the first was written back");
+
+    // an Evict, which writes nothing of its own, meets the second
+    for (int s = 0; s < 8; s++)
+      ecc_issue(sweep_core(s, (2 * s + 4) % 8, 2), OP_EVICT, uncorrectable_line(s, (2 * s + 4) % 8));
+    ecc_expect_counts("the Evict that meets the second two-bit error", 0, 1);
+    uncorrectable_logged(1, 1, "the Evict that meets the second two-bit error");
+    clear_uncorrectable("the second two-bit error");
+
+    // both ways are invalid: two new lines take them with no eviction, and neither these
+    // lookups nor the Evicts of the lost lines' sharers find an error
+    for (int i = 0; i < 2; i++)
+      for (int s = 0; s < 8; s++)
+        ecc_issue(sweep_core(s, 0, 4 + i), OP_READ_SHARED, uncorrectable_line(s, 8 + i));
+    drain(2000, "misses into the ways of the lost entries");
+    if (snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER] != evictions)
+      fail("a miss evicted a line from a set whose two uncorrectable entries were taken as invalid");
     for (int s = 0; s < 8; s++)
       for (int k = 0; k < 2; k++) begin
-        must_issue(sweep_core(s, damaged_way(s, k), 0), OP_EVICT, sweep_line(s, damaged_way(s, k)));
-        must_issue(sweep_core(s, damaged_way(s, k), 1), OP_EVICT, sweep_line(s, damaged_way(s, k)));
+        ecc_issue(sweep_core(s, damaged_way(s, k), 0), OP_EVICT, uncorrectable_line(s, damaged_way(s, k)));
+        ecc_issue(sweep_core(s, damaged_way(s, k), 1), OP_EVICT, uncorrectable_line(s, damaged_way(s, k)));
       end
-    drain(2000, "sharers of the lost lines");
+    ecc_expect_counts("the later lookups of the set with two uncorrectable entries", 1, 1);
+    uncorrectable_logged(1, 0, "the later lookups of the set with two uncorrectable entries");
   endtask
 
   // tags whose bits differ between the ways of a set in groups of eleven or more, so a
@@ -3073,7 +3190,7 @@ module mastic_hn_tb;
 
   task automatic sweep_requests(int k, logic [2:0] op, int w, string what);
     for (int s = 0; s < 8; s++)
-      must_issue(sweep_core(s, w, k), op, sweep_line(s, w));
+      ecc_issue(sweep_core(s, w, k), op, sweep_line(s, w));
     drain(2000, what);
   endtask
 
@@ -3083,22 +3200,22 @@ module mastic_hn_tb;
     drain(2000, "sweep step");
     for (int s = 0; s < 8; s++)
       if (!tag_read || 8 * round + (s + w) % 8 < 34) begin
-        reg_write_word(slice_reg(s, 4), 32'h1 | (32'(8 * round + (s + w) % 8) << 2));
-        must_issue(sweep_core(s, w, 1), OP_READ_SHARED, sweep_line(s, w));
+        ecc_inject(s, 8 * round + (s + w) % 8, 1);
+        ecc_issue_damaging(sweep_core(s, w, 1), OP_READ_SHARED, sweep_line(s, w), w, 1);
       end
     for (int s = 0; s < 8; s++) begin
       wait_done(sweep_core(s, w, 1), sweep_line(s, w), 400);
       if (!tag_read)
-        must_issue(sweep_core(s, w, 1), OP_EVICT, sweep_line(s, w));
+        ecc_issue(sweep_core(s, w, 1), OP_EVICT, sweep_line(s, w));
       else if (8 * round + (s + w) % 8 < 34)
-        must_issue(sweep_core(s, w, 2), OP_READ_SHARED, sweep_line(s, w));
+        ecc_issue(sweep_core(s, w, 2), OP_READ_SHARED, sweep_line(s, w));
     end
     if (tag_read)
       for (int s = 0; s < 8; s++)
         if (8 * round + (s + w) % 8 < 34) begin
           wait_done(sweep_core(s, w, 2), sweep_line(s, w), 400);
-          must_issue(sweep_core(s, w, 1), OP_EVICT, sweep_line(s, w));
-          must_issue(sweep_core(s, w, 2), OP_EVICT, sweep_line(s, w));
+          ecc_issue(sweep_core(s, w, 1), OP_EVICT, sweep_line(s, w));
+          ecc_issue(sweep_core(s, w, 2), OP_EVICT, sweep_line(s, w));
         end
   endtask
 
@@ -3106,72 +3223,204 @@ module mastic_hn_tb;
   // damages bit 8 r + (s + w) mod 8 of way w, so that the slices cover all 64 bits of
   // each way; a sharer's Evict looks the set up without a write of its own, so the word
   // it rewrites carries the correction alone. The low tag bits are damaged once more
-  // and looked up by a new sharer, whose read must hit the damaged entry.
+  // and looked up by a new sharer, whose read must hit the damaged entry. Then four
+  // entries in the four words, each damaged by a sharer's read whose lookup finds the
+  // one before it in another word, and the write-back cases below.
   task automatic ecc_sweep(bit every_bit);
-    logic [31:0] value;
-    int corrected[8];
-    int uncorrectable[8];
     int evictions;
-    for (int s = 0; s < 8; s++) begin
-      reg_read(slice_reg(s, 2), value);
-      corrected[s] = value[15:0];
-      reg_read(slice_reg(s, 3), value);
-      uncorrectable[s] = value[15:0];
-    end
+    ecc_ledger_start();
     evictions = snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER];
     for (int w = 0; w < 8; w++) begin
       for (int s = 0; s < 8; s++)
-        must_issue(sweep_core(s, w, 0), OP_READ_SHARED, sweep_line(s, w));
+        ecc_issue(sweep_core(s, w, 0), OP_READ_SHARED, sweep_line(s, w));
       drain(2000, "sweep set fill");
     end
     if (every_bit)
       for (int round = 0; round < 8; round++)
-        for (int w = 0; w < 8; w++) begin
+        for (int w = 0; w < 8; w++)
           sweep_step(round, w, 0);
-          for (int s = 0; s < 8; s++)
-            corrected[s]++;
-        end
-    for (int w = 0; w < 8; w++) begin
+    for (int w = 0; w < 8; w++)
       sweep_step(0, w, 1);
-      for (int s = 0; s < 8; s++)
-        corrected[s]++;
-    end
     drain(2000, "sweep");
 
-    // four damaged entries in four words, each write of one word leaving the others
-    // damaged, then looked up at once: the first lookup counts all four
+    // four damaged entries in four words, each written by a lookup that finds the one
+    // before it in another word: each is counted once, by the lookup that finds it, and the
+    // last by the first Evict. The later Evicts find nothing.
     for (int w = 0; w < 8; w += 2) begin
       for (int s = 0; s < 8; s++) begin
-        reg_write_word(slice_reg(s, 4), 32'h1 | (32'(40 + w + s) << 2));
-        must_issue(sweep_core(s, w, 1), OP_READ_SHARED, sweep_line(s, w));
+        ecc_inject(s, 40 + w + s, 1);
+        ecc_issue_damaging(sweep_core(s, w, 1), OP_READ_SHARED, sweep_line(s, w), w, 1);
       end
-      drain(2000, "four damaged words");
-      for (int s = 0; s < 8; s++)
-        corrected[s] += w / 2;
+      ecc_expect_counts($sformatf("the read that damages way %0d of the full set", w));
     end
-    for (int s = 0; s < 8; s++)
-      reg_expect(slice_reg(s, 2), 32'hFFFF, corrected[s],
-                 $sformatf("ECC_CORR_COUNT of slice %0d before four at once", s));
-    sweep_requests(1, OP_EVICT, 0, "lookup of four damaged entries");
-    for (int s = 0; s < 8; s++) begin
-      corrected[s] += 4;
-      reg_expect(slice_reg(s, 2), 32'hFFFF, corrected[s],
-                 $sformatf("ECC_CORR_COUNT of slice %0d after four at once", s));
-    end
-    for (int w = 2; w < 8; w += 2) begin
-      sweep_requests(1, OP_EVICT, w, "repair of the damaged words");
-      for (int s = 0; s < 8; s++)
-        corrected[s] += 4 - w / 2;
+    sweep_requests(1, OP_EVICT, 0, "lookup after four damaged words");
+    ecc_expect_counts("the Evict that finds the fourth damaged word");
+    for (int w = 2; w < 8; w += 2)
+      sweep_requests(1, OP_EVICT, w, "lookups after the four damaged words");
+    ecc_expect_counts("the Evicts after the four damaged words");
+
+    if (every_bit) begin
+      ecc_writeback();
+      ecc_two_words();
+      ecc_repair_queue();
     end
 
     if (snoops_by_opcode[SNP_EVICT] + snoops_by_opcode[SNP_EVICT_OWNER] != evictions)
       fail("a read of a damaged entry missed and evicted a line");
-    for (int s = 0; s < 8; s++) begin
-      reg_expect(slice_reg(s, 2), 32'hFFFF, corrected[s], $sformatf("ECC_CORR_COUNT of slice %0d after the sweep", s));
-      reg_expect(slice_reg(s, 3), 32'hFFFF, uncorrectable[s],
-                 $sformatf("ECC_UNCORR_COUNT of slice %0d after the sweep", s));
+    ecc_expect_counts("the sweep", 1, 1);
+    for (int s = 0; s < 8; s++)
       reg_expect(slice_reg(s, 0), 32'h1, 32'h0, $sformatf("ECC_STATUS of slice %0d after the sweep", s));
+  endtask
+
+  // the write-back case, in a fresh set of every slice a round: ReadShared misses fill ways
+  // 0 to d - 1, L1 takes way d with one bit flipped, L2 takes way d + 1 and its lookup
+  // corrects L1's entry, then a new sharer reads L1 and its Evict looks the set up again.
+  // In round j slice s damages way (j + s) mod 7, so every slice damages ways 0 to 6; for
+  // odd d L2's word is not L1's. ECC_CORR_COUNT rises once, with ECC_STATUS.corrected, and
+  // neither later lookup adds to it or sets ECC_STATUS.corrected again.
+  function automatic int writeback_way(int j, int s);
+    return (j + s) % 7;
+  endfunction
+
+  function automatic int writeback_bit(int j, int s);
+    return (9 * j + 23 * s + 4) % 64;
+  endfunction
+
+  function automatic logic [45:0] writeback_line(int j, int s, int k);
+    return make_line(s, 40 + j, 34'h1_5A3C_0000 ^ (longint'(k + 1) * 64'h2_7F4A_7C15));
+  endfunction
+
+  function automatic int writeback_core(int s, int k);
+    return (8 * k + s + 3) % CORES;
+  endfunction
+
+  task automatic ecc_writeback();
+    int d;
+    for (int j = 0; j < 7; j++) begin
+      for (int s = 0; s < 8; s++)
+        for (int k = 0; k < writeback_way(j, s); k++)
+          ecc_issue(writeback_core(s, k), OP_READ_SHARED, writeback_line(j, s, k));
+      drain(2000, "ways below the damaged one");
+      for (int s = 0; s < 8; s++) begin
+        d = writeback_way(j, s);
+        ecc_inject(s, writeback_bit(j, s), 1);
+        ecc_issue_damaging(writeback_core(s, d), OP_READ_SHARED, writeback_line(j, s, d), d, 1);
+      end
+      drain(2000, "L1's miss");
+      reg_expect(slice_reg(j, 4), 32'hFF, 32'h0, $sformatf("ECC_INJECT of slice %0d after L1's write", j));
+      reg_write_word(slice_reg(j, 0), 32'h2);
+      for (int s = 0; s < 8; s++)
+        ecc_issue(writeback_core(s, writeback_way(j, s) + 1), OP_READ_SHARED,
+                  writeback_line(j, s, writeback_way(j, s) + 1));
+      ecc_expect_counts($sformatf("L2's miss, which corrects L1's entry (round %0d)", j));
+      reg_expect(slice_reg(j, 0), 32'h3, 32'h2,
+                 $sformatf("ECC_STATUS of slice %0d after the correction of way %0d", j, writeback_way(j, j)));
+      reg_write_word(slice_reg(j, 0), 32'h2);
+      for (int s = 0; s < 8; s++) begin
+        d = writeback_way(j, s);
+        ecc_issue(writeback_core(s, d) ^ 32, OP_READ_SHARED, writeback_line(j, s, d));
+      end
+      ecc_expect_counts($sformatf("a new sharer's read of L1, after its entry was corrected (round %0d)", j));
+      for (int s = 0; s < 8; s++) begin
+        d = writeback_way(j, s);
+        ecc_issue(writeback_core(s, d) ^ 32, OP_EVICT, writeback_line(j, s, d));
+      end
+      ecc_expect_counts($sformatf("a later lookup of the corrected set (round %0d)", j));
+      reg_expect(slice_reg(j, 0), 32'h3, 32'h0,
+                 $sformatf("ECC_STATUS of slice %0d after the lookups that follow the correction of way %0d", j,
+                           writeback_way(j, j)));
     end
+  endtask
+
+  // two damaged words: ways 0 to 3 of a fresh set filled, then one-bit errors in way 1 and
+  // way 3, each written by a new sharer's read (which for way 3 finds way 1's entry), then a
+  // miss into way 4, a sharer's read of way 0's line and an Evict. Each damaged entry is
+  // corrected and counted once; the lookups after the one that finds way 3 find nothing, and
+  // upgrades of the two lines snoop exactly their other sharer.
+  function automatic logic [45:0] two_words_line(int s, int w);
+    return make_line(s, 48 + s % 2, 34'h0_9B71_0000 ^ (longint'(w + 1) * 64'h1_3C6E_F373));
+  endfunction
+
+  function automatic int two_words_core(int s, int w);
+    return 8 * w + s;
+  endfunction
+
+  task automatic ecc_two_words();
+    for (int w = 0; w < 4; w++)
+      for (int s = 0; s < 8; s++)
+        ecc_issue(two_words_core(s, w), OP_READ_SHARED, two_words_line(s, w));
+    drain(2000, "ways 0 to 3");
+    for (int w = 1; w < 4; w += 2) begin
+      for (int s = 0; s < 8; s++) begin
+        ecc_inject(s, (11 * s + 17 * w + 5) % 64, 1);
+        ecc_issue_damaging(cluster_mate(two_words_core(s, w)), OP_READ_SHARED, two_words_line(s, w), w, 1);
+      end
+      ecc_expect_counts($sformatf("the read that damages way %0d", w));
+    end
+    for (int s = 0; s < 8; s++)
+      ecc_issue(two_words_core(s, 4), OP_READ_SHARED, two_words_line(s, 4));
+    ecc_expect_counts("the miss into way 4 after two damaged words");
+    for (int s = 0; s < 8; s++)
+      ecc_issue(cluster_mate(two_words_core(s, 0)), OP_READ_SHARED, two_words_line(s, 0));
+    ecc_expect_counts("a read of way 0 after two damaged words");
+    for (int s = 0; s < 8; s++)
+      ecc_issue(two_words_core(s, 4), OP_EVICT, two_words_line(s, 4));
+    ecc_expect_counts("an Evict after two damaged words");
+    for (int w = 1; w < 4; w += 2)
+      for (int s = 0; s < 8; s++)
+        ecc_issue(two_words_core(s, w), OP_CLEAN_UNIQUE, two_words_line(s, w));
+    ecc_expect_counts("upgrades of the corrected lines");
+    for (int w = 1; w < 4; w += 2)
+      for (int s = 0; s < 8; s++)
+        expect_invalidated(two_words_line(s, w), 64'd1 << cluster_mate(two_words_core(s, w)),
+                           $sformatf("upgrade of the corrected entry in way %0d", w));
+  endtask
+
+  // four sets of every slice wait for a repair pass at once: set 400 + 16 q + s holds a
+  // one-bit error in way 2 q + 1, the last way filled, and the requests that follow, sent back
+  // to back, write another word: misses into way 2 q + 2 for q < 3, and a new sharer's read of
+  // way 0's line in the full set q = 3. Each damaged entry is counted once, and Evicts of
+  // those requests' lines find nothing.
+  function automatic int queue_set(int s, int q);
+    return 400 + 16 * q + s;
+  endfunction
+
+  function automatic logic [45:0] queue_line(int s, int q, int w);
+    return make_line(s, queue_set(s, q), 34'h3_0E5D_0000 ^ (longint'(8 * q + w + 1) * 64'h0_6A09_E667));
+  endfunction
+
+  function automatic int queue_core(int s, int q, int w);
+    return (8 * w + s + 2 * q) % CORES;
+  endfunction
+
+  task automatic ecc_repair_queue();
+    for (int s = 0; s < 8; s++)
+      for (int q = 0; q < 4; q++)
+        for (int w = 0; w <= 2 * q; w++)
+          ecc_issue(queue_core(s, q, w), OP_READ_SHARED, queue_line(s, q, w));
+    drain(4000, "fill of the queue sets");
+    for (int q = 0; q < 4; q++) begin
+      for (int s = 0; s < 8; s++) begin
+        ecc_inject(s, (13 * q + 5 * s + 30) % 64, 1);
+        ecc_issue_damaging(queue_core(s, q, 2 * q + 1), OP_READ_SHARED, queue_line(s, q, 2 * q + 1), 2 * q + 1, 1);
+      end
+      drain(2000, "damage of a queue set");
+    end
+    ecc_expect_counts("the damage of four sets, which no lookup has met");
+    for (int s = 0; s < 8; s++)
+      for (int q = 0; q < 4; q++)
+        if (q < 3)
+          ecc_issue(queue_core(s, q, 2 * q + 2), OP_READ_SHARED, queue_line(s, q, 2 * q + 2));
+        else
+          ecc_issue(queue_core(s, q, 0) ^ 32, OP_READ_SHARED, queue_line(s, q, 0));
+    ecc_expect_counts("lookups of four damaged sets back to back");
+    for (int s = 0; s < 8; s++)
+      for (int q = 0; q < 4; q++)
+        if (q < 3)
+          ecc_issue(queue_core(s, q, 2 * q + 2), OP_EVICT, queue_line(s, q, 2 * q + 2));
+        else
+          ecc_issue(queue_core(s, q, 0) ^ 32, OP_EVICT, queue_line(s, q, 0));
+    ecc_expect_counts("later lookups of the four repaired sets");
   endtask
 
   // core reset with responses in flight
@@ -3512,10 +3761,10 @@ module mastic_hn_tb;
   endtask
 
   task automatic configure(string name);
-    if (name == "ecc")
+    if (name == "ecc" || name == "ecc_two_uncorrectable")
       irq_expected_low = 0;
     if (name == "ecc_sweep")
-      watchdog_cycles = 100000;
+      watchdog_cycles = 150000;
     if (name == "credits") begin
       snp_credit_stall = 1;
       rsp_credit_stall = 1;
@@ -3532,6 +3781,15 @@ module mastic_hn_tb;
       "races": test_races();
       "ecc": test_ecc();
       "ecc_sweep": ecc_sweep(1);
+      "ecc_writeback", "ecc_two_words", "ecc_two_uncorrectable", "ecc_repair_queue": begin
+        ecc_ledger_start();
+        case (name)
+          "ecc_writeback": ecc_writeback();
+          "ecc_two_words": ecc_two_words();
+          "ecc_two_uncorrectable": ecc_two_uncorrectable();
+          default: ecc_repair_queue();
+        endcase
+      end
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "mbist": test_mbist();
