@@ -421,8 +421,9 @@ request writes or, when the request writes nothing, the lowest word with a
 damaged entry. Every other damaged word of the set is written back by a repair
 pass. The lookup puts the set into a repair queue of four places, and the
 queued set then enters cycle 4 ahead of parked requests and the intake head,
-which are held while the queue is not empty. A repair pass reads the set again
-and writes its lowest damaged word in cycle 8, which holds that bank like any
+which are held while the queue is not empty. A repair pass reads the set again, so
+it also finds an entry that the write of the lookup before it damaged, and
+writes its lowest damaged word in cycle 8, which holds that bank like any
 other write, and queues the set again while damaged words remain. It takes no
 action and opens no entry. Four places are enough because new requests enter
 only while the queue is empty, and at most four lookups (cycles 4 to 7) can

@@ -291,10 +291,10 @@ package hn_ref_model_pkg;
     // the set find nothing. The ledger holds the damaged entries by slice and set (way to
     // flipped bits) and the counts that every slice must read once the pipeline has drained.
     // An entry damaged by the write of a lookup that found another damaged word, which that
-    // lookup does not write, may already be found by the repair pass of that word: it counts
-    // in the upper bound at once and in the lower bound at the set's next lookup.
-    // by slice and set, per way: bits 1:0 the bits flipped (0 for a sound entry), bit 2 exposed
-    logic [7:0][2:0] ecc_damage[bit [11:0]];
+    // lookup does not write, is found by the repair pass of that word, which reads the set
+    // again, and counts at once.
+    // by slice and set, per way: the bits flipped, 0 for a sound entry
+    logic [7:0][1:0] ecc_damage[bit [11:0]];
     int ecc_corrected[8];
     int ecc_corrected_max[8];
     int ecc_uncorrectable[8];
@@ -325,16 +325,16 @@ package hn_ref_model_pkg;
     // a lookup of the set: every damaged entry is written back and counted, once; returns
     // the ways found, one bit each
     function logic [7:0] ecc_lookup(int slice, int set);
-      logic [7:0][2:0] ways;
+      logic [7:0][1:0] ways;
       logic [7:0] found;
       found = '0;
       if (!ecc_damage.exists(ecc_key(slice, set)))
         return found;
       ways = ecc_damage[ecc_key(slice, set)];
       for (int way = 0; way < 8; way++)
-        if (ways[way][1:0] != 0) begin
+        if (ways[way] != 0) begin
           found[way] = 1'b1;
-          ecc_count(slice, ways[way][1:0], 1, !ways[way][2]);
+          ecc_count(slice, ways[way], 1, 1);
         end
       ecc_damage.delete(ecc_key(slice, set));
       return found;
@@ -343,16 +343,19 @@ package hn_ref_model_pkg;
     // the lookup's own entry written into `way` with ECC_INJECT set, one or two bits wrong;
     // `found` are the damaged ways that the same lookup met
     function void ecc_write(int slice, int set, int way, int bits, logic [7:0] found);
-      logic [7:0][2:0] ways;
+      logic [7:0][1:0] ways;
       bit exposed;
       ways = '0;
       if (ecc_damage.exists(ecc_key(slice, set)))
         ways = ecc_damage[ecc_key(slice, set)];
       exposed = (found & ~(8'b11 << (2 * (way / 2)))) != 0;
-      ways[way] = {exposed, 2'(bits)};
-      ecc_damage[ecc_key(slice, set)] = ways;
+      ways[way] = exposed ? 2'd0 : 2'(bits);
+      if (ways != '0)
+        ecc_damage[ecc_key(slice, set)] = ways;
+      else
+        ecc_damage.delete(ecc_key(slice, set));
       if (exposed)
-        ecc_count(slice, bits, 0, 1);
+        ecc_count(slice, bits, 1, 1);
     endfunction
 
     function bit ecc_damaged(int slice, int set);
