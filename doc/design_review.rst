@@ -307,6 +307,27 @@ that covers its fix.
      - No release run was made for the 1.1 slice.
      - The 1.2 slice gets one.
      - ``runs/release_1_2.rst``
+   * - RV-19
+     - A lookup wrote back only one 128-bit word, so a corrected entry
+       outside it, a second damaged word and an uncorrectable entry outside
+       it stayed damaged and were counted and logged again at every lookup
+       of the set.
+     - Release 1.3: a repair pass writes back every damaged word the lookup
+       leaves, and each damaged entry is counted once (specification,
+       Initialization and errors).
+     - bench runs ``ecc_writeback``, ``ecc_two_words``,
+       ``ecc_two_uncorrectable``, ``ecc_repair_queue``;
+       ``runs/ecc_writeback_1.rst``
+   * - RV-20
+     - Each half of the register bridge took the other domain's reset from a
+       synchronizer that is cleared asynchronously, so its assertion reached
+       flops that the other reset does not reset at any phase of their
+       clock, and could leave the bridge hung or start an access nobody
+       asked for.
+     - Release 1.3: each half takes the other domain's synchronized reset
+       through a plain two-flop synchronizer, and the epoch takes the core
+       reset from the reset pipeline.
+     - ``make check-reset-crossing``, ``runs/reset_crossing_1.rst``
 
 Release 1.1 change review
 -------------------------

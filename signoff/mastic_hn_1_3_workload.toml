@@ -103,18 +103,30 @@ reason = "held stable while the acknowledge is high; the reg_clk half loads it o
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reset.u_reg_in_core_sync.first_stage", "u_reset.u_reg_in_core_sync.second_stage", "u_reset.u_reg_sync.first_stage", "u_reset.u_reg_sync.second_stage"]
+to = ["u_reset.u_reg_in_core_sync.first_stage", "u_reset.u_reg_sync.first_stage", "u_reset.u_reg_sync.second_stage"]
 reason = "the register-port reset, synchronized into clk and reg_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset.u_core_in_reg_sync.first_stage", "u_reset.u_core_in_reg_sync.second_stage", "u_reset.u_core_sync.first_stage", "u_reset.u_core_sync.second_stage"]
+to = ["u_reset.u_core_in_reg_sync.first_stage", "u_reset.u_core_sync.first_stage", "u_reset.u_core_sync.second_stage"]
 reason = "the core reset, synchronized into clk and reg_clk"
 
-# behind the synchronizer's asynchronous clear
+# each domain's synchronized reset into the other domain, as a level
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_sync.second_stage", "u_reset.u_reg_sync.second_stage"]
+reason = "each half of the register bridge takes the other domain's synchronized reset through a plain two-flop synchronizer, so that its assertion and its release are both sampled once"
+
+# behind the synchronizers' asynchronous clear
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_reset.core_pipe_n", "u_reset.core_sync_previous_n", "u_reset.epoch", "u_reset.with_reg_reset"]
-reason = "the core reset's asynchronous assertion reaches the reset pipeline and the epoch through the synchronizer's clear; they act on a reset held for many cycles, or on its synchronous release, so a metastable first sample has no effect"
+to = ["u_reset.core_pipe_n"]
+reason = "the core reset's asynchronous assertion reaches the first flop of the reset pipeline through the synchronizer's clear; the epoch and the slices' resets take it from the pipeline's second flop, so a metastable first sample settles a cycle before any use"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = ["u_bridge.port_state", "u_bridge.reg_ack", "u_bridge.req_q", "u_bridge.transfer"]
+reason = "the register-port reset's asynchronous assertion reaches the reg_clk half of the bridge through its synchronizer's clear; every flop it reaches is reset by it, it is held for many cycles and released synchronously, so a flop that takes the assertion a cycle later only enters its reset value a cycle later"
