@@ -8,7 +8,14 @@ source_stage_hook
 set_wire_values
 set_routing_layers -signal M2-$max_signal_layer
 if {$placement_register_latency ne ""} {
-  set_clock_latency $placement_register_latency [all_registers -clock_pins]
+  set register_clocks {}
+  foreach pin [all_registers -clock_pins] {
+    set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+    if {![$master isBlock]} {
+      lappend register_clocks $pin
+    }
+  }
+  set_clock_latency $placement_register_latency $register_clocks
 }
 set_dont_use $dont_use_cells
 set reports $out/reports

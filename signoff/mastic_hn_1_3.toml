@@ -123,7 +123,7 @@ reason = "the core reset's asynchronous assertion reaches the first flop of the 
 scheme = "other"
 from = ["reg_rst_n"]
 to = ["u_bridge.port_state", "u_bridge.reg_ack", "u_bridge.req_q", "u_bridge.transfer"]
-reason = "the register-port reset's asynchronous assertion reaches the reg_clk half of the bridge through its synchronizer's clear; every flop it reaches is reset by it, it is held for many cycles and released synchronously, so a flop that takes the assertion a cycle later only enters its reset value a cycle later"
+reason = "the register-port reset reaches the reg_clk half of the bridge only as that half's reset, through its synchronizer's asynchronous clear and through the scan bypass that test_mode holds off; every flop it reaches is reset by it, it is held for many cycles and released synchronously, so a flop that takes the assertion a cycle later only enters its reset value a cycle later"
 
 # Area and power recovery of release 1.2 against 1.1 (5,994.3 um2 and
 # 332.99 mW), paid for neither with power nor with setup margin
