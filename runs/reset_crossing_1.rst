@@ -212,11 +212,18 @@ What changes besides
   chains.
 
 Other checks on commit 158c2bf: ``make macro-views bench-mastic_hn`` passes
-lock, design and all 12 bench runs; the EC-4 extra bench passes
-``+test=hold`` and ``+test=drop`` in the simulator; Verilator's
-``--lint-only -Wall`` on the design gives the same 15 warnings as on 1.2,
-none in the reset control or the bridge, and the simulator's ``--lint-only -W
-all`` the same four as on 1.2. The project has no lint target of its own.
+lock, design and all 12 bench runs; ``make mutants-mastic_hn`` passes with 27
+of 30 and 16 of 20 mutants caught, the survivors of 1.1's default draw
+(``runs/mutants_4.rst``), and coverage of 99.01% of lines and 97.49% of
+branches, 504 of 517, against 97.86% on 1.1: the two test-mode arms of the new
+muxes are not reached, as the one in ``hn_reset_sync`` was not; the EC-4 extra
+bench passes ``+test=hold`` and ``+test=drop`` in the simulator; Verilator's
+``--lint-only -Wall`` on the design gives the same 15 warnings as on 1.2, none
+in the reset control or the bridge, and the simulator's ``--lint-only -W all``
+the same four as on 1.2. The project has no lint target of its own. After
+``make place-hn_slice place-mastic_hn``, ``make checks`` passes all eight
+checks on the placed netlists and the RTL, and ``make check-selftest`` catches
+every bad input, 1.2's reset control among them.
 
 Crossing entries for sign-off
 -----------------------------
