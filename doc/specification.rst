@@ -717,6 +717,9 @@ to 56.8%. Sign-off's figure ``die_area_um2`` counts the bounding box, which is
 354,627 um² for this outline (``runs/mastic_hn_signoff_2.rst``), while the L
 itself covers 248,193 um². A goal on ``die_area_um2`` takes the first.
 
+The outline stays as set at RTL freeze. ``make outline`` derives it from the
+content at freeze above (129,122 um²) and reports a later release's
+synthesized content over it, which is 129,479 um² (52.2%) in release 1.3.
 ``make check-outline`` reads the newest placed or final layout of each level.
 Spine rows are counted as whole rows between the north edge of row 1 and the
 top of the core. The check fails when the slice rows or the spine rows differ

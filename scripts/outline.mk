@@ -20,12 +20,18 @@ OUTLINE_LAYOUT = $(OUTLINE_VIEWS) --slice-def $(OUTLINE_DEF_hn_slice) --top-def 
 .PHONY: outline check-outline check-outline-selftest
 outline check-outline check-outline-selftest: export PYTHONDONTWRITEBYTECODE = 1
 
+# The outline is set at RTL freeze from the content of the L then (specification,
+# Area and floorplan: make outline on the netlists of commit 0f8c9a3), and later
+# releases keep it.
+OUTLINE_FROZEN_CONTENT ?= 129122
+
 # outline of both levels at the starting utilization, against the layout in use
 outline:
 	@mkdir -p $(OUTLINE)
 	python3 scripts/outline.py derive $(OUTLINE_LAYOUT) \
 	    --slice-netlist $(OUTLINE_NETLIST_hn_slice) --top-netlist $(OUTLINE_NETLIST_mastic_hn) \
-	    --slice-settings flow/hn_slice/settings.tcl --top-settings flow/mastic_hn/settings.tcl --out $(OUTLINE)
+	    --slice-settings flow/hn_slice/settings.tcl --top-settings flow/mastic_hn/settings.tcl --out $(OUTLINE) \
+	    $(if $(OUTLINE_FROZEN_CONTENT),--frozen-content $(OUTLINE_FROZEN_CONTENT))
 
 check-outline: outline
 	python3 scripts/outline.py check $(OUTLINE_LAYOUT) --derived $(OUTLINE)/outline.json \

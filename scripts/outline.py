@@ -381,10 +381,18 @@ def derive(args):
     macro_area = sum(count * area_of(masters, name) for name, count in slice_content["macros"].items())
     content = 8 * (slice_content["cell_area"] + macro_area) + top_content["cell_area"]
 
+    # The outline is set at RTL freeze, so a later release derives it from the
+    # content of that time and reports its own content over it.
+    basis = content
+    if args.frozen_content is not None:
+        if not args.frozen_content > 0:
+            raise Failure(f"the content at RTL freeze must be a positive area, not {args.frozen_content}")
+        basis = args.frozen_content
+
     # slice rows: the most for which the L holds its content at the target or more
     slice_w = slice_width(slice_settings, masters, slice_content)
     rows = 0
-    while top_outline(top_settings, slice_w, slice_height(slice_settings, rows + 1))["area"] * TARGET <= content:
+    while top_outline(top_settings, slice_w, slice_height(slice_settings, rows + 1))["area"] * TARGET <= basis:
         rows += 1
         if rows > 10000:
             raise Failure("no slice height brings the L under its content at the target")
@@ -395,6 +403,7 @@ def derive(args):
 
     figures = {
         "target": TARGET, "row_height": top_settings["row_height"], "slice_master": master, "content": content,
+        "basis": basis,
         "slice": {"die_w": slice_w, "die_h": slice_h, "rows": rows, "cells": slice_content["cells"],
                   "cell_area": slice_content["cell_area"], "macro_area": macro_area,
                   "core_margin_y": slice_settings["core_margin_y"], "pin_band_um": slice_settings["pin_band_um"]},
@@ -425,9 +434,12 @@ def derive(args):
     ]
     text, rst = tables([("Synthesized content", content_rows), ("Outline at 52% and in use", outline_rows)])
     taller = top_outline(top_settings, slice_w, slice_height(slice_settings, rows + 1))
-    summary = (f"content {number(content)} um², die area at {percent(TARGET)} {number(content / TARGET)} um²; "
-               f"{rows} slice rows give {percent(content / top['area'])}, "
-               f"{rows + 1} would give {percent(content / taller['area'])}")
+    summary = (f"content {number(basis)} um², die area at {percent(TARGET)} {number(basis / TARGET)} um²; "
+               f"{rows} slice rows give {percent(basis / top['area'])}, "
+               f"{rows + 1} would give {percent(basis / taller['area'])}")
+    if basis != content:
+        summary = (f"outline from the content at RTL freeze: {summary}\n"
+                   f"synthesized content now {number(content)} um², {percent(content / top['area'])} of that outline")
     sources = (f"from {args.slice_netlist} and {args.top_netlist}, spine rows from {args.top_settings}, "
                f"in use from {args.slice_def} and {args.top_def}")
     os.makedirs(args.out, exist_ok=True)
@@ -479,6 +491,10 @@ def check(args):
         for axis, name in (("w", "width"), ("h", "height")):
             edge("mastic_hn", f"{item} {name}", used[f"{item}_{axis}"], top_figures[f"{item}_{axis}"])
     print(f"  die area of the L {number(used['area'])} um², derived {number(top_figures['area'])} um²")
+    basis = figures.get("basis", content)
+    if basis != content:
+        print(f"  content at RTL freeze {number(basis)} um² over the die: {percent(basis / used['area'])} "
+              f"against the starting {percent(figures['target'])}")
     print(f"  synthesized content {number(content)} um² over the die: {percent(content / used['area'])} "
           f"against the starting {percent(figures['target'])}")
     print(f"  placed content, for information: 8 x ({number(used['slice_cell_area'])} um² of slice cells + "
@@ -509,6 +525,7 @@ def main():
     one.add_argument("--slice-settings", required=True)
     one.add_argument("--top-settings", required=True)
     one.add_argument("--out", required=True)
+    one.add_argument("--frozen-content", type=float, help="content of the L at RTL freeze in um², which sets the outline")
 
     two = commands.add_parser("check", parents=[common], help="layout outline against the derived one")
     two.add_argument("--derived", required=True, help="outline.json that derive wrote")
