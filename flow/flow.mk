@@ -43,7 +43,8 @@ $$($(1)_PNR)/1_floorplan.done: $$($(1)_PNR)/1_floorplan.digest
 	@touch $$@
 
 $$($(1)_PNR)/2_place.digest: $$($(1)_PNR)/1_floorplan.done FORCE
-	$$(call digest,$$($(1)_PNR)/1_floorplan.odb $$(wildcard $$(dir $$(SDC_$(1)))*.sdc) $(FLOW_SCRIPTS) flow/2_place.tcl $$(wildcard flow/$(1)/*.tcl))
+	$$(call digest,$$($(1)_PNR)/1_floorplan.odb $$(wildcard $$(dir $$(SDC_$(1)))*.sdc) $$(subst @CORNER@,SS,$$(EXTRA_LIB_$(1))) \
+	  $(FLOW_SCRIPTS) flow/2_place.tcl $$(wildcard flow/$(1)/*.tcl))
 
 $$($(1)_PNR)/2_place.done: $$($(1)_PNR)/2_place.digest
 	@rm -f $$@
