@@ -124,14 +124,14 @@ two stages between its output register and the RSP-out port register.
 Hand-off set
 ------------
 
-``make handoff`` collects the set below for release 1.2 into
+``make handoff`` collects the set below for release 1.3 into
 ``build/handoff`` after ``make signoff`` has run, and writes ``MANIFEST``
 with the SHA-256 checksum of every file. Paths are relative to that folder.
-The manifest of the 1.2 release build is ``runs/release_1_2_handoff.sha256``.
-``make handoff-1.1`` and ``make handoff-1.0`` collect the same set for the
-earlier releases into ``build/r1_1/handoff`` and ``build/r1_0/handoff``; the
-manifests of their release builds are ``runs/release_1_1_handoff.sha256``
-and ``runs/release_1_0_handoff.sha256`` (66 files each). The GDS files carry
+The manifest of the 1.3 release build is ``runs/release_1_3_handoff.sha256``.
+The sets of the earlier releases are collected at commit e84d5bb, and the
+manifests of their release builds are ``runs/release_1_2_handoff.sha256``,
+``runs/release_1_1_handoff.sha256`` and ``runs/release_1_0_handoff.sha256``.
+The GDS files carry
 no date, and the activity dumps name their file relative to the checkout,
 so a rebuild from the same commit gives the same checksums.
 
@@ -226,33 +226,33 @@ with ``set_units -time ps -capacitance fF``.
      - reg_clk reference
    * - hn_slice
      - SS
-     - ``u_dir_pipe.s6_code[235]``
+     - ``u_pend.g_entry[16].address[4]``
      -
    * - hn_slice
      - TT
-     - ``u_dir_pipe.s8_set[3]``
+     - ``u_pend.g_entry[10].address[15]``
      -
    * - hn_slice
      - FF
-     - ``u_dir_pipe.s6_code[182]``
+     - ``u_pend.g_entry[15].address[32]``
      -
    * - mastic_hn
      - SS
-     - ``u_rsp_column1.buffer[2][1][2]``
-     - ``u_bridge.addr_q[11]``
+     - ``u_snp_egress.buffer[2][1][76]``
+     - ``u_bridge.hold_wdata[2]``
    * - mastic_hn
      - TT
-     - ``u_snp_column3.buffer[0][3][13]``
-     - ``u_bridge.wdata_q[24]``
+     - ``u_adapter.req_buffer[4][35]``
+     - ``u_bridge.hold_wdata[31]``
    * - mastic_hn
      - FF
-     - ``u_snp_column0.buffer[1][2][44]``
-     - ``u_bridge.wdata_q[11]``
+     - ``u_drop1.out_data[63]``
+     - ``u_bridge.hold_wdata[31]``
 
 Timed on the hand-off netlist with the sign-off extraction, each file gives
 exactly the sign-off slacks of its mode and corner (``make check-sdc``). The
-SPEF in the hand-off is the router's extraction, which gives the slice 2.4 ps
-less setup slack in func at SS.
+SPEF in the hand-off is the router's extraction, which gave the release 1.2
+slice 2.4 ps less setup slack in func at SS; it was not compared for 1.3.
 
 Timers differ in the clock arrival that they take at the reference register
 for the hold check of an output. The sign-off timer takes the early arrival.
@@ -260,8 +260,9 @@ A timer that takes the late arrival and credits the common clock path with
 the launching register reads less, and by how much depends on which register
 the reference is. The top's flow repairs port hold with 30 ps on outputs and
 15 ps on inputs beyond the constraints, so that every reading passes: flat,
-with the registers of the table, the worst hold at FF is +5.2 ps
-(``runs/flat_timing_3.rst``).
+with the registers of the table, the worst hold at FF was +5.2 ps on the
+release 1.2 layouts (``runs/flat_timing_3.rst``) and was not measured again
+for 1.3.
 
 Slice models at the top
 -----------------------
@@ -276,7 +277,7 @@ ones, so that a timer takes the upper arc for setup and the lower for hold,
 and every setup and hold constraint is 5 ps above the written one. The table
 gives the worst boundary slack of the top (paths into and out of the slice
 copies) with the models and flat, in ps, from ``make flat-boundary`` on the
-release 1.2 layouts, on the router's timer and extraction. The mbist mode
+release 1.3 layouts, on the router's timer and extraction. The mbist mode
 equals func.
 
 .. list-table::
@@ -290,33 +291,31 @@ equals func.
      - out of the slices, hold
    * - func
      - SS
-     - +164.5 / +177.6
-     - +47.5 / +52.7
-     - +164.5 / +177.6
-     - +39.7 / +44.2
+     - +170.8 / +182.4
+     - +73.5 / +79.5
+     - +170.8 / +187.8
+     - +49.9 / +54.0
    * - func
      - FF
-     - +563.5 / +568.4
-     - +17.8 / +22.9
-     - +646.2 / +651.9
-     - +14.3 / +19.1
+     - +603.8 / +608.1
+     - +30.1 / +36.0
+     - +641.6 / +652.4
+     - +10.3 / +14.7
    * - shift
      - SS
-     - +8585.3 / +8590.2
-     - +47.5 / +52.7
-     - +8578.3 / +8585.7
-     - +39.7 / +44.2
+     - +8460.7 / +8465.0
+     - +73.5 / +79.5
+     - +8553.1 / +8560.2
+     - +49.9 / +54.0
    * - shift
      - FF
-     - +8990.9 / +8995.8
-     - +17.8 / +22.9
-     - +8748.0 / +8756.0
-     - +14.3 / +19.1
+     - +8924.4 / +8928.7
+     - +30.1 / +36.0
+     - +8757.3 / +8765.5
+     - +10.3 / +14.7
 
-Pin by pin, the model slack is above the flat slack through the same pin at
-one pin of release 1.2, ``u_slice4/scan_out[0]`` in hold at SS, by 0.1 ps
-(+351.9 ps with the views, +351.8 ps flat); at every other of the 2,459 pins
-of the eight copies, in every mode and corner, it is not.
+Pin by pin, the model slack is not above the flat slack through the same pin
+at any of the pins of the eight copies, in any mode or corner.
 
 Memory paths
 ------------
@@ -364,27 +363,32 @@ the flat ones.
      - from a memory, hold
    * - hn_slice (``make check-sdc``)
      - SS
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - +119.7
+     - +78.3
+     - +297.4
+     - +45.8
    * - hn_slice (``make check-sdc``)
      - FF
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - +588.4
+     - +10.2
+     - +579.7
+     - +106.2
    * - whole block, flat (``make flat-timing``)
      - SS
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - +108.1
+     - +81.4
+     - +288.7
+     - +49.9
    * - whole block, flat (``make flat-timing``)
      - FF
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - +587.2
+     - +13.9
+     - +578.9
+     - +107.3
 
-The figures are to come from the next release build.
+The figures are those of the release 1.3 build (``runs/release_1_3.rst``),
+over the modes func, shift and mbist; the worst of each is in func. The
+least margin is the hold of the directory's write data at FF
+(``g_dir[2].u_sram.u_macro/wd_in[85]`` from ``u_dir_pipe.s8_word[85]``,
++10.2 ps in the slice and +13.9 ps flat), which rests on the view's typical
+hold requirement of 50 ps.

@@ -64,3 +64,11 @@ drc_draws_4,2026-12-21,9109633,hn_slice,drc,,,,,0,,,"1.2 slice: --seed 1 and --s
 drc_draws_5,2026-12-21,9109633,mastic_hn,drc,,,,,0,,,"1.2 top: --seed 1 and --seed 2 pass (2558 s and 2520 s side by side at -j 6), 731 of 3652 windows each"
 ci_1_2_c,2026-12-21,625617a,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 21 of 21 steps in 576 s"
 reset_crossing_1,2026-12-22,158c2bf,mastic_hn,bench,,,,,,,,"make check-reset-crossing: 14 of 1,168 trials fail on 1.2's reset control at --seed 1 (22, 16, 23 at seeds 2 to 4), none on the mend"
+hn_slice_1_3_s1,2026-12-22,a87a4c1,hn_slice,final,0.044,0.000,0.004,,0,16637,34145,"1.2's flow on the 1.3 slice: setup repair on global routes sized 4,777 cells together; SLVT 3.13%"
+hn_slice_1_3_s2,2026-12-22,5dc997e,hn_slice,final,0.040,0.000,0.006,,0,16612,33894,"repair on global routes kept to failing paths: SLVT 2.09%; sign-off 5,072.8 um2, 39.703 mW"
+mastic_hn_1_3_t1,2026-12-22,5dc997e,mastic_hn,cts,-0.121,-0.182,0.020,,,,,"stopped: epoch inverter 328 um east of its register, -152 ps before repair"
+mastic_hn_1_3_t2,2026-12-22,1fdae31,mastic_hn,cts,0.151,0.000,0.019,,,,,"epoch inverters beside their registers"
+mastic_hn_1_3_t4,2026-12-22,1fdae31,mastic_hn,final,0.148,0.000,0.007,,0,202231,36423,"slice's repair mode at the top too: 715 hold cells padded on global routes; register 490, scan 463"
+release_1_3_slice,2026-12-22,29da2e5,hn_slice,signoff,0.048,0.000,0.0039,,0,5066.8,30399,"release build: SIGNOFF FAIL on the power goal alone (39.705 mW), 27 passed"
+release_1_3_top,2026-12-22,29da2e5,mastic_hn,signoff,0.147,0.000,0.0032,,0,5172,32622,"release build: FAIL on power goal (333.47 mW) and levels, OPEN on ir (tool row), 26 passed"
+ci_1_3,2026-12-22,29da2e5,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps"

@@ -44,6 +44,21 @@ hn_slice_1_2,setup_slack_ns,0.050042
 hn_slice_1_2,synth_cells,27940
 hn_slice_1_2,timed_endpoints,42825
 hn_slice_1_2,wire_length_um,432656
+hn_slice_1_3,bench_grant_latency_cycles,12
+hn_slice_1_3,bench_pending_peak_entries,29
+hn_slice_1_3,bench_req_per_kcycle,1000
+hn_slice_1_3,cell_area_um2,5066.78
+hn_slice_1_3,core_area_um2,24293.3
+hn_slice_1_3,die_area_um2,24612.5
+hn_slice_1_3,excepted_endpoints,0
+hn_slice_1_3,exceptions,6
+hn_slice_1_3,hold_slack_ns,0.003938
+hn_slice_1_3,period_ns,1.25
+hn_slice_1_3,power_mw,39.7052
+hn_slice_1_3,setup_slack_ns,0.048074
+hn_slice_1_3,synth_cells,28161
+hn_slice_1_3,timed_endpoints,43086
+hn_slice_1_3,wire_length_um,433800
 mastic_hn,bench_grant_latency_cycles,12
 mastic_hn,bench_pending_peak_entries,29
 mastic_hn,bench_req_per_kcycle,1000
@@ -95,3 +110,20 @@ mastic_hn_1_2,setup_slack_ns,0.154693
 mastic_hn_1_2,synth_cells,24002
 mastic_hn_1_2,timed_endpoints,48327
 mastic_hn_1_2,wire_length_um,607159
+mastic_hn_1_3,bench_grant_latency_cycles,12
+mastic_hn_1_3,bench_pending_peak_entries,29
+mastic_hn_1_3,bench_req_per_kcycle,1000
+mastic_hn_1_3,cell_area_um2,5171.96
+mastic_hn_1_3,core_area_um2,249932
+mastic_hn_1_3,die_area_um2,354627
+mastic_hn_1_3,excepted_endpoints,858
+mastic_hn_1_3,exceptions,20
+mastic_hn_1_3,hold_slack_ns,0.003186
+mastic_hn_1_3,max_delays_ns,1.25
+mastic_hn_1_3,multicycles,15
+mastic_hn_1_3,period_ns,1.25
+mastic_hn_1_3,power_mw,333.469
+mastic_hn_1_3,setup_slack_ns,0.146711
+mastic_hn_1_3,synth_cells,24146
+mastic_hn_1_3,timed_endpoints,48317
+mastic_hn_1_3,wire_length_um,630872
