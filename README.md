@@ -51,8 +51,8 @@ slice's slow view changes, which a clean build does not need).
   +48.1 ps and hold +3.9 ps.
 - `mastic_hn` 1.3 is not signed off. Its power goal fails with the slices'
   power (333.47 mW against 332.99; 1.2: 332.18), and `levels` fails while
-  the slice is not signed off; both stand in `signoff/pending`, so with that
-  list the run is OPEN. `ir` is OPEN on the `tool:` row of earlier releases,
+  the slice is not signed off; both were added to `signoff/pending` after
+  the release build, whose run therefore reports them as FAIL. `ir` is OPEN on the `tool:` row of earlier releases,
   tried again with the same finding (2.824% and 2.4639%). Area is 5,172 um²
   against at most 5,690, setup +146.7 ps and hold +3.2 ps. Crossings and
   electrical limits pass.
@@ -70,7 +70,7 @@ slice's slow view changes, which a clean build does not need).
 | RTL of both levels, testbench and reference model | 1.3: the directory's repair pass and the bridge's reset synchronizers; the bench counts ECC by the specification's rule in four new runs; extra benches test EC-4 and the reset crossings |
 | outline | L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² at 52% of the content at RTL freeze (specification, Area and floorplan); 1.3's content fills 52.2%; the locked die-area goal of 354,650 um² on its bounding box |
 | hn_slice (1.3) | SIGNOFF FAIL in the release build on the power goal alone, which stands in `signoff/pending` |
-| mastic_hn (1.3) | SIGNOFF FAIL in the release build on its power goal and `levels`, both in `signoff/pending`; OPEN on `ir` (`tool:` row) |
+| mastic_hn (1.3) | SIGNOFF FAIL in the release build on its power goal and `levels`, both now in `signoff/pending`; OPEN on `ir` (`tool:` row) |
 | project's own checks | pass on the 1.3 layouts, but for the class aim of slice-output hold cells at the top |
 | hand-off | `make handoff`: release 1.3's layouts, netlists, SPEF, stand-alone and source constraints, the slice's LEF and Liberty models, IR maps and tables, peak-load activity, with checksums (`doc/integration.rst`, `runs/release_1_3_handoff.sha256`) |
 
