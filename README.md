@@ -62,7 +62,7 @@ slice's slow view changes, which a clean build does not need).
   count: 103 hold cells on the top's ends launched by slice outputs against
   10 (1.2: 81). The slice's models are nowhere optimistic against flat.
 - CI (`.ci/run` in a clean clone with an empty HOME): 20 of 20 steps on
-  29da2e5.
+  29da2e5, and again on 92d6686 in 688 s.
 
 | item | state |
 |---|---|
