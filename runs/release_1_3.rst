@@ -140,6 +140,7 @@ CI on 29da2e5 in a clean clone with an empty HOME passed 20 of 20 steps.
 Not run
 -------
 
-The extra deck draws (``--seed 1`` and ``--seed 2``) and the mutant draws
-beyond the default were not run for 1.3. No ``--release`` run was made: the
+The slice's extra deck draws pass: ``signoff run --only drc --seed 1`` and
+``--seed 2`` on the release build, 52 windows each. The top's extra draws and
+the mutant draws beyond the default were not run for 1.3. No ``--release`` run was made: the
 slice's power goal and the top's ``ir`` row stand open.

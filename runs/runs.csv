@@ -73,3 +73,4 @@ release_1_3_slice,2026-12-22,29da2e5,hn_slice,signoff,0.048,0.000,0.0039,,0,5066
 release_1_3_top,2026-12-22,29da2e5,mastic_hn,signoff,0.147,0.000,0.0032,,0,5172,32622,"release build: FAIL on power goal (333.47 mW) and levels, OPEN on ir (tool row), 26 passed"
 ci_1_3,2026-12-22,29da2e5,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps"
 ci_1_3_b,2026-12-22,92d6686,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 688 s"
+drc_draws_6,2026-12-22,29da2e5,hn_slice,drc,,,,,0,,,"1.3 slice: --seed 1 and --seed 2 pass, 52 windows each"

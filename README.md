@@ -228,8 +228,10 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   at 0) and 110; at the top 23, 24 and 26, and in the control draw 91, 96,
   105 and 106 (the sign-off runs' notes). Survivor 90, seen in 1.2 too, can
   be shown at a port and no run reaches it (`runs/mutants_4.rst`).
-- Deck draws: only the default draw ran for 1.3 (52 of the slice's 260
-  windows, 731 of the top's 3,652); `--seed 1` and `--seed 2` were not run.
+- Deck draws: the slice passes its default draw and `--seed 1` and
+  `--seed 2` (52 of its 260 windows each); the top ran its default draw only
+  (731 of 3,652 windows), and the windows that no draw held were not
+  checked.
 - No `--release` run was made for 1.3: the slice's power goal and the top's
   rows stand open.
 - The class aims of the cell count were written after the first two 1.2
