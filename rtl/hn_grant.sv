@@ -77,7 +77,11 @@ module hn_grant
   assign payload_read = pick_valid & (credit_count > credit_reserved);
   assign payload_read_entry = pick_entry;
   assign pick_go = payload_read & payload_read_grant;
-  assign bypass_allowed = ~send_valid & (credit_count > (credit_reserved + {3'd0, pick_go}));
+
+  // A decision bypasses the picker only while no entry waits for it. A bypass
+  // taken in a cycle when a snoop or replay holds the payload port would spend
+  // a credit that a waiting entry needs, and could do so without end.
+  assign bypass_allowed = ~send_valid & ~pick_valid & (credit_count > credit_reserved);
   assign bypass_taken = bypass_valid & bypass_allowed;
 
   // grant flit from the payload
