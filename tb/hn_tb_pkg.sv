@@ -2,6 +2,16 @@ package hn_tb_pkg;
 
   localparam int CORES = 64;
 
+  // RSP-out credits of the mesh stop after link-up, and the latest return of each
+  localparam int RSPOUT_CREDITS = 15;
+  localparam int RSPOUT_CREDIT_RETURN_CYCLES = 12;
+
+  // reuse time of a read's number, four mesh deliveries and the home's bound from a
+  // SnpRespFwded at RSP in to its MemCancel at RSP out
+  localparam int MESH_DELIVERY_CYCLES = 2048;
+  localparam int MEMCANCEL_BOUND_CYCLES = 1024;
+  localparam int REUSE_CYCLES = 4 * MESH_DELIVERY_CYCLES + MEMCANCEL_BOUND_CYCLES;
+
   // request opcodes
   localparam logic [2:0] OP_READ_SHARED = 3'd0;
   localparam logic [2:0] OP_READ_UNIQUE = 3'd1;
@@ -86,6 +96,7 @@ package hn_tb_pkg;
     logic [45:0] line;
     logic [7:0] txn;
     logic bad_check;
+    logic chosen_number;
   } request_t;
 
   function automatic logic [2:0] slice_of(logic [45:0] line);

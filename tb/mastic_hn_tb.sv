@@ -158,12 +158,25 @@ module mastic_hn_tb;
   int write_done_owed[bit [45:0]];
   int write_due[bit [45:0]];
 
+  // reads served by forward: the reader named in each pending entry's forward, the edge
+  // that sampled its SnpRespFwded, and the cycle in which each read's data arrived
+  logic [13:0] forward_reader[bit [7:0]];
+  int forward_answered[bit [13:0]];
+  int arrival_cycle[bit [13:0]];
+  bit cancel_watch;
+  int cancel_wait_worst;
+  int cancel_count;
+
   // mesh stop settings
   int snoop_delay[CORES];
   int mem_read_latency;
   int mem_write_latency;
   int forward_latency;
   int credit_return_delay;
+  int rspout_credits;
+  int rspout_hold;
+  int answer_release[bit [45:0]];
+  int reuse_cycles;
   int hazard_stagger;
   bit pair_responses;
   bit snp_credit_stall;
@@ -260,7 +273,10 @@ module mastic_hn_tb;
     return rec.state;
   endfunction
 
-  function automatic int issue(int core, logic [2:0] op, logic [45:0] line, bit bad_check = 0);
+  // A number chosen by the core is checked only against the core's own open
+  // transactions, as a core knows no more, and the model takes the request when its
+  // flit is sent, because memory may still hold an earlier read with that number.
+  function automatic int issue(int core, logic [2:0] op, logic [45:0] line, bit bad_check = 0, int number = -1);
     core_line_t rec;
     request_t request;
     int txn;
@@ -268,18 +284,24 @@ module mastic_hn_tb;
     if (rec.open || !legal(op, rec.state))
       return -1;
     txn = -1;
-    for (int k = 0; k < 256; k++) begin
-      logic [13:0] candidate;
-      candidate = {core[5:0], 8'(next_txn[core] + k)};
-      if (!txn_line.exists(candidate) && !spec_reads.exists(candidate) &&
-          !ref_model.is_open(candidate[13:8], candidate[7:0])) begin
-        txn = (next_txn[core] + k) % 256;
-        break;
+    if (number >= 0) begin
+      if (number < 256 && !txn_line.exists({core[5:0], number[7:0]}))
+        txn = number;
+    end else begin
+      for (int k = 0; k < 256; k++) begin
+        logic [13:0] candidate;
+        candidate = {core[5:0], 8'(next_txn[core] + k)};
+        if (!txn_line.exists(candidate) && !spec_reads.exists(candidate) &&
+            !ref_model.is_open(candidate[13:8], candidate[7:0])) begin
+          txn = (next_txn[core] + k) % 256;
+          break;
+        end
       end
     end
     if (txn < 0)
       return -1;
-    next_txn[core] = (txn + 1) % 256;
+    if (number < 0)
+      next_txn[core] = (txn + 1) % 256;
     rec.open = 1;
     rec.op = op;
     rec.txn = txn[7:0];
@@ -296,12 +318,14 @@ module mastic_hn_tb;
     put_line(core, line, rec);
     txn_line[{core[5:0], txn[7:0]}] = line;
     open_per_core[core]++;
-    ref_model.issue(core[5:0], txn[7:0], op, line);
+    if (number < 0)
+      ref_model.issue(core[5:0], txn[7:0], op, line);
     request.core = core[5:0];
     request.op = op;
     request.line = line;
     request.txn = txn[7:0];
     request.bad_check = bad_check;
+    request.chosen_number = number >= 0;
     req_queue.push_back(request);
     return txn;
   endfunction
@@ -345,6 +369,8 @@ module mastic_hn_tb;
     ev.opcode = {1'b0, opcode};
     ev.flag = drop;
     answers_in_flight++;
+    if (opcode == RSP_SNP_FWDED && answer_release.exists(snoop.line) && answer_release[snoop.line] > cycle)
+      delay = answer_release[snoop.line] - cycle;
     schedule(ev, delay < 1 ? 1 : delay);
   endfunction
 
@@ -536,6 +562,7 @@ module mastic_hn_tb;
         fail($sformatf("forward of line %h to core %0d, whose own upgrade still waits for %0d answers", line, ev.core,
                        invalid_unanswered[line]));
       ref_model.forward(ev.fwd_id, ev.fwd_txn, flit[2:0], line);
+      forward_reader[{ev.entry, ev.slice}] = {ev.fwd_id, ev.fwd_txn};
     end
     if (flit[2:0] == SNP_INVALID)
       check_invalid(ev.core, line);
@@ -556,6 +583,30 @@ module mastic_hn_tb;
     take_snoop(ev);
   endfunction
 
+  // MemCancel after a SnpRespFwded, timed between the edges that sample them
+  function automatic bit rspout_obligation_kept();
+    return rspout_credits == RSPOUT_CREDITS && rspout_hold <= RSPOUT_CREDIT_RETURN_CYCLES;
+  endfunction
+
+  function automatic void forward_answer_sampled(logic [7:0] place);
+    if (!forward_reader.exists(place))
+      return;
+    if (spec_reads.exists(forward_reader[place]))
+      forward_answered[forward_reader[place]] = cycle + 1;
+    forward_reader.delete(place);
+  endfunction
+
+  function automatic void cancel_waited(logic [5:0] core, logic [7:0] txn, int waited);
+    if (!cancel_watch)
+      return;
+    cancel_count++;
+    if (waited > cancel_wait_worst)
+      cancel_wait_worst = waited;
+    if (waited > MEMCANCEL_BOUND_CYCLES && rspout_obligation_kept())
+      fail($sformatf("MemCancel to core %0d transaction %0d left %0d cycles after its SnpRespFwded, above %0d", core,
+                     txn, waited, MEMCANCEL_BOUND_CYCLES));
+  endfunction
+
   // RSP-out flits from the design
   function automatic void grant_flit(logic [47:0] flit);
     event_t ev;
@@ -570,9 +621,11 @@ module mastic_hn_tb;
     if (rsp_at_design <= 0)
       fail("RSP-out flit sent without a credit");
     rsp_at_design--;
+    // A credit is sampled at the edge after the cycle of its event, so a hold between
+    // the edges that sample the flit and the credit is scheduled one cycle short.
     ev = '0;
     ev.kind = EV_RSP_CREDIT;
-    schedule(ev, credit_return_delay);
+    schedule(ev, rspout_hold > 0 ? rspout_hold - 1 : credit_return_delay);
     rspout_flits++;
     opcode = flit[2:0];
     target = flit[8:3];
@@ -692,6 +745,9 @@ module mastic_hn_tb;
           ev.generation = generation[15:0];
           schedule(ev, due < 2 ? 2 : due);
         end
+        if (opcode == OUT_MEM_CANCEL && forward_answered.exists(key))
+          cancel_waited(target, txn, cycle - forward_answered[key]);
+        forward_answered.delete(key);
         spec_reads.delete(key);
       end
     endcase
@@ -707,6 +763,7 @@ module mastic_hn_tb;
     if (!rec.open || rec.txn != ev.txn)
       fail($sformatf("data for core %0d line %h without its transaction", ev.core, ev.line));
     ref_model.data_arrived(ev.core, ev.txn);
+    arrival_cycle[{ev.core, ev.txn}] = cycle;
     if (rec.op == OP_CLEAN_UNIQUE) begin
       ref_model.check_data(ev.line, ev.data, "forwarded data for an upgrade");
       rec.data = ref_model.write(ev.line);
@@ -829,6 +886,8 @@ module mastic_hn_tb;
       hazard_live[i] = 0;
     write_done_owed.delete();
     write_due.delete();
+    forward_reader.delete();
+    forward_answered.delete();
   endfunction
 
   // clock engine
@@ -873,7 +932,7 @@ module mastic_hn_tb;
       if (!link && mesh_link_up) begin
         link_up_cycle = cycle;
         snp_to_return = 15;
-        rsp_to_return = 15;
+        rsp_to_return = rspout_credits;
       end
       link = mesh_link_up;
       if (!link && (req_credit || rspin0_credit || rspin1_credit))
@@ -918,10 +977,16 @@ module mastic_hn_tb;
           req_per_slice[slice_of(request.line)]++;
           if (request.op == OP_READ_SHARED || request.op == OP_READ_UNIQUE) begin
             spec_read_t read;
-            read.line = request.line;
-            read.start = cycle + 1;
-            spec_reads[{request.core, request.txn}] = read;
+            if (spec_reads.exists({request.core, request.txn})) begin
+              fail($sformatf("memory holds two reads of core %0d transaction %0d", request.core, request.txn));
+            end else begin
+              read.line = request.line;
+              read.start = cycle + 1;
+              spec_reads[{request.core, request.txn}] = read;
+            end
           end
+          if (request.chosen_number && !failed)
+            ref_model.issue(request.core, request.txn, request.op, request.line);
         end
 
         // RSP in, two lanes, the first lane taken in turn
@@ -941,6 +1006,8 @@ module mastic_hn_tb;
                 next_rspin1_flit = entry.flit;
               end
               rspin_flits++;
+              if (entry.flit[1:0] == RSP_SNP_FWDED && entry.flit[18:16] == epoch)
+                forward_answer_sampled(entry.flit[15:8]);
               if (entry.invalid_answer)
                 invalid_unanswered[entry.line]--;
               if (entry.evict_answer)
@@ -3760,6 +3827,168 @@ module mastic_hn_tb;
     irq_expected_low = 1;
   endtask
 
+  // number reuse after reads served by forward
+  task automatic reuse_number(int core, logic [7:0] txn, logic [45:0] line);
+    bit [13:0] key;
+    key = {core[5:0], txn};
+    while (cycle < arrival_cycle[key] + reuse_cycles - 2)
+      @(negedge clk);
+    if (issue(core, OP_READ_SHARED, line, 0, txn) < 0)
+      fail($sformatf("core %0d could not read line %h with transaction %0d", core, line, txn));
+  endtask
+
+  task automatic reuse_after_forward();
+    logic [45:0] owned;
+    logic [45:0] again;
+    bit [13:0] key;
+    int slow;
+    slow = 40 * rspout_hold;
+    owned = make_line(0, 60, 7000);
+    again = make_line(3, 63, 7001);
+    key = {6'd15, 8'd77};
+
+    // a clean owner
+    must_issue(20, OP_READ_UNIQUE, owned);
+    drain(4000 + slow, "owner's read before the reuse");
+    if (state_of(20, owned) != ST_UC)
+      fail($sformatf("core 20 holds line %h in %s, not UC", owned, state_name(state_of(20, owned))));
+
+    // a forwarded read whose SnpRespFwded comes 200 cycles after the snoop
+    snoop_delay[20] = 199;
+    if (issue(15, OP_READ_SHARED, owned, 0, 77) != 77)
+      fail("core 15 could not read with transaction 77");
+
+    // two misses a slice, granted ahead of the MemCancel
+    for (int i = 0; i < 16; i++)
+      must_issue(32 + i, OP_READ_SHARED, make_line(i % 8, 61 + i / 8, 7010 + i));
+    wait_done(15, owned, 400);
+
+    // number 77 again once the reuse time has passed since the data
+    reuse_number(15, 8'd77, again);
+    while (req_queue.size() > 0)
+      @(negedge clk);
+    wait_cycles(2);
+    $display("note: core 15 transaction 77 had its data at cycle %0d and MemCancel at %0d, and was sent again at %0d",
+             arrival_cycle[key], grant_cycle[key], sent_cycle[key]);
+    drain(4000 + slow, "read after the reuse");
+    snoop_delay[20] = 8;
+  endtask
+
+  // 24 lines of every slice, each held clean by one core and read by another
+  function automatic logic [45:0] loaded_line(int index);
+    return make_line(index % 8, 100 + index / 8, 7100 + index);
+  endfunction
+
+  function automatic int loaded_owner(int index);
+    return index % 64;
+  endfunction
+
+  function automatic int loaded_reader(int index);
+    return (index + 32) % 64;
+  endfunction
+
+  function automatic int cancels_owed(ref bit [13:0] reads[$]);
+    int owed;
+    owed = 0;
+    foreach (reads[i])
+      if (spec_reads.exists(reads[i]))
+        owed++;
+    return owed;
+  endfunction
+
+  task automatic reuse_under_load();
+    bit [13:0] reads[$];
+    logic [45:0] again[bit [13:0]];
+    int count;
+    int misses;
+    int slice;
+    int started;
+    int opening;
+    count = 8 * 24;
+
+    // owners, clean
+    for (int i = 0; i < count; i++) begin
+      while (req_queue.size() >= 4)
+        @(negedge clk);
+      must_issue(loaded_owner(i), OP_READ_UNIQUE, loaded_line(i));
+    end
+    drain(4000, "owners before the loaded reuse");
+
+    // Every owner forwards at once. Two thirds of the SnpRespFwded answers are released
+    // in one cycle, and the rest one a slice every 25 cycles from 100 cycles later, when
+    // the misses have filled the tables with entries that wait for their grants.
+    opening = cycle + count + 600;
+    for (int i = 0; i < count; i++)
+      answer_release[loaded_line(i)] = i < 128 ? opening : opening + 100 + 25 * (i / 8 - 16);
+    for (int i = 0; i < count; i++) begin
+      int txn;
+      while (req_queue.size() >= 4)
+        @(negedge clk);
+      txn = issue(loaded_reader(i), OP_READ_SHARED, loaded_line(i));
+      if (txn < 0)
+        fail($sformatf("core %0d could not read line %h", loaded_reader(i), loaded_line(i)));
+      reads.push_back({6'(loaded_reader(i)), 8'(txn)});
+      again[reads[i]] = make_line(i % 8, 130 + i / 8, 7400 + i);
+    end
+    foreach (reads[i])
+      wait_done(reads[i][13:8], loaded_line(i), 1000);
+    if (cycle + 8 > opening)
+      fail("reads under load had not all been snooped when their answers were released");
+
+    // misses keep every slice's table full until the last MemCancel has left, and stop
+    // after 1000 cycles so that a MemCancel held back by them still leaves and is timed
+    while (cycle < opening - 4)
+      @(negedge clk);
+    misses = 0;
+    slice = 0;
+    started = cycle;
+    while (cancels_owed(reads) > 0 && cycle - started < 1000) begin
+      @(negedge clk);
+      if (req_queue.size() < 2) begin
+        for (int k = 0; k < 8; k++)
+          if (ref_model.slice_open[(slice + k) % 8] < 31) begin
+            slice = (slice + k) % 8;
+            must_issue(misses % 64, OP_READ_SHARED, make_line(slice, 200 + misses / 8, 8000 + misses));
+            misses++;
+            slice = (slice + 1) % 8;
+            break;
+          end
+      end
+    end
+    answer_release.delete();
+    $display("note: %0d reads served by forward under load, %0d misses beside them", count, misses);
+    drain(4000, "misses under load");
+
+    // every number again, in the order of the data
+    reads.sort() with (arrival_cycle[item]);
+    foreach (reads[i])
+      reuse_number(reads[i][13:8], reads[i][7:0], again[reads[i]]);
+    drain(4000, "reads after the loaded reuse");
+  endtask
+
+  task automatic test_number_reuse();
+    int single;
+    int waited;
+    waited = 0;
+    while (rsp_at_design < rspout_credits) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("%0d RSP-out credits at the design after link-up, expected %0d", rsp_at_design,
+                       rspout_credits));
+    end
+    cancel_watch = 1;
+    reuse_after_forward();
+    single = cancel_wait_worst;
+    cancel_wait_worst = 0;
+    cancel_count = 0;
+    reuse_under_load();
+    cancel_watch = 0;
+    $display("note: worst MemCancel wait %0d cycles for the single forward, %0d for %0d under load, with %0d RSP-out credits each returned %0d cycles after its flit",
+             single, cancel_wait_worst, cancel_count, rspout_credits, rspout_hold);
+    $display("FIGURE memcancel_wait_cycles %0d", single > cancel_wait_worst ? single : cancel_wait_worst);
+  endtask
+
   task automatic configure(string name);
     if (name == "ecc" || name == "ecc_two_uncorrectable")
       irq_expected_low = 0;
@@ -3769,11 +3998,26 @@ module mastic_hn_tb;
       snp_credit_stall = 1;
       rsp_credit_stall = 1;
     end
+    if (name == "number_reuse" || name == "latency") begin
+      if (!$value$plusargs("rspout_credits=%d", rspout_credits))
+        rspout_credits = RSPOUT_CREDITS;
+      if (!$value$plusargs("rspout_hold=%d", rspout_hold))
+        rspout_hold = RSPOUT_CREDIT_RETURN_CYCLES;
+      if (!$value$plusargs("reuse_cycles=%d", reuse_cycles))
+        reuse_cycles = REUSE_CYCLES;
+      if (rspout_credits < 1 || rspout_credits > RSPOUT_CREDITS || rspout_hold < 2 || rspout_hold > WHEEL)
+        fail($sformatf("RSP-out credits %0d returned after %0d cycles is not a mesh stop setting", rspout_credits,
+                       rspout_hold));
+      age_bound = 4000 + 40 * rspout_hold;
+    end
   endtask
 
   task automatic run_test(string name);
     case (name)
-      "latency": test_latency();
+      "latency": begin
+        test_latency();
+        test_number_reuse();
+      end
       "workload": test_workload();
       "storm": test_storm();
       "conflicts": test_conflicts();
@@ -3794,6 +4038,7 @@ module mastic_hn_tb;
       "reg_reset": test_reg_reset();
       "mbist": test_mbist();
       "credits": test_credits();
+      "number_reuse": test_number_reuse();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3815,6 +4060,12 @@ module mastic_hn_tb;
     mem_write_latency = 30;
     forward_latency = 2;
     credit_return_delay = 2;
+    rspout_credits = RSPOUT_CREDITS;
+    rspout_hold = 0;
+    reuse_cycles = REUSE_CYCLES;
+    cancel_watch = 0;
+    cancel_wait_worst = 0;
+    cancel_count = 0;
     hazard_stagger = 0;
     pair_responses = 0;
     snp_credit_stall = 0;
