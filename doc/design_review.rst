@@ -185,8 +185,9 @@ file, and runs planned but not yet made are marked so.
        MemCancel then cancels the new read, which never gets data.
      - high
      - Memory matches releases by requester and transaction number, and a
-       core does not reuse a transaction number within 8,206 cycles of the
-       arrival of the read's data.
+       core does not reuse a transaction number within 9,216 cycles of the
+       arrival of the read's data, which holds while the mesh stop returns
+       each RSP-out credit within 12 cycles.
      - ``messages.number_reuse``, test=races (``release_after_forward``)
 
 Implementation review

@@ -304,7 +304,8 @@ Credits are single-cycle pulses, one per freed buffer. After a core reset both
 sides hold no credits. The block raises ``mesh_link_up`` once every slice has
 written its directory invalid. In the following cycles it returns 8 REQ credits
 and 4 credits on each RSP-in lane, one pulse a cycle. The mesh stop then returns
-its SNP and RSP-out credits, at most 15 of each. While ``mesh_link_up`` is low
+at most 15 SNP credits, and its RSP-out credits as section Obligations of the
+cores and the memory controller requires. While ``mesh_link_up`` is low
 both sides clear their counters, and the block ignores ``req_valid``,
 ``rspin0_valid``, ``rspin1_valid`` and the credit inputs.
 
@@ -498,7 +499,10 @@ Mesh and system:
 - RSP in is a guaranteed sink. The mesh and memory deliver every message
   within 2,048 cycles of sending it. ``rst_n`` is low for at least one ``clk``
   cycle and is not asserted again before ``mesh_link_up`` has risen.
-- A core does not reuse a transaction number for a read within 8,206 cycles of
+- The mesh stop returns 15 RSP-out credits after ``mesh_link_up`` rises, and
+  returns each RSP-out credit at most 12 cycles after the cycle in which
+  ``rspout_valid`` carried the flit that used it.
+- A core does not reuse a transaction number for a read within 9,216 cycles of
   the arrival of that read's data, because the home can send MemCancel for a
   read served by forward after the requester already has its data.
 

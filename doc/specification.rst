@@ -139,16 +139,16 @@ A core keeps at most one request open per line and follows these rules.
   the read that last used it. Because a read served by forward completes at the
   requester before the home sends MemCancel, the core cannot see this, and the
   rule is met by time: a transaction number is not reused for a read within
-  8,206 cycles of the arrival of that read's data. The figure covers four
+  9,216 cycles of the arrival of that read's data. The figure covers four
   messages that can follow the data and take up to 2,048 cycles each in the
   mesh (for a dirty line the owner's memory write and its acknowledgment,
-  then the SnpRespFwded and the MemCancel), and the home's time from the
-  arrival of the SnpRespFwded at its RSP-in port to the sending of the
-  MemCancel. That time is at most 14 cycles when no other entry of the slice
-  waits for the grant picker, no other RSP-out flit of the block is ahead of
-  the MemCancel and RSP out has a credit. A wait behind other entries and
-  flits or for RSP-out credits adds to it, and the block sets no bound on
-  that wait.
+  then the SnpRespFwded and the MemCancel), and 1,024 cycles for the home's
+  time from the arrival of the SnpRespFwded at its RSP-in port to the sending
+  of the MemCancel (section MemCancel wait). That bound holds only while the
+  mesh stop keeps its RSP-out credit obligation below. A number comes round
+  every 16,384 cycles at one read a cycle spread over 64 cores with 256
+  numbers each, so the rule leaves 7,168 cycles for the read itself, more
+  than three mesh legs at their limit.
 
 Obligations of the memory controller and the mesh
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,6 +159,10 @@ MemGo includes every write that memory acknowledged before the release
 arrived. WriteDone is sent only once the write is in memory.
 
 The mesh must deliver every message within 2,048 cycles (2.56 us) of sending.
+The mesh stop returns 15 RSP-out credits after ``mesh_link_up`` rises, and
+returns each RSP-out credit at most 12 cycles after the cycle in which
+``rspout_valid`` carried the flit that used it. RSP out then never waits for a
+credit, which bounds the wait of a MemCancel.
 The epoch is 3 bits. Both resets (core and register port) low at once clear
 the epoch, as at power-up, so the system holds them low together only when no
 message to or from the block is in the mesh or in memory. The end of a core
@@ -302,7 +306,7 @@ Units
        next, one SNP flit a cycle
    * - grant generation
      - ``hn_grant``
-     - round-robin picker with a bypass from cycle 8
+     - round-robin picker, and a bypass from cycle 8 while no entry waits for the picker
    * - BIST collar
      - ``hn_mbist_collar``
      - March engine and comparators for the ten macros
@@ -379,7 +383,9 @@ passes from the pending table to the hazard table leaves no window. A
 WriteBack reserves its hazard entry in cycle 4. The entry is released at once
 on WbCancel and otherwise by WriteDone. Because same-set requests are held,
 the directory needs no read bypass. Snoops and grants never hold the pipeline
-and wait in their pending entry for a picker. Both RSP-in lanes may answer
+and wait in their pending entry for a picker. A grant decided in cycle 7 goes
+straight to the RSP-out register in cycle 8 only while no entry waits for the
+grant picker, so a later request never passes a waiting grant. Both RSP-in lanes may answer
 one entry in the same cycle, so its counter takes a decrement of 0, 1 or 2.
 
 Eviction and parking
@@ -465,7 +471,10 @@ spine with one valid bit per slice. Per-slice credit counters stop the adapter
 when a slice intake is full, which can hold the whole REQ channel behind one
 slice. Both RSP-in lanes are broadcast to every slice, and each slice takes the
 flits that name it. The SNP and RSP-out arbiters are round robin in two
-registered levels, one per column of slices and then 8:1 beside the adapter.
+registered levels, one per column of slices (three, three, one and one
+slices) and then one over the four columns beside the adapter. Each level
+holds the flits of each input in a buffer of its own (4 a slice, 3 a column)
+against credits.
 
 The register port crosses to ``clk`` with a four-phase handshake and two-flop
 synchronizers. Each half of the bridge sees the other half's reset,
@@ -548,12 +557,43 @@ Grant latency
 
 The REQ flit is registered at the port (cycle 0), steered (1) and repeated at
 the column drop (2). The slice takes cycles 3 to 8, then the column arbiter
-(9), the 8:1 arbiter (10) and the RSP-out port register (11). These are 12
+(9), the column-to-port arbiter (10) and the RSP-out port register (11). These are 12
 registers, so ``rspout_valid`` is sampled 12 cycles after the edge that sampled
 ``req_valid``, against a limit of 13. The spare cycle is kept for one use. If
 the far slices need a repeater, which costs one stage each way, the macro read
 and the SEC-DED compare are merged into one cycle (about 600 ps of logic), so
 that every slice keeps the same stage count.
+
+MemCancel wait
+~~~~~~~~~~~~~~
+
+With nothing else waiting, the MemCancel of a read served by forward is
+sampled at the RSP-out port 12 cycles after its SnpRespFwded is sampled at an
+RSP-in port. Under load every stage on the way is round robin or first in,
+first out, so only a bounded number of flits can go ahead of it:
+
+* The slice's grant picker serves each of the other 31 entries at most once
+  before the waiting one, and no decision bypasses the picker while an entry
+  waits. At most 4 more flits of the slice, one for each of its credits at
+  the column arbiter, are already past the picker. The MemCancel is
+  therefore at most the slice's 36th flit.
+* An RSP-out credit spent in cycle t is free again in cycle t + 15: the flit
+  is at the port in t + 1, the mesh stop returns the credit by t + 13 and the
+  adapter registers it twice. With 15 credits, RSP out never waits for one,
+  and the column-to-port arbiter sends a flit in every cycle in which one
+  waits. It serves each column at least once in four cycles, and a column
+  arbiter each of its slices at least once in three of its grants, so a
+  slice with a flit waiting sends one at least every 12 cycles. The last flit
+  waits behind at most 3 flits of its column at the port arbiter.
+* A pick waits at most two cycles for the payload read port, which a snoop
+  read takes at most once in four cycles and a replay read at most once in
+  three.
+
+That gives 12 + 36 x 12 + 3 x 4 + 32 x 2, or 520 cycles. The estimate leaves
+out the phases of the arbiters' pointers when the wait begins, so the reuse
+rule takes 1,024 cycles for it. The testbench's run ``number_reuse`` holds
+every MemCancel to that bound with the mesh stop at the slowest credit return
+that the obligation allows.
 
 Snoop and response rates
 ~~~~~~~~~~~~~~~~~~~~~~~~
