@@ -28,12 +28,15 @@ FOURSTATE_ARGS = --sim "$(SIM_RUN)" --design $(CHECK_DESIGN) --top fourstate_tb 
     --pass-line "FOURSTATE PASS"
 RESET_CROSSING_ARGS = --sim "$(SIM_RUN)" --design $(CHECK_DESIGN) --top reset_crossing_tb --file tests/reset_crossing_tb.sv \
     --pass-line "RESET CROSSING PASS"
+GRANT_BYPASS_ARGS = --sim "$(SIM_RUN)" --design $(CHECK_DESIGN) --top grant_bypass_tb --file tests/grant_bypass_tb.sv \
+    --pass-line "GRANT BYPASS PASS"
 
-.PHONY: checks check-fourstate check-peak-load check-selftest check-bist-netlist check-bist-netlist-selftest check-reset-crossing
+.PHONY: checks check-fourstate check-peak-load check-selftest check-bist-netlist check-bist-netlist-selftest check-reset-crossing \
+  check-grant-bypass
 .PHONY: check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn
 
 CHECK_TARGETS := check-scan-hn_slice check-scan-mastic_hn check-slvt-hn_slice check-slvt-mastic_hn check-fourstate check-peak-load \
-  check-bist-netlist check-reset-crossing
+  check-bist-netlist check-reset-crossing check-grant-bypass
 checks: $(CHECK_TARGETS)
 
 # no bytecode beside the scripts in the checkout
@@ -51,6 +54,7 @@ check-scan-hn_slice check-scan-mastic_hn: check-scan-%: $(CELL_MODELS)
 
 # the release's own cell and SLVT limits, where it has them
 CELL_LIMITS_1.3 := flow/cell_limits_1_3.toml
+CELL_LIMITS_1.4 := $(CELL_LIMITS_1.3)
 CELL_LIMITS := $(CELL_LIMITS_$(RELEASE))
 
 # SLVT share of cells. The release's own limit holds for the routed layouts;
@@ -74,6 +78,12 @@ check-reset-crossing:
 	$(call need_sim,SIM_RUN)
 	@mkdir -p $(CHECKS)/reset-crossing
 	$(call run_check,python3 scripts/run_bench.py $(RESET_CROSSING_ARGS) --work $(CHECKS)/reset-crossing,$(CHECKS)/reset-crossing/result.txt)
+
+# the grant picker against a bypass request at every credit that it could use
+check-grant-bypass:
+	$(call need_sim,SIM_RUN)
+	@mkdir -p $(CHECKS)/grant-bypass
+	$(call run_check,python3 scripts/run_bench.py $(GRANT_BYPASS_ARGS) --work $(CHECKS)/grant-bypass,$(CHECKS)/grant-bypass/result.txt)
 
 # macro power of the two candidate workloads
 check-peak-load:
@@ -122,4 +132,4 @@ check-selftest: $(CELL_MODELS)
 	$(call need_sim,SIM_GATE_RUN)
 	CHECKS=$(CHECKS)/selftest SLICE_NETLIST=$(CHECK_NETLIST_hn_slice) TOP_NETLIST=$(CHECK_NETLIST_mastic_hn) SIM_RUN="$(SIM_RUN)" \
 	    SCAN_ARGS='$(SCAN_ARGS)' FOURSTATE_ARGS='$(FOURSTATE_ARGS)' MACRO_MODELS='$(CHECK_MODELS)' \
-	    RESET_CROSSING_ARGS='$(RESET_CROSSING_ARGS)' scripts/checks_selftest.sh
+	    RESET_CROSSING_ARGS='$(RESET_CROSSING_ARGS)' GRANT_BYPASS_ARGS='$(GRANT_BYPASS_ARGS)' scripts/checks_selftest.sh

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 source tests/expect.sh
 
 : "${CHECKS:?}" "${SLICE_NETLIST:?}" "${TOP_NETLIST:?}" "${SIM_RUN:?}" "${SCAN_ARGS:?}" "${FOURSTATE_ARGS:?}" "${MACRO_MODELS:?}"
-: "${RESET_CROSSING_ARGS:?}"
+: "${RESET_CROSSING_ARGS:?}" "${GRANT_BYPASS_ARGS:?}"
 mkdir -p "$CHECKS"
 missed=0
 
@@ -67,6 +67,17 @@ expect fourstate-reset "fourstate: mesh_link_up is x" \
 expect reset-crossing-async "reset_crossing: FAIL" \
     "python3 scripts/run_bench.py $RESET_CROSSING_ARGS --replace rtl/hn_reset_ctrl.sv=tests/reset_crossing/hn_reset_ctrl_1_2.sv \
     --work $CHECKS/reset-crossing"
+
+# grant picker: release 1.3's bypass rule, which takes a credit whenever the payload port is held
+sed 's/~send_valid & ~pick_valid & (credit_count > credit_reserved)/~send_valid \& (credit_count > (credit_reserved + {3'"'"'d0, pick_go}))/' \
+    rtl/hn_grant.sv >"$CHECKS/hn_grant_1_3.sv"
+if cmp -s rtl/hn_grant.sv "$CHECKS/hn_grant_1_3.sv"; then
+    echo "FAIL checks_selftest: release 1.3's bypass rule could not be made from rtl/hn_grant.sv"
+    exit 1
+fi
+expect grant-bypass-1-3 "GRANT BYPASS FAIL" \
+    "python3 scripts/run_bench.py $GRANT_BYPASS_ARGS --replace rtl/hn_grant.sv=$CHECKS/hn_grant_1_3.sv \
+    --work $CHECKS/grant-bypass"
 
 # peak load: a run that does not pass, and a dump without the macros' enables
 models=""
