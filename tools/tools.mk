@@ -66,10 +66,13 @@ PNR_WIRING_HOOK = tools/wiring_check.tcl
 PNR_STAGE_HOOK_1.2 = tools/repair_1_2.tcl
 PNR_STAGE_HOOK_1.3 = tools/repair_1_3.tcl
 PNR_STAGE_HOOK_FILES_1.3 = tools/repair_1_2.tcl tools/repair_1_3.tcl
+PNR_STAGE_HOOK_1.4 = $(PNR_STAGE_HOOK_1.3)
+PNR_STAGE_HOOK_FILES_1.4 = $(PNR_STAGE_HOOK_FILES_1.3)
 PNR_STAGE_HOOK = $(PNR_STAGE_HOOK_$(RELEASE))
 PNR_STAGE_HOOK_FILES = $(or $(PNR_STAGE_HOOK_FILES_$(RELEASE)),$(PNR_STAGE_HOOK))
 
-# one bench run on the RTL outside sign-off: make sim-bench TEST=workload [PT_DEPTH=24].
+# one bench run on the RTL outside sign-off: make sim-bench TEST=workload [PT_DEPTH=24]
+# [SIM_PLUSARGS=+name=value ...].
 # Sign-off lets the bench override no parameter, so PT_DEPTH reaches the eight
 # slice copies through defparams in a second top written into the build folder.
 TEST ?= workload
@@ -84,6 +87,6 @@ sim-bench:
 	   for slice in 0 1 2 3 4 5 6 7; do echo "  defparam mastic_hn_tb.dut.u_slice$$slice.PT_DEPTH = $(PT_DEPTH);"; done; \
 	   echo "endmodule"; } > $(SIM_BENCH)/depth.sv,true)
 	$(SIM) sim --threads 4 --seed 1 --top mastic_hn_tb $(if $(PT_DEPTH),--top pt_depth_trial $(SIM_BENCH)/depth.sv) \
-	    -f $(SIM_BENCH)/files.f +test=$(TEST) > $(SIM_BENCH)/sim.log 2>&1 || { tail -20 $(SIM_BENCH)/sim.log; exit 1; }
+	    -f $(SIM_BENCH)/files.f +test=$(TEST) $(SIM_PLUSARGS) > $(SIM_BENCH)/sim.log 2>&1 || { tail -20 $(SIM_BENCH)/sim.log; exit 1; }
 	@grep -h "^workload:\|^FIGURE\|^BENCH" $(SIM_BENCH)/sim.log
 	@grep -q "^BENCH PASS" $(SIM_BENCH)/sim.log && ! grep -q "BENCH FAIL" $(SIM_BENCH)/sim.log
