@@ -5,10 +5,10 @@ SHELL := /bin/bash
 BUILD := build
 LEVELS := hn_slice mastic_hn
 
-# The checkout builds release 1.3 from the mainline sources. The builds of
+# The checkout builds release 1.4 from the mainline sources. The builds of
 # earlier releases run at the commits that the README names.
-RELEASE := 1.3
-CONFIG_SUFFIX_1.3 := _1_3
+RELEASE := 1.4
+CONFIG_SUFFIX_1.4 := _1_4
 SIGNOFF_CONFIG_SUFFIX := $(CONFIG_SUFFIX_$(RELEASE))
 export FLOW_RELEASE := $(RELEASE)
 
@@ -62,7 +62,7 @@ ci:
 # own checks and the hand-off, which takes the checks' results. Each step runs
 # even after another has failed. SIGNOFF_FLAGS=--record writes the figures to
 # runs/signoff.csv in place of comparing them. make signoff builds and signs off
-# release 1.3.
+# release 1.4.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-hn_slice signoff-mastic_hn check-sdc checks activity flat-timing flat-boundary check-ir \
   check-outline cell-counts
@@ -71,7 +71,7 @@ signoff-release: gds-hn_slice views-hn_slice gds-mastic_hn $(MACRO_VIEWS)
 	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) || status=1; \
 	$(MAKE) --no-print-directory handoff-build || status=1; exit $$status
 
-ifeq ($(RELEASE),1.3)
+ifeq ($(RELEASE),1.4)
 .PHONY: handoff
 signoff: signoff-release
 handoff: handoff-build
@@ -102,7 +102,7 @@ power-workload-mastic_hn: $(MACRO_VIEWS) $(RELEASE_SOURCES)
 
 # cells of both levels by stage and by what the layout flow added, held to the
 # release's limits where it has them (CELL_LIMITS, scripts/checks.mk)
-CELL_CLASSES_1.3 := $(foreach level,$(LEVELS),$(CHECKS)/classes/$(level).csv)
+CELL_CLASSES_1.4 := $(foreach level,$(LEVELS),$(CHECKS)/classes/$(level).csv)
 CELL_CLASSES ?= $(CELL_CLASSES_$(RELEASE))
 .PHONY: cell-counts cell-counts-selftest check-slvt-selftest cell-classes
 cell-counts: $(CELL_LIMITS) $(CELL_CLASSES)
@@ -110,7 +110,7 @@ cell-counts: $(CELL_LIMITS) $(CELL_CLASSES)
 	  $(CELL_LIMITS:%=--limits %) $(CELL_CLASSES:%=--classes %) --out $(BUILD)/cell_counts.txt
 
 # each added cell of a routed level with the class of endpoint that it serves
-cell-classes: $(CELL_CLASSES_1.3)
+cell-classes: $(CELL_CLASSES_1.4)
 
 $(CHECKS)/classes/%.csv: $(BUILD)/%/final/final.done scripts/buffer_causes.tcl scripts/buffer_classes.tcl
 	@rm -rf $(@D)/$* && mkdir -p $(@D)/$*

@@ -10,6 +10,7 @@ source_stage_hook
 set_wire_values
 estimate_parasitics -placement
 read_constraints_after_tree
+tighten_slew_limit
 if {$top_level} {
   hold_ports_with_margin
 }
@@ -78,9 +79,17 @@ if {$routed_hold_margin ne ""} {
   # port budgets follow the clock arrivals of the routed tree
   if {$constraints_on_routes} {
     read_constraints_after_tree
+    tighten_slew_limit
     unset_case_analysis [get_ports scan_en]
   }
-  repair_on_routes $routed_hold_margin $route_setup_margin $repair_design_options
+  if {![info exists routed_setup_margin]} {
+    set routed_setup_margin $route_setup_margin
+  }
+  repair_on_routes $routed_hold_margin $routed_setup_margin $repair_design_options
+  if {[info exists routed_swap_back] && $routed_swap_back} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    swap_thresholds_back $routed_setup_margin $routed_swap_slack
+  }
 }
 if {[llength [info procs mend_routing]]} {
   file delete $reports/4_route_drc.rpt

@@ -62,3 +62,55 @@ proc count_markers {report} {
   close $channel
   return $count
 }
+
+# SLVT cells off the clock network go back to their LVT twin, one at a time,
+# wherever the paths through the cell keep the slack that cell_margin_ps asks
+# and the worst setup slack of the block stays at margin_ps. The twins share
+# the footprint and pins, so the wiring stands.
+proc swap_thresholds_back {margin_ps cell_margin_ps} {
+  set margin [expr {$margin_ps * 1e-12}]
+  set tried 0
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master]} {
+      continue
+    }
+    set on_clock 0
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    set twin [get_lib_cells -quiet */[string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]]
+    if {$on_clock || $twin eq ""} {
+      continue
+    }
+    incr tried
+    set cell [sta::find_instance [$inst getName]]
+    replace_cell $cell [lindex $twin 0]
+    set keep [expr {[sta::worst_slack_cmd max] >= $margin}]
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      # pin slack is in the constraints' unit, ps
+      if {[string is double -strict $slack] && $slack < $cell_margin_ps} {
+        set keep 0
+      }
+    }
+    if {$keep} {
+      incr swapped
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+  }
+  puts "swap_thresholds_back: $swapped of $tried SLVT cells to LVT"
+}
+
+# a tighter slew limit for the layout stage than the constraints give, where
+# the level's settings ask for one
+proc tighten_slew_limit {} {
+  if {[info exists ::route_max_transition] && $::route_max_transition ne ""} {
+    set_max_transition $::route_max_transition [current_design]
+  }
+}

@@ -130,10 +130,13 @@ foreach vt {R L SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
 
-# releases 1.2 and 1.3 change some of the settings above
-if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) in {1.2 1.3}} {
+# releases 1.2 to 1.4 change some of the settings above
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) in {1.2 1.3 1.4}} {
   source [file join [file dirname [info script]] settings_1_2.tcl]
 }
-if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.3" && [file exists [file join [file dirname [info script]] settings_1_3.tcl]]} {
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) in {1.3 1.4} && [file exists [file join [file dirname [info script]] settings_1_3.tcl]]} {
   source [file join [file dirname [info script]] settings_1_3.tcl]
+}
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.4"} {
+  source [file join [file dirname [info script]] settings_1_4.tcl]
 }

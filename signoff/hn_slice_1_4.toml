@@ -1,0 +1,69 @@
+include = ["signoff/hn_slice.limits.toml", "signoff/hn_slice.feeds.toml"]
+design = "designs/hn_slice.json"
+patience = 2
+
+# Release 1.4: 1.3's function with a grant bypass that never passes an entry
+# waiting for the picker, laid out anew from the mainline sources. Limits and
+# goals are those of 1.2.
+
+[files]
+synth = "build/hn_slice/synth/synth.v"
+def = "build/hn_slice/final/final.def"
+gds = "build/hn_slice/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hn_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hn_slice/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hn_slice/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+lib = { slow = "build/macros/fakeram_256x128.lib", typical = "build/macros/fakeram_256x128.lib", fast = "build/macros/fakeram_256x128.lib" }
+
+[[macro]]
+name = "fakeregfile_32x46"
+lib = { slow = "build/macros/fakeregfile_32x46.lib", typical = "build/macros/fakeregfile_32x46.lib", fast = "build/macros/fakeregfile_32x46.lib" }
+model = ["models/fakeregfile_32x46.v"]
+
+# budgets of the slice's own ports, from the top's boundary paths
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan chains are stitched in layout; functional comparison holds the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by location after placement"
+
+# IR at the peak load, BIST on every macro, with the specification's macro power
+# for an access every cycle; the feed points are in hn_slice.feeds.toml
+[power]
+workload = "test=mbist"
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeregfile_32x46 = 1.0
+
+# Area and power recovery of release 1.2 against 1.1 (5,340.57 um2 and
+# 39.57 mW), paid for neither with power nor with setup margin
+[[goal]]
+figure = "cell_area_um2"
+max = 5070
+
+[[goal]]
+figure = "power_mw"
+max = 39.57
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
