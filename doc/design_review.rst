@@ -329,6 +329,18 @@ that covers its fix.
        through a plain two-flop synchronizer, and the epoch takes the core
        reset from the reset pipeline.
      - ``make check-reset-crossing``, ``runs/reset_crossing_1.rst``
+   * - RV-21
+     - The reuse time of a transaction number after a read served by forward
+       counted 14 cycles for the home from SnpRespFwded to MemCancel, which
+       held only with nothing else waiting. The MemCancel waited behind other
+       grants and for RSP-out credits, whose return no document bounded, and
+       a waiting grant could lose every credit to later decisions that
+       bypassed the picker.
+     - Release 1.4: a decision bypasses the picker only while no entry waits,
+       the mesh stop returns each RSP-out credit within 12 cycles, and the
+       reuse time is 9,216 cycles (specification, MemCancel wait).
+     - bench run ``number_reuse`` (in ``latency``),
+       ``make check-grant-bypass``, ``runs/number_reuse_1.rst``
 
 Release 1.1 change review
 -------------------------

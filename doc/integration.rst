@@ -120,16 +120,22 @@ serves a physical column of slices: ``{0, 4, 6}``, ``{1, 5, 7}``, ``{2}`` and
 ``{3}``. The second level, next to the mesh adapter, is a 4:1 round-robin
 arbiter with a three-flit buffer per column. Every slice therefore sees the same
 two stages between its output register and the RSP-out port register.
+The mesh stop's return of RSP-out credits must keep the interface's
+obligation (section Obligations of the cores and the memory controller): RSP
+out then never waits for a credit, which bounds the wait of a MemCancel and
+with it the cores' reuse time of a transaction number (specification,
+MemCancel wait).
 
 Hand-off set
 ------------
 
-``make handoff`` collects the set below for release 1.3 into
+``make handoff`` collects the set below for release 1.4 into
 ``build/handoff`` after ``make signoff`` has run, and writes ``MANIFEST``
 with the SHA-256 checksum of every file. Paths are relative to that folder.
-The manifest of the 1.3 release build is ``runs/release_1_3_handoff.sha256``.
-The sets of the earlier releases are collected at commit e84d5bb, and the
-manifests of their release builds are ``runs/release_1_2_handoff.sha256``,
+The manifest of the 1.4 release build is ``runs/release_1_4_handoff.sha256``.
+Release 1.3's set is collected at commit 2b5f372 and those of the earlier
+releases at commit e84d5bb, and the manifests of their release builds are
+``runs/release_1_3_handoff.sha256``, ``runs/release_1_2_handoff.sha256``,
 ``runs/release_1_1_handoff.sha256`` and ``runs/release_1_0_handoff.sha256``.
 The GDS files carry
 no date, and the activity dumps name their file relative to the checkout,
@@ -252,7 +258,7 @@ with ``set_units -time ps -capacitance fF``.
 Timed on the hand-off netlist with the sign-off extraction, each file gives
 exactly the sign-off slacks of its mode and corner (``make check-sdc``). The
 SPEF in the hand-off is the router's extraction, which gave the release 1.2
-slice 2.4 ps less setup slack in func at SS; it was not compared for 1.3.
+slice 2.4 ps less setup slack in func at SS; it was not compared for 1.3 or 1.4.
 
 Timers differ in the clock arrival that they take at the reference register
 for the hold check of an output. The sign-off timer takes the early arrival.
@@ -262,7 +268,7 @@ the reference is. The top's flow repairs port hold with 30 ps on outputs and
 15 ps on inputs beyond the constraints, so that every reading passes: flat,
 with the registers of the table, the worst hold at FF was +5.2 ps on the
 release 1.2 layouts (``runs/flat_timing_3.rst``) and was not measured again
-for 1.3.
+for 1.3 or 1.4.
 
 Slice models at the top
 -----------------------
@@ -277,7 +283,7 @@ ones, so that a timer takes the upper arc for setup and the lower for hold,
 and every setup and hold constraint is 5 ps above the written one. The table
 gives the worst boundary slack of the top (paths into and out of the slice
 copies) with the models and flat, in ps, from ``make flat-boundary`` on the
-release 1.3 layouts, on the router's timer and extraction. The mbist mode
+release 1.4 layouts, on the router's timer and extraction. The mbist mode
 equals func.
 
 .. list-table::
@@ -291,28 +297,28 @@ equals func.
      - out of the slices, hold
    * - func
      - SS
-     - +170.8 / +182.4
-     - +73.5 / +79.5
-     - +170.8 / +187.8
-     - +49.9 / +54.0
+     - +147.5 / +159.2
+     - +85.0 / +91.5
+     - +147.5 / +159.2
+     - +45.0 / +49.0
    * - func
      - FF
-     - +603.8 / +608.1
-     - +30.1 / +36.0
-     - +641.6 / +652.4
-     - +10.3 / +14.7
+     - +615.6 / +626.2
+     - +36.7 / +42.9
+     - +615.6 / +626.2
+     - +15.2 / +19.0
    * - shift
      - SS
-     - +8460.7 / +8465.0
-     - +73.5 / +79.5
-     - +8553.1 / +8560.2
-     - +49.9 / +54.0
+     - +8705.2 / +8709.1
+     - +85.0 / +91.5
+     - +8597.4 / +8604.9
+     - +45.0 / +49.0
    * - shift
      - FF
-     - +8924.4 / +8928.7
-     - +30.1 / +36.0
-     - +8757.3 / +8765.5
-     - +10.3 / +14.7
+     - +9028.3 / +9032.3
+     - +36.7 / +42.9
+     - +8942.2 / +8951.1
+     - +15.2 / +19.0
 
 Pin by pin, the model slack is not above the flat slack through the same pin
 at any of the pins of the eight copies, in any mode or corner.
@@ -363,32 +369,35 @@ the flat ones.
      - from a memory, hold
    * - hn_slice (``make check-sdc``)
      - SS
-     - +119.7
-     - +78.3
-     - +297.4
-     - +45.8
+     - +60.4
+     - +104.0
+     - +286.4
+     - +48.7
    * - hn_slice (``make check-sdc``)
      - FF
-     - +588.4
-     - +10.2
-     - +579.7
-     - +106.2
+     - +561.0
+     - +20.0
+     - +599.0
+     - +104.1
    * - whole block, flat (``make flat-timing``)
      - SS
-     - +108.1
-     - +81.4
-     - +288.7
-     - +49.9
+     - +57.0
+     - +109.4
+     - +279.0
+     - +52.1
    * - whole block, flat (``make flat-timing``)
      - FF
-     - +587.2
-     - +13.9
-     - +578.9
-     - +107.3
+     - +556.0
+     - +23.1
+     - +596.3
+     - +105.8
 
-The figures are those of the release 1.3 build (``runs/release_1_3.rst``),
+The figures are those of the release 1.4 build (``runs/release_1_4.rst``),
 over the modes func, shift and mbist; the worst of each is in func. The
 least margin is the hold of the directory's write data at FF
-(``g_dir[2].u_sram.u_macro/wd_in[85]`` from ``u_dir_pipe.s8_word[85]``,
-+10.2 ps in the slice and +13.9 ps flat), which rests on the view's typical
-hold requirement of 50 ps.
+(``g_dir[2].u_sram.u_macro/wd_in[125]`` from ``u_dir_pipe.s8_word[125]``,
++20.0 ps in the slice and +23.1 ps flat), which rests on the view's typical
+hold requirement of 50 ps. The setup of the payload's write data at SS
+(``g_payload[1].u_sram.u_macro/wdata_in[22]`` from
+``u_dir_pipe.s7_hit_fields[4]``, +60.4 ps in the slice) rests on the
+typical setup requirement.

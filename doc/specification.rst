@@ -593,7 +593,8 @@ That gives 12 + 36 x 12 + 3 x 4 + 32 x 2, or 520 cycles. The estimate leaves
 out the phases of the arbiters' pointers when the wait begins, so the reuse
 rule takes 1,024 cycles for it. The testbench's run ``number_reuse`` holds
 every MemCancel to that bound with the mesh stop at the slowest credit return
-that the obligation allows.
+that the obligation allows, and its worst wait is 349 cycles
+(``runs/number_reuse_1.rst``).
 
 Snoop and response rates
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -759,7 +760,7 @@ itself covers 248,193 um². A goal on ``die_area_um2`` takes the first.
 
 The outline stays as set at RTL freeze. ``make outline`` derives it from the
 content at freeze above (129,122 um²) and reports a later release's
-synthesized content over it, which is 129,479 um² (52.2%) in release 1.3.
+synthesized content over it, which is 129,418 um² (52.1%) in release 1.4.
 ``make check-outline`` reads the newest placed or final layout of each level.
 Spine rows are counted as whole rows between the north edge of row 1 and the
 top of the core. The check fails when the slice rows or the spine rows differ

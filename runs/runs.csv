@@ -74,3 +74,6 @@ release_1_3_top,2026-12-22,29da2e5,mastic_hn,signoff,0.147,0.000,0.0032,,0,5172,
 ci_1_3,2026-12-22,29da2e5,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps"
 ci_1_3_b,2026-12-22,92d6686,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 688 s"
 drc_draws_6,2026-12-22,29da2e5,hn_slice,drc,,,,,0,,,"1.3 slice: --seed 1 and --seed 2 pass, 52 windows each"
+release_1_4_slice,2026-12-23,f3f0504,hn_slice,signoff,0.039,0.000,0.0071,,0,5069.7,30582,"release build: SIGNOFF PASS, 28 passed; power 39.561 mW"
+release_1_4_top,2026-12-23,f3f0504,mastic_hn,signoff,0.104,0.000,0.0074,,0,5220.6,33857,"release build: SIGNOFF OPEN on ir (tool row), 28 passed; power 332.34 mW"
+ci_1_4,2026-12-23,f3f0504,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 770 s"

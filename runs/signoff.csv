@@ -59,6 +59,22 @@ hn_slice_1_3,setup_slack_ns,0.048074
 hn_slice_1_3,synth_cells,28161
 hn_slice_1_3,timed_endpoints,43086
 hn_slice_1_3,wire_length_um,433800
+hn_slice_1_4,bench_grant_latency_cycles,12
+hn_slice_1_4,bench_memcancel_wait_cycles,349
+hn_slice_1_4,bench_pending_peak_entries,29
+hn_slice_1_4,bench_req_per_kcycle,1000
+hn_slice_1_4,cell_area_um2,5069.73
+hn_slice_1_4,core_area_um2,24293.3
+hn_slice_1_4,die_area_um2,24612.5
+hn_slice_1_4,excepted_endpoints,0
+hn_slice_1_4,exceptions,6
+hn_slice_1_4,hold_slack_ns,0.007096
+hn_slice_1_4,period_ns,1.25
+hn_slice_1_4,power_mw,39.5612
+hn_slice_1_4,setup_slack_ns,0.038595
+hn_slice_1_4,synth_cells,28161
+hn_slice_1_4,timed_endpoints,43086
+hn_slice_1_4,wire_length_um,458103
 mastic_hn,bench_grant_latency_cycles,12
 mastic_hn,bench_pending_peak_entries,29
 mastic_hn,bench_req_per_kcycle,1000
@@ -127,3 +143,21 @@ mastic_hn_1_3,setup_slack_ns,0.146711
 mastic_hn_1_3,synth_cells,24146
 mastic_hn_1_3,timed_endpoints,48317
 mastic_hn_1_3,wire_length_um,630872
+mastic_hn_1_4,bench_grant_latency_cycles,12
+mastic_hn_1_4,bench_memcancel_wait_cycles,349
+mastic_hn_1_4,bench_pending_peak_entries,29
+mastic_hn_1_4,bench_req_per_kcycle,1000
+mastic_hn_1_4,cell_area_um2,5220.57
+mastic_hn_1_4,core_area_um2,249932
+mastic_hn_1_4,die_area_um2,354627
+mastic_hn_1_4,excepted_endpoints,858
+mastic_hn_1_4,exceptions,20
+mastic_hn_1_4,hold_slack_ns,0.00742
+mastic_hn_1_4,max_delays_ns,1.25
+mastic_hn_1_4,multicycles,15
+mastic_hn_1_4,period_ns,1.25
+mastic_hn_1_4,power_mw,332.342
+mastic_hn_1_4,setup_slack_ns,0.104356
+mastic_hn_1_4,synth_cells,24146
+mastic_hn_1_4,timed_endpoints,48317
+mastic_hn_1_4,wire_length_um,652719

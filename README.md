@@ -18,90 +18,87 @@ IR maps at 1.25 times the peak load in `doc/images/*_ir_*.png`.
 
 ## Status
 
-Release 1.3 mends two faults of release 1.2's RTL and lays both levels out
-anew at 1.2's clock, constraints, outline, limits and goals. In the slice, a
-lookup that leaves a damaged directory word unwritten queues a repair pass
-of its set, so that every damaged word is written back and each damaged
-entry is counted once (specification, Initialization and errors;
-`runs/ecc_writeback_1.rst`). At the top, each half of the register bridge
-takes the other domain's synchronized reset through a plain two-flop
-synchronizer, so that its assertion is sampled on a clock edge like its
-release (`runs/reset_crossing_1.rst`). The bench has four new ECC runs, and
-`make check-reset-crossing` drives each reset across every edge of the other
-clock. The layout flow is 1.2's with these changes (`flow/*/settings_1_3.tcl`,
-`tools/README.rst`, `runs/release_1_3.rst`): the slice's setup repair on
-global routes changes only the failing paths' cells and gives the slack
-above 25 ps to area and power, and its repair on extracted wires reads the
-constraints again and pads hold to 8 ps; the top places the epoch bits'
-inverters beside their registers and times its own registers at the slices'
-clock latency during placement. The outline check derives the outline from
-the content at RTL freeze, as the specification sets it. Earlier releases
-build at commit e84d5bb (below).
+Release 1.4 mends the reuse rule of transaction numbers after a read served
+by forward. A core waits a fixed time after a read's data before it uses the
+read's number again, and 1.3's figure of 8,206 cycles counted nothing for
+the MemCancel's wait behind other grants and for RSP-out credits. The slice's
+grant unit now lets a decision bypass its picker only while no entry waits,
+the interface obliges the mesh stop to return each RSP-out credit within 12
+cycles, and the specification bounds the MemCancel's wait (section
+MemCancel wait) and sets the reuse time to 9,216 cycles
+(`runs/number_reuse_1.rst`). The bench's `number_reuse` run, at the end of
+`latency`, reuses every number exactly that long after its data, and
+`make check-grant-bypass` drives the grant unit alone against a bypass at
+every credit. Both levels are laid out anew at 1.3's clock, constraints,
+outline, limits and goals; the layout settings of 1.4 are in
+`flow/*/settings_1_4.tcl` and their trials in `runs/release_1_4.rst`.
+Release 1.3 builds at commit 2b5f372 and the earlier releases at commit
+e84d5bb (below).
 
 The figures below come from `make signoff SIGNOFF_FLAGS="--record -j 6"` in a
-clean clone of commit 29da2e5 with an empty build folder
-(`runs/release_1_3.rst`). Later commits change records, documents, the
-pending list, and one make rule (the top's placement is redone when the
-slice's slow view changes, which a clean build does not need).
+clean clone of commit f3f0504 with an empty build folder
+(`runs/release_1_4.rst`). Later commits change records, documents and the
+pending list only.
 
-- `hn_slice` 1.3 is not signed off. Every check passes but the power goal:
-  39.705 mW at the BIST peak against at most 39.57 mW (1.2: 39.575, also
-  over), which stands in `signoff/pending`, so its `--release` run would fail.
-  Cell area is 5,066.8 um² against at most 5,070 (1.2: 5,044.5), setup
-  +48.1 ps and hold +3.9 ps.
-- `mastic_hn` 1.3 is not signed off. Its power goal fails with the slices'
-  power (333.47 mW against 332.99; 1.2: 332.18), and `levels` fails while
-  the slice is not signed off; both were added to `signoff/pending` after
-  the release build, whose run therefore reports them as FAIL. `ir` is OPEN on the `tool:` row of earlier releases,
-  tried again with the same finding (2.824% and 2.4639%). Area is 5,172 um²
-  against at most 5,690, setup +146.7 ps and hold +3.2 ps. Crossings and
-  electrical limits pass.
-- The whole block has 275,814 cells after routing (1.2: 274,109), the slice
-  226 hold cells (269) and the top 1,290 (1,316).
-- Project checks pass on the 1.3 layouts but for one class aim of the cell
-  count: 103 hold cells on the top's ends launched by slice outputs against
-  10 (1.2: 81). The slice's models are nowhere optimistic against flat.
+- `hn_slice` 1.4 is signed off: SIGNOFF PASS, 28 checks passed, every goal
+  met. Cell area 5,069.7 um² against at most 5,070, power 39.561 mW at the
+  BIST peak against at most 39.57, setup +38.6 ps against at least +25,
+  hold +7.1 ps. Its `--release` run in the release build
+  folder passed too (29 checks, `record` 18 of 18).
+- `mastic_hn` 1.4 is not signed off: SIGNOFF OPEN, 28 checks passed and
+  `ir` open on the `tool:` row of every release since 1.0, tried again with
+  the same finding (2.8141% and 2.4539% at the slice copies' pin nodes).
+  `levels` passes on the signed-off slice, and every goal is met: power
+  332.34 mW against 332.99, area 5,220.6 um² against 5,690, setup
+  +104.4 ps; hold +7.4 ps.
+- The whole block has 278,513 cells after routing (1.3: 275,814), the slice
+  278 hold cells (226) and the top 1,342 (1,290).
+- Project checks pass on the 1.4 layouts but for two class aims of the cell
+  count at the top: 303 hold cells on scan links against 250 (1.3: 190) and
+  23 on ends launched by slice outputs against 10 (1.3: 103). The slice's
+  models are nowhere optimistic against flat.
 - CI (`.ci/run` in a clean clone with an empty HOME): 20 of 20 steps on
-  29da2e5, and again on 92d6686 in 688 s.
+  f3f0504 in 770 s.
 
 | item | state |
 |---|---|
-| specification, interface, integration notes, review table | written (`doc/`); the repair pass and the reset synchronizers of 1.3 and their review rows (RV-19, RV-20) included |
-| RTL of both levels, testbench and reference model | 1.3: the directory's repair pass and the bridge's reset synchronizers; the bench counts ECC by the specification's rule in four new runs; extra benches test EC-4 and the reset crossings |
-| outline | L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² at 52% of the content at RTL freeze (specification, Area and floorplan); 1.3's content fills 52.2%; the locked die-area goal of 354,650 um² on its bounding box |
-| hn_slice (1.3) | SIGNOFF FAIL in the release build on the power goal alone, which stands in `signoff/pending` |
-| mastic_hn (1.3) | SIGNOFF FAIL in the release build on its power goal and `levels`, both now in `signoff/pending`; OPEN on `ir` (`tool:` row) |
-| project's own checks | pass on the 1.3 layouts, but for the class aim of slice-output hold cells at the top |
-| hand-off | `make handoff`: release 1.3's layouts, netlists, SPEF, stand-alone and source constraints, the slice's LEF and Liberty models, IR maps and tables, peak-load activity, with checksums (`doc/integration.rst`, `runs/release_1_3_handoff.sha256`) |
+| specification, interface, integration notes, review table | written (`doc/`); the reuse time of 1.4, the mesh stop's RSP-out credit obligation and review row RV-21 included |
+| RTL of both levels, testbench and reference model | 1.4: the grant unit's bypass waits while an entry waits for the picker; the bench's `number_reuse` checks every reuse of a number and the MemCancel's wait; extra benches test EC-4, the reset crossings and the grant bypass |
+| outline | L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² at 52% of the content at RTL freeze (specification, Area and floorplan); 1.4's content fills 52.1%; the locked die-area goal of 354,650 um² on its bounding box |
+| hn_slice (1.4) | SIGNOFF PASS in the release build |
+| mastic_hn (1.4) | SIGNOFF OPEN in the release build on `ir` alone (`tool:` row) |
+| project's own checks | pass on the 1.4 layouts, but for the class aims of scan and slice-output hold cells at the top |
+| hand-off | `make handoff`: release 1.4's layouts, netlists, SPEF, stand-alone and source constraints, the slice's LEF and Liberty models, IR maps and tables, peak-load activity, with checksums (`doc/integration.rst`, `runs/release_1_4_handoff.sha256`) |
 
 ## Targets and results
 
-Figures are release 1.3's, from its release build (`runs/release_1_3.rst`),
-unless the source column names another run. 1.2's are in brackets. Setup
+Figures are release 1.4's, from its release build (`runs/release_1_4.rst`),
+unless the source column names another run. 1.3's are in brackets. Setup
 and hold figures of paths that start or end at a memory are estimates: they
 rest on the kit's typical-only memory view (`doc/integration.rst`, Memory
 paths).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | slack >= 0; at least +25 ps (goal of 1.2, kept) | slice +48.1 ps (+50.0), top +146.7 ps (+154.7), flat +83.3 ps (+86.0); paths to and from memories: slice +119.7 ps, flat +108.1 ps (estimates) | sign-off runs, `make flat-timing`, `make check-sdc` |
-| hold at SS and FF | slack >= 0 | slice +3.9 ps (+2.7), top +3.2 ps (+7.5), flat +8.1 ps at FF (+3.5); paths to and from memories: slice +10.2 ps, flat +13.9 ps at FF (estimates) | as above |
-| area (goals of 1.2, kept) | slice at most 5,070 um², top at most 5,690 um² | slice 5,066.8 (5,044.5), top 5,172 (5,083.9) | sign-off goals |
-| power at the BIST peak (goals of 1.2, kept) | not above 1.1's 39.57 and 332.99 mW | slice 39.705 mW (39.575), missed; top 333.47 mW (332.18), missed | sign-off goals |
-| power at the workload, less the memories' fixed power | 1.2 not above 1.1 (1.1: 5.341 and 58.356 mW) | slice 5.379 mW (5.219), top 58.18 mW (56.66) | `make power-workload` in the release build |
-| cell counts | slice hold cells at most 1,200; whole block at most 300,000 after routing; the class aims of `flow/cell_limits_1_3.toml` | 226; 275,814; the top's slice-output aim missed (103 of 10) | `make cell-counts` |
-| SLVT share of cells | at most 35%; under 3% for the slice, the top and the block | slice 2.19% (1.55%), whole block 1.98% (1.42%), the top's own under 3% | `make checks` |
-| static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | sign-off: slice 0.252%; top 2.824% (VDD) at the slice pin nodes (`tool:` row). Own check at 1.25 times: slice 0.31%, top 1.69%, flat 1.82% | sign-off runs, `make check-ir` |
+| setup, every mode, SS with 5% OCV | slack >= 0; at least +25 ps (goal of 1.2, kept) | slice +38.6 ps (+48.1), top +104.4 ps (+146.7), flat +50.3 ps (+83.3); paths to and from memories: slice +60.4 ps, flat +57.0 ps (estimates) | sign-off runs, `make flat-timing`, `make check-sdc` |
+| hold at SS and FF | slack >= 0 | slice +7.1 ps (+3.9), top +7.4 ps (+3.2), flat +8.1 ps at FF (+8.1); paths to and from memories: slice +20.0 ps, flat +23.1 ps at FF (estimates) | as above |
+| area (goals of 1.2, kept) | slice at most 5,070 um², top at most 5,690 um² | slice 5,069.7 (5,066.8), top 5,220.6 (5,172) | sign-off goals |
+| power at the BIST peak (goals of 1.2, kept) | not above 1.1's 39.57 and 332.99 mW | slice 39.561 mW (39.705, missed), top 332.34 mW (333.47, missed) | sign-off goals |
+| power at the workload, less the memories' fixed power | 1.2 not above 1.1 (1.1: 5.341 and 58.356 mW) | slice 5.31 mW (5.379), top 57.69 mW (58.18) | `make power-workload` in the release build |
+| cell counts | slice hold cells at most 1,200; whole block at most 300,000 after routing; the class aims of `flow/cell_limits_1_3.toml`, which 1.4 keeps | 278; 278,513; the top's scan aim missed (303 of 250) and its slice-output aim (23 of 10) | `make cell-counts` |
+| SLVT share of cells | at most 35%; under 3% for the slice, the top and the block | slice 1.30% (2.19%), whole block 1.24% (1.98%), the top's own under 3% | `make checks` |
+| static IR drop | 3% per rail at 1.25 times peak; 0.6% slice and 1.8% top of the 2.4% at peak | sign-off: slice 0.296%; top 2.8141% (VDD) at the slice pin nodes (`tool:` row). Own check at 1.25 times: slice 0.46%, top 1.76%, flat 1.97% | sign-off runs, `make check-ir` |
 | memory BIST | passes in simulation on the final netlist | passes on the top's netlist with eight copies of the slice's: two runs of 2,568 and 2,566 cycles, `mbist_done` 1 and `mbist_fail` 0 at the end, no unknown | `make check-bist-netlist` |
-| outline | fixed at RTL freeze from 52% | 1.0's L of 248,193 um², unchanged; 1.3's synthesis fills 52.2%; bounding box 354,627 um² against the goal of 354,650 | `make check-outline`, sign-off goals |
+| outline | fixed at RTL freeze from 52% | 1.0's L of 248,193 um², unchanged; 1.4's synthesis fills 52.1%; bounding box 354,627 um² against the goal of 354,650 | `make check-outline`, sign-off goals |
 | mesh and register port budgets | 500 ps and 5 ns in and out | held by the constraints; sdc and slack pass at both levels, and the stand-alone constraints give the same slacks | sign-off runs, `make check-sdc` |
 | grant latency, upgrade with no other sharer | at most 13 cycles | 12 cycles on every slice, on the RTL and on the netlists | bench test=latency, `make check-bist-netlist` |
 | sustained request rate at the sizing point | 1000 per 1000 cycles | 1000, with at most 29 requests open in a slice | bench test=workload |
+| MemCancel wait behind its SnpRespFwded, under the mesh stop's RSP-out obligation | at most 1,024 cycles, in the reuse time of 9,216 (specification, MemCancel wait) | worst 349 cycles with every slice at 31 open requests | bench test=latency (`number_reuse`) |
 | coverage | 90% of lines and branches | slice 98.91% and 98.27%, top 99.03% and 97.52% | sign-off runs |
-| mutants | at the bars | default draw only: slice 29 of 30 and control 17 of 20; top 27 of 30 and control 16 of 20 | sign-off runs |
-| size: slice | estimate 25,000 cells, ceiling 50,000 | 28,151 synthesized, 29,310 placed, 30,399 after routing (taps and fill aside) | `make cell-counts` |
-| size: top's own logic | estimate 14,000 cells, ceiling 28,000 | 24,146 synthesized, 28,892 placed, 32,622 after routing | `make cell-counts` |
-| size: whole block | about 214,000 cells as placed, 80 memories | 263,372 placed and 275,814 after routing (taps and fill aside), 80 memories | `make cell-counts` |
+| mutants | at the bars | default draw only: slice 29 of 30 and control 18 of 20; top 27 of 30 and control 16 of 20 | sign-off runs |
+| size: slice | estimate 25,000 cells, ceiling 50,000 | 28,151 synthesized, 29,390 placed, 30,582 after routing (taps and fill aside) | `make cell-counts` |
+| size: top's own logic | estimate 14,000 cells, ceiling 28,000 | 24,146 synthesized, 30,044 placed, 33,857 after routing | `make cell-counts` |
+| size: whole block | about 214,000 cells as placed, 80 memories | 265,164 placed and 278,513 after routing (taps and fill aside), 80 memories | `make cell-counts` |
 
 The top's own logic is over its estimate because 4,055 of its flops are the
 SNP and RSP-out egress buffers (`runs/synthesis.rst`).
@@ -115,24 +112,25 @@ It runs these steps and ends with a line that counts passed and failed steps:
 |---|---|
 | lock | the limits in `signoff/` equal the locked copies |
 | macro-views | the memories' Liberty views without the kit's energy tables, for sign-off |
-| bench-mastic_hn, bench-hn_slice | `signoff run --only lock,design,bench,coverage,mutants` with both levels' 1.3 configurations, the EC-4 extra bench among them, beside the other steps |
+| bench-mastic_hn, bench-hn_slice | `signoff run --only lock,design,bench,coverage,mutants` with both levels' 1.4 configurations, the EC-4 extra bench among them, beside the other steps |
 | synth-hn_slice, synth-mastic_hn | synthesis of both levels |
-| place-hn_slice | floorplan, grid, scan swap and stitching, placement of the slice with release 1.3's settings; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
+| place-hn_slice | floorplan, grid, scan swap and stitching, placement of the slice with release 1.4's settings; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | equiv-hn_slice | the placed slice netlist against the RTL |
 | early-hn_slice, early-mastic_hn | `signoff run --early` on the placed slice and the synthesized top |
 | floorplan-hn_slice, floorplan-check-fails | the floorplan and scan check on the placed slice, and the same check refusing two damaged layouts |
 | place-mastic_hn, floorplan-mastic_hn | the top placed on the L outline with the slice's views, and its floorplan check |
 | outline, outline-check-fails | both layouts against the outline at 52% of the content at RTL freeze, and the check refusing ten bad inputs |
-| own-checks, own-checks-fail | the project's scan shift, four-state reset, reset-crossing, SLVT, peak-load and netlist BIST checks, and each of them refusing its bad inputs |
+| own-checks, own-checks-fail | the project's scan shift, four-state reset, reset-crossing, grant-bypass, SLVT, peak-load and netlist BIST checks, and each of them refusing its bad inputs |
 | bist-check-fails, slvt-check-fails | the netlist BIST check refusing a slice copy with a broken memory pin, and the SLVT check refusing shares over 3% and bad limits |
 
-`make signoff` runs outside CI. It builds release 1.3 in `build`: both levels
+`make signoff` runs outside CI. It builds release 1.4 in `build`: both levels
 from the RTL to GDS, the slice's views, and the top on them. It then runs the
-sign-off command on the slice and the top with their 1.3 configurations, and
+sign-off command on the slice and the top with their 1.4 configurations, and
 the project's steps: the stand-alone constraints and their check against the
 sign-off figures (`make check-sdc`), the checks on the final netlists and
-the RTL (`make checks`: scan shift, four-state reset, reset crossings, SLVT
-share, peak load, memory BIST and grant latency on the whole block), the
+the RTL (`make checks`: scan shift, four-state reset, reset crossings, the
+grant unit's bypass, SLVT share, peak load, memory BIST and grant latency on
+the whole block), the
 activity of both peak-load
 candidates (`make activity`), flat timing (`make flat-timing`), the top timed
 with the slice's models against flat (`make flat-boundary`), the IR check at
@@ -144,11 +142,13 @@ even when another has failed, and the hand-off (`make handoff`, described in
 figures to `runs/signoff.csv`. `make power-workload` measures both levels'
 power at the functional workload into their own folders, the slice first.
 
-Releases 1.0, 1.1 and 1.2 build at commit e84d5bb, whose `make signoff`
+Release 1.3 builds at commit 2b5f372, whose `make signoff` builds it and
+whose README gives its figures. Releases 1.0, 1.1 and 1.2 build at commit
+e84d5bb, whose `make signoff`
 builds 1.2 and whose `make signoff-1.0`, `make signoff-1.1`,
 `make eco-layouts` and `make check-top-kept` build and check the earlier
 two in `build/r1_0` and `build/r1_1` (that commit's README). Their scripts and
-release 1.1's patch stay in `eco/`, outside the build and CI of 1.3.
+release 1.1's patch stay in `eco/`, outside the build and CI of 1.4.
 The self-tests of the checks that need routed layouts are
 `make flat-timing-selftest`, `make flat-inputs-selftest`,
 `make flat-boundary-selftest`, `make check-sdc-selftest`,
@@ -158,7 +158,8 @@ The self-tests of the checks that need routed layouts are
 `CELL_SELFTEST_PLACED` naming the folders of 1.1's and 1.0's builds).
 Other targets: `make gds-LEVEL`,
 `make picture-route-LEVEL`, `make outline`, `make sim-bench TEST=NAME`
-(one bench run, with `PT_DEPTH=N` for a trial depth), `make slice-feeds`
+(one bench run, with `PT_DEPTH=N` for a trial depth and `SIM_PLUSARGS` for
+the bench's own plusargs), `make slice-feeds`
 (the slice's IR feed points, committed in `signoff/hn_slice.feeds.toml`) and
 `make model` (protocol models; needs Debian's rumur). The layout stages run at
 eight threads, at which both levels rebuild to the byte
@@ -180,36 +181,36 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `tests/cases/` | directed cases read by the races run |
 | `tests/ec4_reg_reset_tb.sv` | extra bench of the top: a register-port reset in every cycle of a write of `OCCUPANCY` |
+| `tests/grant_bypass_tb.sv` | bench of `make check-grant-bypass`: the grant unit alone, with a bypass request and a payload-port conflict at every credit (`runs/number_reuse_1.rst`) |
 | `tests/reset_crossing_tb.sv` | bench of `make check-reset-crossing`: each reset across every clock edge, the flops that see it change taking their old or new value one by one (`runs/reset_crossing_1.rst`) |
 | `constraints/` | SDC by level and mode (func, shift, mbist) |
-| `flow/` | layout scripts by stage, with each level's settings and those of releases 1.2 and 1.3 beside them, flat timing, the memory-path report and the IR script |
+| `flow/` | layout scripts by stage, with each level's settings and those of releases 1.2 to 1.4 beside them, flat timing, the memory-path report and the IR script |
 | `tools/` | everything that names the team's tools |
 | `eco/` | release 1.1's patch, folded into the mainline, and the make rules of the 1.0 and 1.1 builds, which run at commit e84d5bb |
-| `signoff/` | sign-off configurations of releases 1.0 to 1.3 and their workload runs (this commit builds 1.3), locked limits and pending items |
+| `signoff/` | sign-off configurations of releases 1.0 to 1.4 and their workload runs (this commit builds 1.4), locked limits and pending items |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the run table, the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
 | `scripts/`, `tests/` | the CI driver and the project's own checks with their self-tests |
 
 ## Open work
 
-- `hn_slice_1_3:goals:power_mw`: the slice's power at the BIST peak is
-  39.705 mW against 1.1's 39.57. Release 1.2 was already 0.005 mW over (its
-  scan links, stitched by clock leaf, are longer), and 1.3 adds the repair
-  queue and pass to every slice. Giving the setup slack above 35 ps and then
-  above 25 ps on global routes to area and power brought the area under its
-  goal but not the power (`runs/release_1_3.rst`). The slice is not signed
-  off, and the top's `levels` check is open with it (`mastic_hn_1_3:levels`).
-- `mastic_hn_1_3:goals:power_mw`: the top's power at the BIST peak is
-  333.47 mW against 332.99, 1.04 mW of the rise from the eight slice copies.
-  The top's own layout was not tried for power.
 - `mastic_hn*:ir` (`tool:`): the sign-off command's IR solution at the top
   loads each hardened slice's current at the middle of each of its M6 pins;
-  the project's IR check stands in. Tried again in release 1.3's run with the
-  same finding (2.824% and 2.4639%). A release run of the top cannot pass
-  while the row stands.
-- `cells:mastic_hn:hold_buffers:slice_output`: 103 hold cells on the top's
-  ends launched by slice outputs against the aim of 10 (1.2: 81). The ways of
-  setting the hold margins that 1.2 tried were not tried again on 1.3.
+  the project's IR check stands in. Tried again in release 1.4's run with the
+  same finding (2.8141% and 2.4539%). The top cannot be signed off, nor pass
+  a release run, while the row stands.
+- `cells:mastic_hn:hold_buffers:scan`: 303 hold cells on the top's scan
+  links against the aim of 250 (1.3: 190). The top's chains are stitched as
+  in 1.3, and their order was not tried for hold on 1.4's layouts.
+- `cells:mastic_hn:hold_buffers:slice_output`: 23 hold cells on the top's
+  ends launched by slice outputs against the aim of 10 (1.3: 103). The ways
+  of setting the hold margins that 1.2 tried were not tried again.
+- The transaction-number reuse time rests on the specification's estimate
+  of the MemCancel's wait (about 520 cycles, taken as 1,024) and on the
+  bench, whose worst wait is 349 cycles. No proof bounds it. The bench's
+  `number_reuse` run does not show the picker's wait behind bypasses, which
+  only the grant unit's own bench shows (`runs/number_reuse_1.rst`), and no
+  check watches the mesh stop's credit return at the ports.
 - The figures of paths to and from the memories rest on the kit's
   typical-only memory views and are estimates, to be checked again once real
   SS and FF views exist (`doc/integration.rst`, Memory paths).
@@ -222,18 +223,17 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   cycle and register-port resets shorter than two `reg_clk` cycles are not
   tested (`runs/reset_crossing_1.rst`). The two `other` crossing entries of
   the top are taken on their reasons.
-- Mutants: only the default draw ran for 1.3; both levels meet the bars in
+- Mutants: only the default draw ran for 1.4; both levels meet the bars in
   it. Its survivors have no better test yet: in the slice 24, and in the
-  control draw 90, 103 (`replay_bank_busy` with the replay's bank bit stuck
-  at 0) and 110; at the top 23, 24 and 26, and in the control draw 91, 96,
-  105 and 106 (the sign-off runs' notes). Survivor 90, seen in 1.2 too, can
-  be shown at a port and no run reaches it (`runs/mutants_4.rst`).
-- Deck draws: the slice passes its default draw and `--seed 1` and
-  `--seed 2` (52 of its 260 windows each); the top ran its default draw only
-  (731 of 3,652 windows), and the windows that no draw held were not
-  checked.
-- No `--release` run was made for 1.3: the slice's power goal and the top's
-  rows stand open.
+  control draw 90 and 104 (`replay_bank_busy` with the replay's bank bit
+  stuck at 0); at the top 23, 24 and 26, and in the control draw 91, 96, 105
+  and 106 (the sign-off runs' notes). Survivor 90, seen since 1.2, can be
+  shown at a port and no run reaches it (`runs/mutants_4.rst`).
+- Deck draws: both levels ran their default draw only for 1.4 (the top 731
+  of its 3,652 windows); the windows that no draw held were not checked.
+- The slice's layout meets its area and power goals by 0.3 um² and
+  0.009 mW, after five trials of settings (`runs/release_1_4.rst`); the top's
+  placement moved with every new set of slice views in those trials.
 - The class aims of the cell count were written after the first two 1.2
   layout runs, from `runs/recovery_1.rst`, not before them as planned.
 - The EC-4 extra bench cannot tell one replayed write from two with a
@@ -243,5 +243,6 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 - The bench's sweep of victims beside held ways, the last phase of `evict`,
   repeats about sixty lines of that run's round of held ways
   (`runs/mutants_3.rst`).
-- The equivalence of the slice rests on random cycles at 6 of 20,888
+- The equivalence of the slice rests on random cycles at 5 of 20,888
   compare points (the sign-off command's note).
+- No limit in `signoff/` was found to misstate the requirements.
