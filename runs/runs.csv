@@ -77,3 +77,4 @@ drc_draws_6,2026-12-22,29da2e5,hn_slice,drc,,,,,0,,,"1.3 slice: --seed 1 and --s
 release_1_4_slice,2026-12-23,f3f0504,hn_slice,signoff,0.039,0.000,0.0071,,0,5069.7,30582,"release build: SIGNOFF PASS, 28 passed; power 39.561 mW"
 release_1_4_top,2026-12-23,f3f0504,mastic_hn,signoff,0.104,0.000,0.0074,,0,5220.6,33857,"release build: SIGNOFF OPEN on ir (tool row), 28 passed; power 332.34 mW"
 ci_1_4,2026-12-23,f3f0504,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 770 s"
+ci_1_4_b,2026-12-23,3c83271,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 628 s"
