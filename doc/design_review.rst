@@ -186,8 +186,10 @@ file, and runs planned but not yet made are marked so.
      - high
      - Memory matches releases by requester and transaction number, and a
        core does not reuse a transaction number within 9,216 cycles of the
-       arrival of the read's data, which holds while the mesh stop returns
-       each RSP-out credit within 12 cycles.
+       arrival of the read's data. This holds while the mesh stop returns
+       15 RSP-out credits in the 15 cycles after ``mesh_link_up`` rises, one
+       a cycle, and each later one within 12 cycles of the flit that used
+       it.
      - ``messages.number_reuse``, test=races (``release_after_forward``)
 
 Implementation review
@@ -337,10 +339,12 @@ that covers its fix.
        a waiting grant could lose every credit to later decisions that
        bypassed the picker.
      - Release 1.4: a decision bypasses the picker only while no entry waits,
-       the mesh stop returns each RSP-out credit within 12 cycles, and the
+       the mesh stop returns 15 RSP-out credits in the 15 cycles after
+       link-up and each later one within 12 cycles of its flit, and the
        reuse time is 9,216 cycles (specification, MemCancel wait).
      - bench run ``number_reuse`` (in ``latency``),
-       ``make check-grant-bypass``, ``runs/number_reuse_1.rst``
+       ``make check-grant-bypass``, ``runs/number_reuse_1.rst``,
+       ``runs/number_reuse_2.rst``
 
 Release 1.1 change review
 -------------------------

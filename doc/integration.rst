@@ -120,11 +120,10 @@ serves a physical column of slices: ``{0, 4, 6}``, ``{1, 5, 7}``, ``{2}`` and
 ``{3}``. The second level, next to the mesh adapter, is a 4:1 round-robin
 arbiter with a three-flit buffer per column. Every slice therefore sees the same
 two stages between its output register and the RSP-out port register.
-The mesh stop's return of RSP-out credits must keep the interface's
-obligation (section Obligations of the cores and the memory controller): RSP
-out then never waits for a credit, which bounds the wait of a MemCancel and
-with it the cores' reuse time of a transaction number (specification,
-MemCancel wait).
+The mesh stop returns RSP-out credits as the interface requires (section
+Obligations of the cores and the memory controller, Mesh and system): the
+wait of a MemCancel, and with it the cores' reuse time of a transaction
+number, rests on that return (specification, MemCancel wait).
 
 Hand-off set
 ------------

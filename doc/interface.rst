@@ -499,9 +499,10 @@ Mesh and system:
 - RSP in is a guaranteed sink. The mesh and memory deliver every message
   within 2,048 cycles of sending it. ``rst_n`` is low for at least one ``clk``
   cycle and is not asserted again before ``mesh_link_up`` has risen.
-- The mesh stop returns 15 RSP-out credits after ``mesh_link_up`` rises, and
-  returns each RSP-out credit at most 12 cycles after the cycle in which
-  ``rspout_valid`` carried the flit that used it.
+- The mesh stop returns 15 RSP-out credits in the 15 cycles after
+  ``mesh_link_up`` rises, one a cycle, and returns each later RSP-out credit
+  at most 12 cycles after the cycle in which ``rspout_valid`` carried the flit
+  that used it.
 - A core does not reuse a transaction number for a read within 9,216 cycles of
   the arrival of that read's data, because the home can send MemCancel for a
   read served by forward after the requester already has its data.

@@ -159,10 +159,12 @@ MemGo includes every write that memory acknowledged before the release
 arrived. WriteDone is sent only once the write is in memory.
 
 The mesh must deliver every message within 2,048 cycles (2.56 us) of sending.
-The mesh stop returns 15 RSP-out credits after ``mesh_link_up`` rises, and
-returns each RSP-out credit at most 12 cycles after the cycle in which
-``rspout_valid`` carried the flit that used it. RSP out then never waits for a
-credit, which bounds the wait of a MemCancel.
+The mesh stop returns 15 RSP-out credits in the 15 cycles after
+``mesh_link_up`` rises, one a cycle, and returns each later RSP-out credit at
+most 12 cycles after the cycle in which ``rspout_valid`` carried the flit that
+used it. All 15 are then at the block 17 cycles after the rise, and from then
+on RSP out never waits for a credit, which bounds the wait of a MemCancel
+(section MemCancel wait).
 The epoch is 3 bits. Both resets (core and register port) low at once clear
 the epoch, as at power-up, so the system holds them low together only when no
 message to or from the block is in the mesh or in memory. The end of a core
@@ -579,19 +581,24 @@ first out, so only a bounded number of flits can go ahead of it:
   therefore at most the slice's 36th flit.
 * An RSP-out credit spent in cycle t is free again in cycle t + 15: the flit
   is at the port in t + 1, the mesh stop returns the credit by t + 13 and the
-  adapter registers it twice. With 15 credits, RSP out never waits for one,
-  and the column-to-port arbiter sends a flit in every cycle in which one
-  waits. It serves each column at least once in four cycles, and a column
+  adapter registers it twice. With 15 credits at the block, RSP out never
+  waits for one, and the column-to-port arbiter sends a flit in every cycle
+  in which one waits. It serves each column at least once in four cycles, and a column
   arbiter each of its slices at least once in three of its grants, so a
   slice with a flit waiting sends one at least every 12 cycles. The last flit
   waits behind at most 3 flits of its column at the port arbiter.
+* The mesh stop's first 15 RSP-out credits come in the 15 cycles after
+  ``mesh_link_up`` rises, and the adapter registers each twice, so all 15 can
+  be used from the 17th cycle after the rise. A wait that begins earlier is
+  at most those 17 cycles longer.
 * A pick waits at most two cycles for the payload read port, which a snoop
   read takes at most once in four cycles and a replay read at most once in
   three.
 
-That gives 12 + 36 x 12 + 3 x 4 + 32 x 2, or 520 cycles. The estimate leaves
-out the phases of the arbiters' pointers when the wait begins, so the reuse
-rule takes 1,024 cycles for it. The testbench's run ``number_reuse`` holds
+That gives 12 + 36 x 12 + 3 x 4 + 32 x 2, or 520 cycles, and 537 for a wait
+that begins in the first 17 cycles after link-up. The estimate leaves out the
+phases of the arbiters' pointers when the wait begins, so the reuse rule
+takes 1,024 cycles for it. The testbench's run ``number_reuse`` holds
 every MemCancel to that bound with the mesh stop at the slowest credit return
 that the obligation allows, and its worst wait is 349 cycles
 (``runs/number_reuse_1.rst``).

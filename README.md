@@ -18,22 +18,23 @@ IR maps at 1.25 times the peak load in `doc/images/*_ir_*.png`.
 
 ## Status
 
-Release 1.4 mends the reuse rule of transaction numbers after a read served
-by forward. A core waits a fixed time after a read's data before it uses the
-read's number again, and 1.3's figure of 8,206 cycles counted nothing for
-the MemCancel's wait behind other grants and for RSP-out credits. The slice's
-grant unit now lets a decision bypass its picker only while no entry waits,
-the interface obliges the mesh stop to return each RSP-out credit within 12
-cycles, and the specification bounds the MemCancel's wait (section
-MemCancel wait) and sets the reuse time to 9,216 cycles
-(`runs/number_reuse_1.rst`). The bench's `number_reuse` run, at the end of
-`latency`, reuses every number exactly that long after its data, and
-`make check-grant-bypass` drives the grant unit alone against a bypass at
-every credit. Both levels are laid out anew at 1.3's clock, constraints,
-outline, limits and goals; the layout settings of 1.4 are in
-`flow/*/settings_1_4.tcl` and their trials in `runs/release_1_4.rst`.
-Release 1.3 builds at commit 2b5f372 and the earlier releases at commit
-e84d5bb (below).
+Release 1.4 is the block that this repository hands to chip integration: the
+RTL of both levels, their layouts at the clock, constraints, outline, limits
+and goals of 1.3, and the hand-off set of `make handoff`. A core reuses the
+transaction number of a read no sooner than 9,216 cycles after the read's
+data arrives, so a MemCancel that the home sends after a read served by
+forward reaches memory before the number comes again (specification,
+Obligations of the cores, and section MemCancel wait). The bound on that
+MemCancel rests on the slice's grant unit, which lets a decision bypass its
+picker only while no entry waits for the picker, and on the mesh stop's
+return of RSP-out credits, an obligation of the interface (section
+Obligations of the cores and the memory controller). The bench's
+`number_reuse` run, at the end of `latency`, reuses every number exactly
+that long after its data, and `make check-grant-bypass` drives the grant
+unit alone against a bypass at every credit (`runs/number_reuse_1.rst`). The
+layout settings of 1.4 are in `flow/*/settings_1_4.tcl` and their trials in
+`runs/release_1_4.rst`. Release 1.3 builds at commit 2b5f372 and the earlier
+releases at commit e84d5bb (below).
 
 The figures below come from `make signoff SIGNOFF_FLAGS="--record -j 6"` in a
 clean clone of commit f3f0504 with an empty build folder
@@ -206,11 +207,14 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   ends launched by slice outputs against the aim of 10 (1.3: 103). The ways
   of setting the hold margins that 1.2 tried were not tried again.
 - The transaction-number reuse time rests on the specification's estimate
-  of the MemCancel's wait (about 520 cycles, taken as 1,024) and on the
-  bench, whose worst wait is 349 cycles. No proof bounds it. The bench's
-  `number_reuse` run does not show the picker's wait behind bypasses, which
-  only the grant unit's own bench shows (`runs/number_reuse_1.rst`), and no
-  check watches the mesh stop's credit return at the ports.
+  of the MemCancel's wait (about 520 cycles, 537 for a wait that begins in
+  the first 17 cycles after link-up, taken as 1,024) and on the bench, whose
+  worst wait is 349 cycles. No proof bounds it. The bench's `number_reuse`
+  run does not show the picker's wait behind bypasses, which only the grant
+  unit's own bench shows (`runs/number_reuse_1.rst`). The bench's mesh stop
+  returns its first RSP-out credits one a cycle right after link-up, so no
+  run returns them late (`runs/number_reuse_2.rst`), and no check watches
+  the mesh stop's credit return at the ports.
 - The figures of paths to and from the memories rest on the kit's
   typical-only memory views and are estimates, to be checked again once real
   SS and FF views exist (`doc/integration.rst`, Memory paths).
