@@ -78,3 +78,4 @@ release_1_4_slice,2026-12-23,f3f0504,hn_slice,signoff,0.039,0.000,0.0071,,0,5069
 release_1_4_top,2026-12-23,f3f0504,mastic_hn,signoff,0.104,0.000,0.0074,,0,5220.6,33857,"release build: SIGNOFF OPEN on ir (tool row), 28 passed; power 332.34 mW"
 ci_1_4,2026-12-23,f3f0504,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 770 s"
 ci_1_4_b,2026-12-23,3c83271,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 628 s"
+ci_1_4_c,2026-12-23,5a49ebd,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 702 s"

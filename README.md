@@ -59,7 +59,7 @@ pending list only.
   23 on ends launched by slice outputs against 10 (1.3: 103). The slice's
   models are nowhere optimistic against flat.
 - CI (`.ci/run` in a clean clone with an empty HOME): 20 of 20 steps on
-  f3f0504 in 770 s, and again on 3c83271 in 628 s.
+  f3f0504 in 770 s, and again on 3c83271 in 628 s and on 5a49ebd in 702 s.
 
 | item | state |
 |---|---|
