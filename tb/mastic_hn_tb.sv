@@ -199,6 +199,7 @@ module mastic_hn_tb;
   int rspout_flits;
   int requests_sent;
   int rspin_flits;
+  int rspin_by_epoch[2][8];
   int both_lanes_cycles;
   int same_entry_pairs;
 
@@ -1006,6 +1007,7 @@ module mastic_hn_tb;
                 next_rspin1_flit = entry.flit;
               end
               rspin_flits++;
+              rspin_by_epoch[lane][entry.flit[18:16]]++;
               if (entry.flit[1:0] == RSP_SNP_FWDED && entry.flit[18:16] == epoch)
                 forward_answer_sampled(entry.flit[15:8]);
               if (entry.invalid_answer)
@@ -2966,6 +2968,7 @@ module mastic_hn_tb;
   task automatic test_ecc();
     logic [45:0] line;
     logic [31:0] value;
+    logic [47:0] bad_rsp;
     reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4D48_0001, "ID");
     reg_expect(slice_reg(3, 8'h27), 32'hFFFF_FFFF, 32'h0, "unmapped slice register");
     reg_expect(slice_reg(4, 0), 32'h3, 32'h0, "ECC_STATUS after reset");
@@ -3059,6 +3062,19 @@ module mastic_hn_tb;
     if (lane_credits[0] + lane_credits[1] != 8)
       fail("the credit of a dropped response was not returned");
     reg_expect(16'h0004, 32'hFFFF, 32'h2, "FLIT_ERR_COUNT after a reserved opcode");
+    // a SnpResp with reserved bit 19 set and one with a wrong check byte, each of the
+    // epoch before this one, so the slice drops them and only the count shows them
+    bad_rsp = make_rsp_flit(RSP_SNP, 6'd1, 3'd0, 5'd0, epoch - 3'd1);
+    bad_rsp[19] = 1'b1;
+    bad_rsp[47:40] = xor_bytes({48'b0, bad_rsp[39:0]}, 5);
+    rsp_queue.push_back({cycle[31:0], 46'd0, 1'b0, 1'b0, bad_rsp});
+    drain(200, "response with a reserved bit set");
+    reg_expect(16'h0004, 32'hFFFF, 32'h3, "FLIT_ERR_COUNT after a reserved bit of RSP in");
+    bad_rsp = make_rsp_flit(RSP_SNP, 6'd1, 3'd0, 5'd0, epoch - 3'd1);
+    bad_rsp[47:40] = ~bad_rsp[47:40];
+    rsp_queue.push_back({cycle[31:0], 46'd0, 1'b0, 1'b0, bad_rsp});
+    drain(200, "response with a bad check byte");
+    reg_expect(16'h0004, 32'hFFFF, 32'h4, "FLIT_ERR_COUNT after a bad check byte on RSP in");
     reg_write_word(16'h0003, 32'h1);
     reg_expect(16'h0003, 32'h3, 32'h0, "ERR_STATUS after clearing");
     check_irq(0, "clearing ERR_STATUS");
@@ -3622,6 +3638,30 @@ module mastic_hn_tb;
       if (value[21:16] == 0)
         fail($sformatf("peak of slice %0d still reads 0 after traffic that followed the core reset", s));
     end
+    every_epoch();
+  endtask
+
+  // six more core resets take the epoch through 3 to 7 and back to 0. Every epoch
+  // carries snoop answers and WriteDone on both RSP-in lanes, and these are sound
+  // flits: epochs 4 to 7 set bit 18, the top bit of the epoch field just below the
+  // reserved bits 39:19, and must not count as flit errors
+  task automatic every_epoch();
+    logic [2:0] expected;
+    for (int k = 3; k <= 8; k++) begin
+      expected = 3'(k);
+      core_reset(30);
+      wait_link();
+      reg_expect(16'h0005, 32'h7, 32'(expected), $sformatf("EPOCH after %0d core resets", k));
+      post_reset_traffic(25000 + 1000 * k);
+      drain(4000, $sformatf("traffic in epoch %0d", expected));
+      set_delays(8);
+      mem_write_latency = 30;
+      for (int l = 0; l < 2; l++)
+        if (rspin_by_epoch[l][expected] == 0)
+          fail($sformatf("no response of epoch %0d was sent on RSP-in lane %0d", expected, l));
+      reg_expect(16'h0004, 32'hFFFF, 32'h0, $sformatf("FLIT_ERR_COUNT after traffic in epoch %0d", expected));
+      reg_expect(16'h0003, 32'h1, 32'h0, $sformatf("ERR_STATUS.flit after traffic in epoch %0d", expected));
+    end
   endtask
 
   // reads from the first reg_clk edge after rst_n rises, where a slice that no request
@@ -4107,6 +4147,8 @@ module mastic_hn_tb;
     rspout_flits = 0;
     requests_sent = 0;
     rspin_flits = 0;
+    foreach (rspin_by_epoch[l, e])
+      rspin_by_epoch[l][e] = 0;
     both_lanes_cycles = 0;
     same_entry_pairs = 0;
     foreach (snoops_by_opcode[i])

@@ -38,8 +38,10 @@ releases at commit e84d5bb (below).
 
 The figures below come from `make signoff SIGNOFF_FLAGS="--record -j 6"` in a
 clean clone of commit f3f0504 with an empty build folder
-(`runs/release_1_4.rst`). Later commits change records, documents and the
-pending list only.
+(`runs/release_1_4.rst`). Later commits change records, documents, the
+pending list and the bench's tests of flit errors and epochs; sign-off's
+bench, coverage and mutant steps on the current bench give the coverage and
+mutant figures below unchanged (`runs/flit_errors_1.rst`).
 
 - `hn_slice` 1.4 is signed off: SIGNOFF PASS, 28 checks passed, every goal
   met. Cell area 5,069.7 um² against at most 5,070, power 39.561 mW at the
@@ -64,7 +66,7 @@ pending list only.
 | item | state |
 |---|---|
 | specification, interface, integration notes, review table | written (`doc/`); the reuse time of 1.4, the mesh stop's RSP-out credit obligation and review row RV-21 included |
-| RTL of both levels, testbench and reference model | 1.4: the grant unit's bypass waits while an entry waits for the picker; the bench's `number_reuse` checks every reuse of a number and the MemCancel's wait; extra benches test EC-4, the reset crossings and the grant bypass |
+| RTL of both levels, testbench and reference model | 1.4: the grant unit's bypass waits while an entry waits for the picker; the bench's `number_reuse` checks every reuse of a number and the MemCancel's wait; the bench sends RSP-in flits of all eight epochs and RSP-in flits in error of each kind; extra benches test EC-4, the reset crossings and the grant bypass |
 | outline | L of 823.99 x 430.38 um with a 405.97 x 262.17 um notch, 248,193 um² at 52% of the content at RTL freeze (specification, Area and floorplan); 1.4's content fills 52.1%; the locked die-area goal of 354,650 um² on its bounding box |
 | hn_slice (1.4) | SIGNOFF PASS in the release build |
 | mastic_hn (1.4) | SIGNOFF OPEN in the release build on `ir` alone (`tool:` row) |
@@ -215,6 +217,11 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
   returns its first RSP-out credits one a cycle right after link-up, so no
   run returns them late (`runs/number_reuse_2.rst`), and no check watches
   the mesh stop's credit return at the ports.
+- Flit errors: the bench sends RSP-in flits in error of each kind (reserved
+  opcode, reserved bit 19, bad check byte) and sound RSP-in flits of all
+  eight epochs, but on REQ only a bad check byte. No run sends a REQ flit
+  with a reserved opcode or a reserved bit set, and the REQ reserved field
+  taken as 87:64 passes every run (`runs/flit_errors_1.rst`).
 - The figures of paths to and from the memories rest on the kit's
   typical-only memory views and are estimates, to be checked again once real
   SS and FF views exist (`doc/integration.rst`, Memory paths).
