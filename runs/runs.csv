@@ -79,3 +79,4 @@ release_1_4_top,2026-12-23,f3f0504,mastic_hn,signoff,0.104,0.000,0.0074,,0,5220.
 ci_1_4,2026-12-23,f3f0504,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 770 s"
 ci_1_4_b,2026-12-23,3c83271,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 628 s"
 ci_1_4_c,2026-12-23,5a49ebd,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 702 s"
+ci_1_4_d,2026-12-23,e4aed9b,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: 20 of 20 steps in 803 s"

@@ -61,7 +61,8 @@ mutant figures below unchanged (`runs/flit_errors_1.rst`).
   23 on ends launched by slice outputs against 10 (1.3: 103). The slice's
   models are nowhere optimistic against flat.
 - CI (`.ci/run` in a clean clone with an empty HOME): 20 of 20 steps on
-  f3f0504 in 770 s, and again on 3c83271 in 628 s and on 5a49ebd in 702 s.
+  f3f0504 in 770 s, and again on 3c83271 in 628 s, on 5a49ebd in 702 s and
+  on e4aed9b in 803 s.
 
 | item | state |
 |---|---|
